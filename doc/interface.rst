@@ -268,7 +268,8 @@ A lane that carries no dword has all four bits and its data at 0. In a beat,
 the valid dwords stand in lanes 0 to k-1. TLPs are packed back to back at
 dword granularity, so the next TLP may begin in the lane after the last dword
 of the previous one. Between the first and the last dword of a TLP the stream
-has no gap: every lane of every beat in between is valid. The controller can
+has no gap: every lane of every beat in between is valid, except in the beats
+that ``crd_hold`` withholds, which carry no valid dword. The controller can
 therefore send the TLP as it arrives.
 
 A TLP is sent as its header dwords, exactly as received, followed by its

@@ -1,0 +1,181 @@
+# Physical flow of dongting_egress, from synthesis to detailed placement.
+# Run from the repository root: make -f flow/flow.mk place
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := dongting_egress
+BUILD_DIR ?= build/flow
+FLOW_DIR := flow
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+THREADS ?= 8
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PY := openroad -python -no_splash -exit
+YOSYS := yosys
+TIME := /usr/bin/time -f "%e s %M kB"
+
+export BUILD_DIR FLOW_DIR FLOW_HOME PLATFORM_DIR THREADS DESIGN
+
+# Libraries
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+VT_TAGS := L R SL
+cell_libs = $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_NAME := fakeregfile_128x64
+export MACRO_LEF := $(LEF_DIR)/$(MACRO_NAME).lef
+export MACRO_LIB := $(LIB_DIR)/$(MACRO_NAME).lib
+export SS_LIBS := $(call cell_libs,SS)
+export FF_LIBS := $(call cell_libs,FF)
+export TT_LIBS := $(call cell_libs,TT)
+
+# The platform bars the x1p and xp cells to ease congestion. DFFHQx4 has no
+# scan twin, so it is barred too and every flop maps to DFFHQNx*.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Synthesis
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+TLP_SLOTS ?= 32
+export RTL_FILES TLP_SLOTS
+export SYNTH_LIBS := $(SS_LIBS)
+export SYNTH_DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export ABC_PERIOD_PS := 888.8
+export ABC_DRIVER := BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF := 3.898
+export TIEHI_CELL := TIEHIx1_ASAP7_75t_L H
+export TIELO_CELL := TIELOx1_ASAP7_75t_L L
+export SLVT_MAX_PCT := 35
+
+# Floorplan
+export CORE_UTILIZATION := 53
+export ASPECT_RATIO := 1.5
+export SCAN_AREA_PER_FLOP := 0.073
+export CORE_MARGIN := 1.08
+export PLACE_SITE := asap7sc7p5t
+export MACRO_HALO := 2.0
+export CHANNEL_MOUTH := 3.0
+export MIN_TAP_ROW_WIDTH := 14.0
+export TAP_CELL := TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE := 25
+
+# Routing layers
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+export MIN_CLOCK_LAYER := M4
+
+# Timing
+export SDC_FUNC := constraints/$(DESIGN)_func.sdc
+export SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+export CORNERS := ss
+
+# Placement
+export PLACE_DENSITY := 0.62
+export SETUP_MARGIN_PS := 0
+
+# Stamps: each stage keeps a hash of its inputs and reruns only when it
+# changes, so a touched file with unchanged content costs nothing.
+define stamp
+	@mkdir -p $(BUILD_DIR)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+B := $(BUILD_DIR)
+SETUP := $(FLOW_DIR)/setup.tcl $(SDC_FUNC) $(FLOW_DIR)/flow.mk
+
+.PHONY: synth floorplan pdn global_place place ci check-floorplan check-floorplan-cases clean-flow FORCE
+FORCE:
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_4_scan.odb
+pdn: $(B)/3_pdn.odb
+global_place: $(B)/4_1_global_place.odb
+place: $(B)/4_3_place.odb check-floorplan
+
+# 1 synthesis
+$(B)/1_synth.hash: $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script FORCE
+	$(call stamp,$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script $(FLOW_DIR)/flow.mk,$(TLP_SLOTS) $(RTL_FILES))
+
+$(B)/1_synth.v: $(B)/1_synth.hash
+	$(TIME) -o $(B)/1_synth.time $(YOSYS) -q -l $(B)/1_synth.log -c $(FLOW_DIR)/synth.tcl
+	cat $(B)/1_synth_summary.rpt
+
+# 2 floorplan, macros, pins, scan swap
+$(B)/2_1_floorplan.hash: $(B)/1_synth.v $(SETUP) $(FLOW_DIR)/floorplan.tcl FORCE
+	$(call stamp,$(B)/1_synth.v $(SETUP) $(FLOW_DIR)/floorplan.tcl,)
+
+$(B)/2_1_floorplan.odb: $(B)/2_1_floorplan.hash
+	$(TIME) -o $(B)/2_1_floorplan.time $(OPENROAD) -log $(B)/2_1_floorplan.log $(FLOW_DIR)/floorplan.tcl
+
+$(B)/2_2_macros.hash: $(B)/2_1_floorplan.odb scripts/place_macros.py FORCE
+	$(call stamp,$(B)/2_1_floorplan.odb scripts/place_macros.py $(FLOW_DIR)/flow.mk,)
+
+$(B)/2_2_macros.odb: $(B)/2_2_macros.hash
+	$(TIME) -o $(B)/2_2_macros.time $(OPENROAD_PY) scripts/place_macros.py $(B)/2_1_floorplan.odb $@ | tee $(B)/2_2_macros.log
+
+$(B)/2_3_pins.hash: $(B)/2_2_macros.odb scripts/place_pins.py FORCE
+	$(call stamp,$(B)/2_2_macros.odb scripts/place_pins.py,)
+
+$(B)/2_3_pins.odb: $(B)/2_3_pins.hash
+	$(TIME) -o $(B)/2_3_pins.time $(OPENROAD_PY) scripts/place_pins.py $(B)/2_2_macros.odb $@ | tee $(B)/2_3_pins.log
+
+$(B)/2_4_scan.hash: $(B)/2_3_pins.odb scripts/scan_swap.py FORCE
+	$(call stamp,$(B)/2_3_pins.odb scripts/scan_swap.py,)
+
+$(B)/2_4_scan.odb: $(B)/2_4_scan.hash
+	$(TIME) -o $(B)/2_4_scan.time $(OPENROAD_PY) scripts/scan_swap.py $(B)/2_3_pins.odb $@ | tee $(B)/2_4_scan.log
+
+# 3 taps and power grid
+$(B)/3_pdn.hash: $(B)/2_4_scan.odb $(SETUP) $(FLOW_DIR)/pdn.tcl FORCE
+	$(call stamp,$(B)/2_4_scan.odb $(SETUP) $(FLOW_DIR)/pdn.tcl,)
+
+$(B)/3_pdn.odb: $(B)/3_pdn.hash
+	$(TIME) -o $(B)/3_pdn.time $(OPENROAD) -log $(B)/3_pdn.log $(FLOW_DIR)/pdn.tcl
+
+# 4 placement
+$(B)/4_1_global_place.hash: $(B)/3_pdn.odb $(SETUP) $(FLOW_DIR)/global_place.tcl FORCE
+	$(call stamp,$(B)/3_pdn.odb $(SETUP) $(FLOW_DIR)/global_place.tcl,)
+
+$(B)/4_1_global_place.odb: $(B)/4_1_global_place.hash
+	$(TIME) -o $(B)/4_1_global_place.time $(OPENROAD) -log $(B)/4_1_global_place.log $(FLOW_DIR)/global_place.tcl
+
+$(B)/4_3_place.hash: $(B)/4_1_global_place.odb $(SETUP) $(FLOW_DIR)/place.tcl FORCE
+	$(call stamp,$(B)/4_1_global_place.odb $(SETUP) $(FLOW_DIR)/place.tcl,)
+
+$(B)/4_3_place.odb: $(B)/4_3_place.hash
+	$(TIME) -o $(B)/4_3_place.time $(OPENROAD) -log $(B)/4_3_place.log $(FLOW_DIR)/place.tcl
+	$(TIME) -o $(B)/4_4_images.time xvfb-run -a $(OPENROAD) -gui $(FLOW_DIR)/images.tcl > $(B)/4_4_images.log 2>&1
+
+# Floorplan and scan targets
+FLOORPLAN_CHECK = $(OPENROAD_PY) scripts/check_floorplan.py --settings $(FLOW_DIR)/flow.mk
+
+check-floorplan: $(B)/4_3_place.odb
+	$(FLOORPLAN_CHECK) $< | tee $(B)/check_floorplan.rpt
+
+# Each case must fail with its own message; a case that passes fails here.
+check-floorplan-cases: $(B)/4_1_global_place.odb
+	@mkdir -p $(B)/cases
+	! $(OPENROAD_PY) scripts/check_floorplan.py --settings tests/cases/wrong_top_layer.mk $< > $(B)/cases/wrong_top_layer.log 2>&1
+	grep -q "FAIL routing layers: MAX_ROUTING_LAYER is M8" $(B)/cases/wrong_top_layer.log
+	$(OPENROAD) tests/cases/turned_macro.tcl > $(B)/cases/turned_macro_edit.log 2>&1
+	! $(FLOORPLAN_CHECK) $(B)/cases/turned_macro.odb > $(B)/cases/turned_macro.log 2>&1
+	grep -q "FAIL macro orientation: .* is R90" $(B)/cases/turned_macro.log
+	@echo "floorplan check cases: 2 seen to fail"
+
+# CI: clean checkout through global placement
+ci: $(B)/4_1_global_place.odb
+	$(FLOORPLAN_CHECK) --stage global_place $< | tee $(B)/check_floorplan_ci.rpt
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check-floorplan-cases
+
+clean-flow:
+	rm -rf $(B)
