@@ -126,7 +126,8 @@ A TLP is sent as a run of beats from one ``xbar_tfirst`` to the next
 ``xbar_tlast`` (one beat may carry both). Its dwords are packed from dword 0
 of the first beat: the 3 or 4 header dwords, then the payload dwords. Every
 beat but the last has all eight dword enables set. The last has enables 0 to
-k-1 set for some k from 1 to 8. A dword holds the TLP bytes as PCIe numbers
+k-1 set for some k from 1 to 8. The crossbar never raises ``xbar_tfirst``
+while a TLP is open on the channel. A dword holds the TLP bytes as PCIe numbers
 them, byte 0 in bits 31 to 24, so the header fields stand at their usual
 places (``Fmt`` in 31 to 29 of dword 0, ``Type`` in 28 to 24, ``Length`` in
 9 to 0).
@@ -208,14 +209,17 @@ The first beat is checked as it arrives. A TLP is malformed when its ``Fmt``
 and ``Type`` are not in the table, when the class code differs from the
 class in the table, or when its payload is longer than its class allows. A
 malformed TLP is taken in full and discarded, it is counted in the source's
-``MALFORMED_COUNT``, and nothing of it is sent.
+``MALFORMED_COUNT`` only (whatever its last beat carries), and nothing of it
+is sent.
 
 The rest is checked at the last beat. The TLP has a tail error when
 ``xbar_terr`` is 1, when the number of enabled dwords differs from the header
 and payload lengths, or when the enables break the rule above. Dwords past
 the declared length are discarded. A TLP with a tail error is counted in
 ``ERROR_COUNT``. If it has not started it is dropped. If it has started it is
-nullified, its credits are given back, and it is not sent again.
+nullified, its credits are given back, and it is not sent again. A TLP that
+was nullified by an underrun and then shows a tail error counts in both
+``UNDERRUN_COUNT`` and ``ERROR_COUNT``.
 
 Non-posted TLPs
 ~~~~~~~~~~~~~~~
@@ -274,7 +278,7 @@ therefore send the TLP as it arrives.
 
 A TLP is sent as its header dwords, exactly as received, followed by its
 payload dwords. A nullified TLP is a prefix of its dwords, always including
-the whole header, followed by one extra dword of zero data with valid, last
+the whole header and always shorter than the TLP, followed by one extra dword of zero data with valid, last
 and nullify set. The controller sends it with an inverted LCRC and EDB, and the
 host discards it.
 
@@ -289,7 +293,9 @@ Hold
 
 A beat with any valid dword is launched at edge u only if ``crd_hold`` was 0
 at edge u-2, so at most two beats leave after the controller raises it. The
-stream resumes at the same point when it falls again.
+stream resumes at the same point when it falls again. Inside a TLP, a beat
+without a valid dword is launched at edge u only if ``crd_hold`` was 1 at edge
+u-2.
 
 Host credits
 ------------
@@ -300,7 +306,8 @@ cycle. A TLP costs one header credit and ceil(P/4) data credits of its class,
 where P is its payload length in dwords.
 
 The block keeps a consumed count for each of the six limits, modulo the field
-size (256 for headers, 4096 for data). A TLP's cost is added when it starts and
+size (256 for headers, 4096 for data). As in PCIe flow control, a limit never
+runs more than half the field ahead of what the block has consumed. A TLP's cost is added when it starts and
 taken off again if it is nullified. A TLP of class c starts only when
 (limit - consumed) modulo the field size is at least its cost for both the
 header and the data count of c. The limits are passed to ``core_clk`` about
@@ -346,7 +353,8 @@ table:
 
 "Waits" means that the later TLP does not start before the earlier one has
 started. A TLP that is nullified by an underrun and sent again keeps its place,
-so nothing that waits for it starts before its second start. Between sources,
+so nothing that waits for it starts before its second start. A TLP that is
+dropped stops holding later ones back once it is dropped. Between sources,
 and between TLPs that need not wait for each other, the order is free. When
 several TLPs may start, the block starts the one that arrived first.
 
@@ -444,7 +452,7 @@ value unchanged.
      - 7:0
      - read, write
      - 128
-     - host drain rate in units of 0.25 GB/s (128 is x8 at 32 GT/s)
+     - host drain rate in units of 0.25 GB/s (128 is x8 at 32 GT/s), 1 to 255
    * - 0x20 + s
      - ``TLP_COUNT[s]``
      - 31:0
@@ -456,7 +464,7 @@ value unchanged.
      - 15:0
      - read
      - 0
-     - TLPs of drive s nullified by an underrun and sent again
+     - TLPs of drive s nullified by an underrun
    * - 0x30 + s
      - ``ERROR_COUNT[s]``
      - 15:0

@@ -1,11 +1,4 @@
-"""Transaction-level reference model of the dongting-egress port.
-
-We decode each crossbar TLP, work out what must become of it (sent, dropped,
-nullified or discarded), its credit cost and its start threshold, and then
-judge an observed lane trace against those expectations. Where the interface
-leaves the order or an outcome free, the model keeps every allowed answer and
-checks the trace against the rules instead of predicting one order.
-"""
+"""Transaction-level reference model of the dongting-egress port."""
 
 import math
 
@@ -18,7 +11,6 @@ ROW_DWORDS = 8
 POSTED = 0
 NON_POSTED = 1
 COMPLETION = 2
-CLASS_NAMES = {POSTED: "posted", NON_POSTED: "non-posted", COMPLETION: "completion"}
 CLASS_PREFIX = {POSTED: "p", NON_POSTED: "np", COMPLETION: "cpl"}
 MAX_PAYLOAD_DWORDS = {POSTED: 128, NON_POSTED: 8, COMPLETION: 128}
 
@@ -348,7 +340,6 @@ class Occurrence:
 
     def __init__(self, first_beat):
         self.first_beat = first_beat
-        self.last_beat = None
         self.dwords = []
         self.nullified = False
         self.tlp_id = None
@@ -376,6 +367,7 @@ def parse_beat(text):
 
 
 def assemble(beats, hold=()):
+    """Split a trace into TLPs. beats[u] and hold[u] belong to tx_clk edge u."""
     occurrences = []
     current = None
     held_at = [edge for edge, value in enumerate(hold) if value]
@@ -413,7 +405,6 @@ def assemble(beats, hold=()):
             else:
                 current.dwords.append(data)
             if ctl & CTL_LAST:
-                current.last_beat = edge
                 occurrences.append(current)
                 current = None
             elif lane < LANES - 1 and not lanes[lane + 1][1] & CTL_VALID:
@@ -466,22 +457,23 @@ def pack_lanes(sequence):
 # Trace against the crossbar TLPs
 
 def match_occurrences(occurrences, expected):
+    """Name each occurrence by its header, preferring a TLP not yet sent in full."""
     for occurrence in occurrences:
+        candidates = []
         for item in expected:
-            if item.outcome == "malformed":
-                if occurrence.dwords[:len(item.tlp.header)] == item.tlp.header:
-                    fail("malformed TLP %s reached the lanes" % item.tlp.id)
-                continue
-            header = item.dwords[:item.decoded.header_dwords]
+            header = item.tlp.header if item.outcome == "malformed" else item.dwords[:item.decoded.header_dwords]
             seen = occurrence.dwords[:len(header)]
-            if not seen or seen != header[:len(seen)]:
-                continue
-            if any(other.tlp_id == item.tlp.id and not other.nullified for other in occurrences):
-                continue
-            occurrence.tlp_id = item.tlp.id
-            break
-        else:
+            if seen and seen == header[:len(seen)]:
+                candidates.append(item)
+        if not candidates:
             fail("TLP at beat %d matches no crossbar TLP" % occurrence.first_beat)
+
+        sent = {other.tlp_id for other in occurrences if other.tlp_id and not other.nullified}
+        waiting = [item for item in candidates if item.tlp.id not in sent]
+        chosen = (waiting or candidates)[0]
+        if chosen.outcome == "malformed":
+            fail("malformed TLP %s reached the lanes" % chosen.tlp.id)
+        occurrence.tlp_id = chosen.tlp.id
 
 
 def check_contents(occurrences, by_id):
@@ -520,7 +512,7 @@ def check_start_condition(occurrences, by_id, trace_start_ns):
         leaves_ns = trace_start_ns + occurrence.first_beat * TX_PERIOD_NS
         if leaves_ns <= item.tlp.time_ns:
             fail("TLP %s leaves at %.3f ns, before it arrived" % (item.tlp.id, leaves_ns))
-        resend = occurrence.nullified is False and any(
+        resend = not occurrence.nullified and any(
             other.tlp_id == item.tlp.id and other.nullified for other in occurrences)
         tail_known = not item.tail_error and item.tail_ns < leaves_ns
         if resend and not tail_known:
@@ -543,7 +535,11 @@ def check_order(occurrences, expected):
 
 
 def check_credits(occurrences, by_id, grants, trace_start_ns):
-    """Every start must fit the latest limits granted by the time it leaves."""
+    """Every start must fit the latest limits granted by the time it leaves.
+
+    The grants are cumulative limits without wrap. The crd_* ports carry the
+    same counts modulo the field size and Gray coded.
+    """
     counters = ("ph", "pd", "nph", "npd", "cplh", "cpld")
     consumed = dict.fromkeys(counters, 0)
     delivered = dict.fromkeys(counters, 0)
@@ -605,6 +601,12 @@ class Report:
 
 
 def check_trace(tlp_items, beats, grants, ring_writes=(), hold=(), trace_start_ns=0.0):
+    """Judge a lane trace against the crossbar TLPs that produced it.
+
+    We check the order against the rules instead of predicting one, because
+    the interface leaves it free between sources and between classes that may
+    pass. Beat u of the trace leaves at trace_start_ns plus u tx_clk periods.
+    """
     expected = expectations(tlp_items, ring_writes)
     by_id = {item.tlp.id: item for item in expected}
     occurrences = assemble(beats, hold)
