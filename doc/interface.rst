@@ -372,8 +372,8 @@ The threshold for a TLP of L payload bytes from source s is
    rows = ceil(L f / 8192) + 1 + MARGIN[s]
 
 in rows of 32 bytes, where r is ``SRC_RATE[s]`` and h is ``HOST_RATE``. It is
-computed when the header is decoded, from the register values that the core
-holds at that time. A TLP is buffered enough when the number of its payload
+computed when the TLP's descriptor is allocated, from the register values that
+the core holds at that time. A TLP is buffered enough when the number of its payload
 rows written, counting a short tail of 1 to 4 dwords as a row, reaches the
 threshold. A TLP with no payload needs only its last beat.
 
@@ -480,7 +480,7 @@ value unchanged.
 
 The rate and margin registers live in the ring domain, and the core takes a
 copy of all of them within 100 ring cycles (1 us) of a write. A write affects only
-TLPs whose headers are decoded after the copy arrives, so a TLP already
+TLPs whose descriptors are allocated after the copy arrives, so a TLP already
 waiting keeps its threshold. ``HOST_RATE`` also paces cut-through reads from
 the copy's arrival. The counters count in the core domain and wrap. The ring
 reads a snapshot of them that is renewed at least every 40 ring cycles, so a
@@ -490,8 +490,8 @@ Resets
 ------
 
 Each domain has its own active-low reset. It asserts asynchronously and acts
-on the logic from the second edge of that domain's clock after it falls; it
-is released at the third edge after it rises. A crossing is held in reset
+on the logic from the second edge of that domain's clock after it falls, and
+the logic leaves reset at the fourth edge after it rises. A crossing is held in reset
 while either of its sides is. No port takes a transfer while the logic behind
 it is in reset.
 

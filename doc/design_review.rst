@@ -1,0 +1,188 @@
+Design review
+=============
+
+Before any design work, the plan was reviewed by working concrete cases
+through it and recomputing its budgets, and every fault below was shown with
+its failing case. The specification carries each fix. Later changes to the
+architecture get the same review, and rows A1 and A2 are the first two.
+
+Test names in the last column are runs of the top-level testbench (workload,
+latency, ordering, np_starvation, cut_through, errors, ring, reset_lone,
+reset_min and reset_sweep), followed by the scenario within the run. Rows S1
+to S6, A1 and A2 were found by reading the plan and the requirements, and the
+test column names what must pass, not what has passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Back-to-back 64-byte posted writes use 1.6 data credits per tx cycle,
+       but Gray counts that move one code per cycle return at most one. The
+       stream settles at 62.5% of beats, and emulated infinite credits run out
+       after about 3.4 us.
+     - high
+     - The counts may move by any amount. They are captured on ``tx_clk``,
+       converted to binary and passed to the core as a held word with a
+       toggle handshake.
+     - workload, limits stepping several codes per cycle over a long stream,
+       ``tx_beat_pct`` at 100
+   * - R2
+     - Back-to-back 68-byte completions with 3-dword headers are 2.5 beats
+       each but need three payload row reads (2.67 ns against 2.5 ns), so the
+       stream reaches 93.75%.
+     - high
+     - Header row 2s+1 holds a payload tail of one to four dwords.
+     - workload, 64, 68 and 100-byte payloads with both header sizes
+   * - R3
+     - Two 4 KB or four 2 KB posted writes below their thresholds fill the 64
+       posted cells with no tail, and no cell is ever released.
+     - high
+     - The largest payload is 512 bytes, checked at ingress. Allocation
+       reserves all of a TLP's cells, and the head waits until they fit.
+     - cut_through, four 512-byte posted writes started together on four
+       channels, all delivered. errors, a 1 KB write discarded as malformed.
+   * - R4
+     - With the host at 16 GB/s and an x4 Gen5 source the threshold is zero,
+       but the read engine reads at 36 GB/s and reaches unwritten rows, so
+       every such TLP is nullified and sent again.
+     - high
+     - Cut-through reads are paced at the host rate by a token bucket, and the
+       threshold adds one row.
+     - cut_through, several host and source rates, no nullified TLP and
+       ``UNDERRUN_COUNT`` at 0
+   * - R5
+     - While TLP A of channel 0 still leaves the pins, the read engine already
+       reads TLP B of channel 1. Channel 0 keeps the write priority, B's
+       source falls to 6.6 GB/s and B is nullified.
+     - medium
+     - The channel whose TLP is being read wins its bank's write arbitration.
+     - cut_through, four-channel posted stress with 512-byte writes,
+       ``UNDERRUN_COUNT`` at 0
+   * - R6
+     - With the host's non-posted header credits exhausted, reads take every
+       tracker slot, and posted writes and completions stall behind them.
+     - medium
+     - Non-posted TLPs use only slots 0 to 7 and the non-posted store, two
+       entries per channel, offered under ``xbar_np_ready`` (S1).
+     - np_starvation, posted writes and completions keep flowing
+   * - R7
+     - A lone core reset in mid-TLP leaves an open TLP on the lanes and
+       restarts the consumed counts at zero against cumulative limits. A lone
+       tx reset leaks the credits of the flushed TLPs.
+     - high
+     - After a reset the consumed counts are reloaded from the delivered
+       counts. An open TLP is ended with nullify when the FIFO is reset under
+       it. A lone tx reset zeroes both counts and waits for a fresh credit
+       word.
+     - reset_lone, each reset alone in mid-traffic and an access in the first
+       cycle after it, with the credit model checking every start.
+       reset_min, the same at minimum length.
+   * - R8
+     - ``xbar_tready`` high as core reset asserts retires a beat that the
+       cleared port register drops, and the next beat is decoded as a header.
+       The tx FIFO shows free space while held in reset.
+     - high
+     - ``xbar_tready`` is cleared through ``rst_early``, so it is low in the
+       first cycle that the reset acts. The FIFO reads as full while either
+       side is in reset.
+     - reset_sweep, core reset asserted in each cycle of a TLP on every
+       channel, with the crossbar model checking that no accepted beat is
+       lost
+   * - R9
+     - The plan's 120 um by 180 um outline gives 55% to 59% before the scan
+       swap, which adds 0.073 um2 a flop (5 to 6 points).
+     - medium
+     - The floorplan script computes the core from the area after the swap,
+       the taps and the macros, at 53% and 1.5:1.
+     - floorplan check script, utilization at the first placement
+   * - R10
+     - A gated register in the south-west corner is about 245 um from the
+       ``core_clk`` pin, and with RVT clock cells its insertion at SS is about
+       385 ps, over the 350 ps cap.
+     - medium
+     - The root mux sits at the pin, and the tree, mux and clock gates use LVT
+       cells within a 335 ps stage budget.
+     - insertion delay at SS on the first clock tree
+   * - S1
+     - One shared ``xbar_np_ready`` let non-posted TLPs block the channels and
+       deadlock the port. With registered ready and valid, 12 reads can
+       transfer against 8 entries, and a read without an entry holds its
+       channel with the posted writes behind it.
+     - high
+     - One ``xbar_np_ready`` per channel. Each channel owns two non-posted
+       entries with their slots, and the crossbar offers a non-posted TLP only
+       while its channel's bit is high.
+     - np_starvation, all four channels offering reads as fast as their bits
+       allow with no non-posted header credits, while posted writes and
+       completions on the same channels keep flowing
+   * - S2
+     - Two TLPs of one drive on different channels could be reordered before
+       they got an age. With the posted bank full, the earlier large write
+       waits for cells while the later small write needs none.
+     - high
+     - Descriptors are allocated in arrival order per source, from a queue of
+       channel numbers per source recorded at the port.
+     - ordering, one drive's writes on two channels with the posted bank
+       full, a 512-byte write then a 4-dword write, delivered in order
+   * - S3
+     - After a lone core reset, ingress decoded the rest of an interrupted TLP
+       as a header.
+     - high
+     - ``xbar_tfirst`` marks first beats, and after a core reset each channel
+       discards beats until one carries it.
+     - reset_sweep, core reset in each beat of a multi-beat TLP, the rest
+       discarded and the next TLP delivered
+   * - S4
+     - After a lone tx reset, the read engine sent the rest of a TLP without
+       its header, and the credit count could wrap.
+     - high
+     - The open read is aborted and the aligner cleared. The TLP being read
+       and the one selected return to the scheduler, which reloads its counts
+       from a fresh credit word.
+     - reset_lone, tx reset in mid-TLP with another TLP selected, both sent
+       again from their headers, credit model checking every start
+   * - S5
+     - Asynchronous reset assertion reached live synchronous logic in the
+       other domain.
+     - high
+     - Two plain flops follow every reset synchronizer, and all functional
+       logic, the ``xbar_tready`` gating included, uses only the registered
+       reset.
+     - reset_sweep, each reset asserted in each cycle of a transfer between
+       clocks. The sign-off crossing check covers the structure.
+   * - S6
+     - One tx FIFO entry held one TLP's credit cost, but up to three TLPs can
+       end in one beat, so the delivered counts fell short.
+     - high
+     - Each entry stores, by class, the credit totals of every TLP that ends
+       in it without nullify.
+     - reset_lone, a stream of short TLPs ending three to a beat and then a
+       lone core reset, credit model checking every start after the reload
+   * - A1
+     - A cut-through TLP is filled at the paced host rate while the lanes
+       drain it at one beat per cycle between ``crd_hold`` pauses. If the
+       lanes take its first entry at once, one late FIFO write leaves a beat
+       inside the TLP without data.
+     - high
+     - The entry holding a TLP's first dword, but not its last, is read only
+       when three entries are readable or a later one holds the last dword.
+       It cannot wait forever, because reads go on while the FIFO has room,
+       and an unwritten row ends the TLP with its nullify dword.
+     - cut_through, cut-through TLPs at ``HOST_RATE`` with ``crd_hold``
+       pulsing and no gap inside any TLP. latency, a one-beat TLP within
+       the bound.
+   * - A2
+     - TLP A of drive 0 underruns and restarts. The later write B of drive 0
+       was already selected into the next register, since A had started, and
+       would leave before A's resend.
+     - high
+     - The next-register TLP is returned with its give-back, so it waits for
+       the restarted TLP again.
+     - cut_through, drive 0 stalled in mid-TLP with its next write selected,
+       delivered after the resent TLP

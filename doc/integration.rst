@@ -1,0 +1,237 @@
+Integration notes
+=================
+
+Dongting-egress is placed between the switch crossbar, which feeds it on the
+west edge, and the host link controller macro, which it feeds on the east
+edge. The register ring and ``core_clk`` come in at the north edge. What the
+ports do is given in the Interface page, and this page collects the rules that
+chip integration must keep. Measured figures are not given here, because they
+come with the run records.
+
+Ports by edge
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 50 18
+
+   * - edge
+     - interface
+     - ports
+     - clock
+   * - west
+     - crossbar write channels, channel 0 in the north
+     - ``xbar_tvalid[3:0]``, ``xbar_tready[3:0]``, ``xbar_tfirst[3:0]``,
+       ``xbar_tdata[1023:0]``, ``xbar_tkeep[31:0]``, ``xbar_tlast[3:0]``,
+       ``xbar_tsrc[11:0]``, ``xbar_tclass[7:0]``, ``xbar_terr[3:0]``,
+       ``xbar_np_ready[3:0]``
+     - ``core_clk``
+   * - east
+     - transmit lanes, lane 0 in the north
+     - ``tx_data[255:0]``, ``tx_ctl[31:0]``, ``fwd_clk[7:0]``
+     - ``fwd_clk[i]``
+   * - east
+     - host credits and hold
+     - ``crd_ph``, ``crd_pd``, ``crd_nph``, ``crd_npd``, ``crd_cplh``,
+       ``crd_cpld``, ``crd_hold``
+     - ``tx_clk``
+   * - east
+     - tx clock and reset
+     - ``tx_clk``, ``tx_rst_n``
+     -
+   * - north
+     - register ring
+     - ``ring_in_valid``, ``ring_in_word[63:0]``, ``ring_out_valid``,
+       ``ring_out_word[63:0]``
+     - ``ring_clk``
+   * - north
+     - clocks and resets
+     - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
+       ``scan_clk``
+     -
+   * - north
+     - scan
+     - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``scan_clk``
+
+The block is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on
+each output.
+
+Clocks
+------
+
+``core_clk`` (1.125 GHz) comes from the switch core PLL, ``tx_clk`` (1.0 GHz)
+from the link controller, and ``ring_clk`` (100 MHz) from the ring. They are
+asynchronous to one another, and the block needs no phase relation between
+them. ``scan_clk`` (100 MHz) is used for shift only.
+
+Insertion delay is at most 350 ps on ``core_clk``, to match the crossbar and
+drive-port blocks, and at most 350 ps from ``tx_clk`` to the lane launch
+registers, which the controller's round-trip FIFO is sized for. Skew is at
+most 80 ps in each domain.
+
+The port budgets count from the mean clock arrival at the block's port
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``xbar_*``
+     - ``core_clk``
+     - 400 ps
+     - 450 ps
+   * - ``crd_*``
+     - ``tx_clk``
+     - 450 ps
+     -
+   * - ``ring_*``
+     - ``ring_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``tx_data``, ``tx_ctl`` of lane i
+     - ``fwd_clk[i]``
+     -
+     - within 40 ps of the clock edge at the pins
+
+Resets
+------
+
+The effect of each reset and its minimum length are given in the Interface
+page, section Resets. For integration the rules are these.
+
+* Each reset is active low and may assert at any time, in any order and
+  overlapping the others. No sequence between them is needed.
+* A reset acts on clock edges, so its domain's clock must run for the whole
+  minimum length. At power-up all three resets are asserted together with
+  their clocks running.
+* While ``core_rst_n`` acts, ``xbar_tready`` and ``xbar_np_ready`` are low.
+  After it, each channel discards beats until one carries ``xbar_tfirst``,
+  so the crossbar need not be reset with the block.
+* While ``tx_rst_n`` acts, the lanes and ``fwd_clk`` are held low. The
+  controller must restart its flow control with it, because the block's
+  delivered counts and credit limits return to zero.
+
+Crossbar rules
+--------------
+
+* Every TLP begins with a beat that has ``xbar_tfirst`` set and ends with a
+  beat that has ``xbar_tlast`` set, and all its beats use one channel. A
+  one-beat TLP has both.
+* Every beat but the last has all eight dword enables of ``xbar_tkeep`` set.
+  The last beat enables dwords 0 to k-1 only. Any other pattern is a tail
+  error and the TLP is dropped or nullified.
+* ``xbar_tsrc`` and ``xbar_tclass`` are read on the first beat, ``xbar_terr``
+  on the last.
+* The first beat of a non-posted TLP may be offered on channel i only in a
+  cycle in which ``xbar_np_ready[i]`` is 1. Each channel has two non-posted
+  entries, and the bit drops in the cycle after the edge that took the first
+  beat into the last free one. A crossbar that breaks this rule will see the
+  channel stall until an entry is freed, and the posted writes and
+  completions behind it stall too.
+* A payload longer than 512 bytes, or 32 bytes for a non-posted TLP, is
+  malformed and discarded.
+* One drive's TLPs may be spread over several channels. The block takes their
+  order from the edges that took their first beats, with the lower channel
+  first at the same edge, so the crossbar must present each drive's first
+  beats in the drive's order under that rule.
+
+Controller rules
+----------------
+
+* A beat with any valid dword leaves at ``tx_clk`` edge u only if
+  ``crd_hold`` was 0 at edge u-2. At most two beats follow a rise of
+  ``crd_hold``, and the controller's round-trip FIFO must absorb them
+  together with the ``tx_clk`` insertion delay.
+* TLPs are packed back to back at dword granularity, and no beat inside a TLP
+  is empty unless ``crd_hold`` withheld it. The controller can therefore send
+  a TLP as it arrives.
+* A last dword with nullify set ends a nullified TLP, which the controller
+  sends with an inverted LCRC and EDB.
+* The ``crd_*`` counts are Gray-coded cumulative limits on ``tx_clk`` and may
+  move by any number of credits in a cycle. The block compares modulo the
+  field size (256 for headers, 4096 for data), so each limit must stay less
+  than the field size ahead of what the block has consumed. The PCIe rule of
+  half the field satisfies this.
+* Lane i is launched on the rising edge of ``fwd_clk[i]``, edge-aligned with
+  it at the pins, and must be sampled on the falling edge. Every bit of a lane
+  arrives within 40 ps of its clock edge at SS and FF, and the eight forwarded
+  clocks arrive within 120 ps of one another.
+
+The hand-off carries a per-lane skew table at SS and at FF, filled in from
+the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - lane
+     - 0 to 7
+   * - corner
+     - SS or FF
+   * - clock arrival
+     - ``fwd_clk[i]`` at its pin, from the ``tx_clk`` pin
+   * - earliest bit
+     - earliest of the 36 lane bits at the pins, against ``fwd_clk[i]``
+   * - latest bit
+     - latest of the 36 lane bits at the pins, against ``fwd_clk[i]``
+
+Register ring
+-------------
+
+The node id is 6'h11. Every word passes the block with two ``ring_clk``
+cycles of latency, whether it is answered or not, and the ring protocol is in
+the Interface page, section Register ring.
+
+Scan
+----
+
+The scan ports are ``scan_clk``, ``scan_mode``, ``scan_en``,
+``scan_in[15:0]`` and ``scan_out[15:0]``. In functional mode ``scan_mode``
+and ``scan_en`` are both 0. In shift mode both are 1, and every register
+shifts on ``scan_clk`` through the root clock muxes. Capture is not a timed
+mode. The 16 chains each lie in one clock domain and invert, because the scan
+flops have only an inverted output. The flow's scan report gives each chain's
+domain, length, order and polarity, which the chip test program needs.
+
+Supply
+------
+
+The supply pins are the ``VDD`` and ``VSS`` straps on M8 and M9, and the chip
+grid connects to them there. The block routes its signals on M1 to M7. Its
+static IR drop is held within 2.5% per rail from its own supply pins, with
+1.5 mW per SRAM. The chip's grid adds its own drop on top, so the chip budget
+must leave room for the block's share.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the final routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - full layout
+   * - LEF
+     - abstract with the signal pins, the M8 and M9 supply pins and the
+       obstructions
+   * - Liberty
+     - timing model of the block at the sign-off corners
+   * - netlist
+     - final Verilog netlist with the scan chains
+   * - SPEF
+     - extracted parasitics of the final layout
+   * - SDC
+     - constraints for the ``func`` and ``shift`` modes
+
+The hand-off also gives the per-lane skew table and the first-beat latency
+measured by the testbench. The ten SRAMs have a typical-only Liberty model
+(218 ps read), which the flow derates by 10%. Every figure that rests on it
+is an estimate.

@@ -1,0 +1,938 @@
+Specification
+=============
+
+Dongting-egress is the egress port toward the host in the NVMe fanout switch.
+It takes TLPs from four crossbar write channels, keeps their payload in SRAM
+as linked 64-byte cells, and starts each one toward the host link controller
+once host credits cover all of it and enough of it is buffered that the
+transmit stream cannot run dry. A TLP that starts before its tail has arrived
+is cut through, and every other TLP is stored and forwarded. The block is one
+flat ASAP7 design of about 50,000 placed cells with ten ``fakeregfile_128x64``
+two-port SRAMs, and its top module is ``dongting_egress``.
+
+Everything that can be seen at the ports and in the registers is given in the
+Interface page, and we do not repeat it here. This page says how the block is
+built and derives its sizes and margins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 48
+
+   * - clock
+     - frequency
+     - source
+     - logic
+   * - ``core_clk``
+     - 1.125 GHz
+     - switch core PLL, north edge
+     - ingress, buffer manager, tracker, scheduler, read engine, aligner,
+       write side of the tx FIFO
+   * - ``tx_clk``
+     - 1.0 GHz
+     - host link controller, east edge
+     - read side of the tx FIFO, credit capture, lane launch
+   * - ``fwd_clk[7:0]``
+     - 1.0 GHz
+     - gated from ``tx_clk``, one per lane
+     - none (outputs)
+   * - ``ring_clk``
+     - 100 MHz
+     - north edge
+     - ring node registers
+   * - ``scan_clk``
+     - 100 MHz
+     - north edge
+     - every register, in shift mode only
+
+The three functional clocks are asynchronous to one another.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset port. A reset reaches every domain
+that uses it through a ``reset_sync`` in that domain. Two ``DFFASRHQNx1``
+cells assert asynchronously and release on the clock, and two plain flops
+follow them. Functional logic uses only the second flop's output (``rst``),
+synchronously, so both assertion and release reach it on clock edges. No
+other register has an asynchronous reset, because ASAP7 has no scan flop with
+one, and the synchronizer cells stay off the scan chains. The first plain flop (``rst_early``) leads ``rst`` by one
+cycle. It clears the ``xbar_tready`` registers and the ring's valid registers
+one edge early, so that those ports are idle in the first cycle in which
+``rst`` acts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset port
+     - synchronizer in core
+     - in tx
+     - in ring
+   * - ``core_rst_n``
+     - ``u_core_reset``
+     - ``u_core_reset_in_tx``
+     - ``u_core_reset_in_ring``
+   * - ``tx_rst_n``
+     - ``u_tx_reset_in_core``
+     - ``u_tx_reset``
+     -
+   * - ``ring_rst_n``
+     - ``u_ring_reset_in_core``
+     -
+     - ``u_ring_reset``
+
+A crossing is held in reset while either of its sides is. The halves of the
+tx FIFO, of the credit word and of the two ring handshakes therefore return
+to their reset state together, and none of them can be left waiting for a
+toggle that the other half has forgotten.
+
+The minimum lengths in the Interface page, section Resets, come from the
+slowest clock that each reset must reach. A ``reset_sync`` raises ``rst`` at
+the second edge of its clock after the port falls, and a toggle that was in
+flight is gone two receiving edges after its sender was cleared. For
+``core_rst_n`` the slowest clock is ``ring_clk``. The ring side raises its
+reset within two ring cycles (20 ns), while the core side leaves reset a few
+core cycles after the port rises. The port must therefore stay low for about
+two ring cycles, so that both halves of the configuration and counter
+handshakes are in reset together and the ring side's cleared toggles have
+passed the core's synchronizers. Four ring cycles (40 ns) give twice that.
+``ring_rst_n`` reaches the same two clocks and has the same length.
+``tx_rst_n`` reaches only ``tx_clk`` and ``core_clk``, where the FIFO pointers
+and the credit word are cleared and drained within about four tx cycles, so
+sixteen tx cycles leave a wide margin.
+
+Modes
+~~~~~
+
+In functional mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are
+1, the clock muxes at the roots of the core, tx and ring trees select
+``scan_clk``, and the 16 chains shift. Capture is not a timed mode.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - unit
+     - count
+     - clock
+     - function
+   * - ``ingress_channel``
+     - 4
+     - core
+     - port register, registered ``xbar_tready`` and ``xbar_np_ready``,
+       header decode and checks, payload realignment, staging FIFO
+   * - ``tlp_tracker``
+     - 1
+     - core
+     - per-source arrival queues, allocation, ``TLP_SLOTS`` descriptors, age
+       matrix, drop of failed TLPs
+   * - ``buffer_manager``
+     - 1
+     - core
+     - the ten macros, write arbitration, cell free lists, reservation and
+       links, non-posted store, cell release
+   * - ``start_scheduler``
+     - 1
+     - core
+     - eligibility, oldest-eligible selection, consumed credit counts
+   * - ``read_engine``
+     - 1
+     - core
+     - next register, fragment reads along the cell chain, pacing, nullify,
+       restart, give-back and release
+   * - ``dword_aligner``
+     - 1
+     - core
+     - packs fragments into 256-bit beats with the lane control bits and the
+       credit totals
+   * - ``tx_fifo``
+     - 1
+     - core to tx
+     - 8 entries in flops, Gray pointers, start rule
+   * - ``lane_launch``
+     - 1
+     - tx
+     - hold capture, lane and launch registers, delivered counts, forwarded
+       clock gates
+   * - ``credit_sync``
+     - 1
+     - tx to core
+     - capture of the six Gray limits and transfer of limits and delivered
+       counts as a held word
+   * - ``ring_node``
+     - 1
+     - ring
+     - ring protocol, rate and margin registers, rate factors, counters and
+       their snapshot
+
+Ingress channel
+~~~~~~~~~~~~~~~
+
+The port register takes a beat at every edge where ``xbar_tvalid`` and
+``xbar_tready`` are both high (E0). A first beat also pulses ``arrival_valid``
+with its source toward the tracker at that edge. In the next cycle the header
+is decoded and checked, the payload is shifted so that its first dword lands
+at offset 0 of a cell row, and the result is written into the staging FIFO
+(E1). An empty FIFO is bypassed, so the entry written at E1 is the head in
+the following cycle. Each TLP leaves a head entry, which carries its header
+and waits for a descriptor, and then its rows, which wait for their bank. A
+short tail of one to four dwords is flagged for the header bank. A row with
+no dword enabled carries only the last or error status. ``xbar_tready`` is
+registered and drops early enough that staging never overflows, bearing in
+mind that a last beat can push two rows.
+
+``xbar_np_ready`` is registered and stays high while the channel has a free
+non-posted entry after the current edge. The entries in use are the
+non-posted first beats taken at the port less the ``np_entry_freed`` pulses,
+and a malformed non-posted TLP takes none.
+
+TLP tracker
+~~~~~~~~~~~
+
+The tracker keeps, for every source, a queue of the channels that took that
+source's first beats, in arrival order. Beats taken at the same edge are
+queued lower channel first. A head is allocated only when its channel is at
+the front of its source's queue, so allocation follows arrival within each
+source, and allocation order is the age order.
+
+Allocation is decided combinationally in cycle 2, for one channel per cycle,
+round-robin among the heads that may go. It needs the first configuration
+copy since reset (``config_valid``), the queue front, a free slot of the right
+kind and, for a posted TLP or a completion, enough unreserved cells. At E2 the
+descriptor is written, the header write and the cell reservation are passed
+to the buffer manager, and the threshold is computed and stored. A descriptor
+holds the class, source, header size, payload length, data credits, first
+cell, rows written, total rows, tail seen, error, threshold, started and
+store-and-forward bits. The age matrix is updated at the same edge. The new
+slot's row is set to the slots that are valid now, and its column is cleared,
+so ``slot_older[s][j]`` is 1 when slot j was allocated before slot s.
+
+Rows written, tail seen, error and the first cell are updated at the edge
+that loads the bank write registers. The tracker marks a slot started at the
+scheduler's start (E4), and handles the read engine's finish kinds as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finish
+     - slot
+     - cells
+   * - ``SENT``
+     - freed
+     - released by the read engine
+   * - ``RESTART``
+     - started cleared, store and forward set
+     - kept
+   * - ``DROP``
+     - freed
+     - released by the read engine
+   * - ``RETURN``
+     - started cleared
+     - kept
+
+Buffer manager
+~~~~~~~~~~~~~~
+
+Each bank takes one write per cycle. The requests are the four channels' head
+rows and, in the header bank, the allocation's header write, which has
+priority. Channels are served round-robin, except that the channel whose row
+belongs to the TLP being read wins its bank (R5). Non-posted rows go to the
+non-posted store in flops and never conflict.
+
+Each payload bank has a free list of its 64 cells, a link table and a count of
+unreserved free cells. An allocation reserves all of its TLP's cells at once.
+Each row with an even index then pops one cell, which is sure to be there, and
+links it after the TLP's previous cell, and the next odd row uses the second
+half of the same cell. Reads come straight from the read engine's address
+registers, and both payload banks may see the same address, with only the
+named bank enabled. The release queue takes one request per cycle (the read
+engine first, then the tracker's drops) and frees one cell per cycle by
+following the links.
+
+Start scheduler
+~~~~~~~~~~~~~~~
+
+At E3 the scheduler registers, for every slot, whether it is valid, not
+started, ready, covered by credits and free of ordering constraints. A slot is
+ready when its tail has been seen, or when its rows written reach its
+threshold and it is not in store-and-forward mode. A non-posted TLP and a TLP
+without payload are ready only at their tail. The ordering test looks for an
+older, valid, unstarted slot of the same source whose class is posted or equal
+to this slot's class, which is the table in the Interface page, section
+Ordering and selection.
+
+In cycle 4 the oldest eligible slot is selected, when the read engine's next
+register is free and no start was made in the previous cycle. The start and
+the credit consumption are registered at E4.
+
+Read engine
+~~~~~~~~~~~
+
+A start loads the next register. The current TLP is read in fragments, at
+most one per cycle, with the addresses registered at the macro pins (E5) and
+the fragment described to the aligner one cycle later (E6).
+
+#. The first fragment holds header row 2s and payload row 0, or the
+   non-posted store entry, in the same cycle.
+#. Middle fragments read payload rows 1 to R-1 along the cell chain, with a
+   link lookup whenever the row index becomes even.
+#. The tail row 2s+1 goes with the last payload row, or alone when the TLP
+   has no payload row.
+
+Before each payload or tail read the engine checks the descriptor. An error
+ends the TLP with nullify. A row that is not yet written, while the tail has
+not been seen, is an underrun. Otherwise a cut-through TLP waits for pacing
+tokens, and every TLP waits until the fragment fits in the aligner. The engine
+counts the aligner's free places (``ALIGNER_DWORDS``, 32) and adds back
+``aligner_drained`` every cycle. 32 places hold two fragments of at most 12
+dwords between issue and the aligner, plus the dwords carried over from the
+last beat.
+
+After the last fragment the engine reports ``SENT``, releases the cells and
+counts the TLP. It marks the last fragment as the end of the stream when no
+other TLP waits in the next register, so the aligner can flush a partial
+beat. ``reading_valid`` and ``reading_slot`` name the TLP being read for the
+write priority.
+
+Dword aligner
+~~~~~~~~~~~~~
+
+In each cycle with a fragment, the aligner lines up its header dwords, its
+payload dwords from the posted bank, the completion bank or the non-posted
+store, its tail dwords, or its single nullify dword, each with its valid,
+first, last and nullify flags. It appends them to its buffer and writes a full
+beat into the FIFO at E7 whenever it holds eight dwords and the FIFO has room.
+A partial beat is written only at the end of the stream, with the valid dwords
+in lanes 0 upward, so a TLP never has a gap inside it.
+
+Each FIFO entry also carries the credit totals, by class, of every TLP whose
+last dword is in that beat without nullify. The aligner keeps a queue of end
+records (class, data credits, nullified) in TLP order and pops one per last
+dword. Up to three TLPs can end in one beat, because the tail of one TLP and
+two three-dword TLPs fill seven lanes, and three whole TLPs need nine (S6).
+
+tx FIFO
+~~~~~~~
+
+The FIFO holds eight entries of 256 data bits, 32 control bits and the credit
+totals in flops, with one clock gate per entry. It is written on
+``core_clk`` and read on ``tx_clk``. Both pointers are 4-bit Gray codes with
+two-stage synchronizers, and an entry is read only after the synchronized
+write pointer covers it. The write side reads as full while either reset is
+seen in the core.
+
+A head entry that holds a TLP's first dword, but not its last, is read only
+when three entries are readable or a later readable entry holds the TLP's last
+dword. A cut-through TLP drains from the FIFO at the lane rate between
+``crd_hold`` pauses while it is filled at the paced rate, and the three
+entries keep it from running dry (A1). Every other head entry is read as soon
+as it is readable.
+
+Eight entries are enough for full rate. A read reaches the writer through the
+pointer synchronizer within about three ``core_clk`` cycles (2.7 ns), in which
+the lanes take at most three beats, and the start rule needs three more.
+
+Lane launch
+~~~~~~~~~~~
+
+``crd_hold`` is registered at every tx edge. The FIFO is read into the lane
+registers (T2) when its head may start, the registered hold is low and no
+nullify beat is pending. The launch registers at the pins (T3) take the lane
+registers at the next edge, and ``tx_data`` and ``tx_ctl`` come straight from
+them. A beat that leaves at edge u therefore needed ``crd_hold`` low at edge
+u-2. When a beat leaves, its credit totals are added to the six delivered
+counts.
+
+The forwarded clocks leave through ``lane_clock[lane].forward_gate``. Its
+enable is a register that is 0 while the tx reset is asserted, so
+``fwd_clk`` is held low in reset.
+
+Credit sync
+~~~~~~~~~~~
+
+The tx half registers the six ``crd_*`` counts, converts them from Gray to
+binary and registers the limits. On each request toggle from the core it
+loads a held word of the limits and the delivered counts and toggles its
+acknowledge. On each acknowledge the core half loads the word, pulses
+``credit_word_valid`` and toggles the request again at once. One round trip
+is about two tx cycles and two core cycles of synchronizer plus a phase on
+each side, about 6 ns, and the word is renewed at that rate.
+
+Ring node
+~~~~~~~~~
+
+Every ring word leaves two ``ring_clk`` cycles after it arrives. Requests for
+node 6'h11 are answered in place. ``SRC_RATE``, ``MARGIN`` and ``HOST_RATE``
+live in the ring domain and are reset only by ``ring_rst_n``. After any rate
+write the ring side recomputes the eight rate factors with a small sequential
+divider, and sends the whole copy (rate factors, margins and ``host_pace``) to
+the core as a held word with a toggle handshake. The copy must arrive within
+100 ring cycles of the write. The core side counts events per source and
+sends a snapshot of all counters to the ring side at least every 40 ring
+cycles, and ring reads return the snapshot.
+
+Special cases
+~~~~~~~~~~~~~
+
+Malformed TLP
+   The first beat fails the type, class or length check. The TLP is taken and
+   discarded. Its head still passes through its source's arrival queue, is
+   taken without a slot, and is counted.
+
+Tail error before the start
+   The last beat carries ``xbar_terr``, the wrong dword count or broken
+   enables. The slot is dropped as soon as it is unstarted, has seen its tail
+   with an error and is not being started in that cycle. Its cells are freed
+   and a non-posted entry is returned to its channel.
+
+Tail error after the start
+   The read engine finds the error before its next payload or tail read. It
+   sends one zero dword with last and nullify, gives the credits back,
+   releases the cells and reports ``DROP``.
+
+Underrun
+   A cut-through TLP reaches a row that is not written. The engine ends it
+   with nullify, gives back its credits and reports ``RESTART``, which keeps
+   its cells and marks it store and forward. The TLP in the next register is
+   returned with its give-back too, because it could belong to the same
+   source and would otherwise pass the restarted TLP (A2). The restarted TLP
+   keeps its age and starts again once its tail has arrived.
+
+Non-posted TLP against the rule
+   When both entries of a channel are taken, a further non-posted head waits
+   in staging until one is freed. This only happens when the crossbar breaks
+   the ``xbar_np_ready`` rule.
+
+Lone core reset
+   Every TLP in the core is lost, and the tx FIFO is emptied from both sides.
+   If a TLP is open on the lanes, ``lane_launch`` closes it with one beat whose
+   lane 0 carries a zero dword with valid, last and nullify. The delivered
+   counts and the ring registers are kept. After the reset each channel
+   discards beats until one carries ``xbar_tfirst`` (S3), nothing is
+   allocated before a fresh configuration copy, and nothing starts before a
+   fresh credit word.
+
+Lone tx reset
+   The lanes, limits and delivered counts go to 0. The read engine aborts its
+   read, drops the fragments in flight and returns the TLP being read and the
+   one in the next register, without give-back, because the counts are
+   reloaded anyway (S4). The aligner and the FIFO are cleared. The scheduler
+   holds its consumed counts at 0 until a credit word arrives that was taken
+   after the reset.
+
+Lone ring reset
+   The ring registers return to their reset values. The core keeps its old
+   copy and ``config_valid`` stays 1, so traffic goes on, and a fresh copy
+   follows the reset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - instances
+     - rows
+     - content
+   * - posted
+     - ``posted_bank[0..3].ram``
+     - 128 x 256 bits
+     - posted payload, 64 cells
+   * - completion
+     - ``completion_bank[0..3].ram``
+     - 128 x 256 bits
+     - completion payload, 64 cells
+   * - header
+     - ``header_bank[0..1].ram``
+     - 128 x 128 bits
+     - headers of every class and short payload tails
+   * - non-posted store
+     - flops
+     - 8 x 256 bits
+     - non-posted payload, one entry per non-posted slot
+
+The macro is ``fakeregfile_128x64``, 8.36 um by 33.6 um, with all 210 pins on
+one M4 edge (the west edge in R0) and both ports on ``core_clk``. Its write
+mask is per bit and is built from the dword enables. It reads 218 ps after
+the clock edge in its typical-only model, so that figure and all that rest on
+it are estimates.
+
+Macro m of a payload bank holds dwords 2m and 2m+1 of a 256-bit row, and
+macro m of the header bank holds dwords 2m and 2m+1 of a 128-bit row. A cell is
+two rows (64 bytes), so each payload bank holds 64 cells (4 KB), and the row
+address is the 6-bit cell number followed by the half.
+
+A TLP of P payload dwords uses R payload rows and a tail of t dwords:
+
+.. code-block:: text
+
+   R     = floor(P/8) + (1 if P mod 8 > 4)
+   t     = P mod 8       if P mod 8 is 1 to 4, else 0
+   cells = ceil(R/2)
+
+The tail goes to dwords 0 to t-1 of header row 2s+1, where s is the TLP's
+slot, and the header to dwords 0 to H-1 of row 2s. A last row of one to four
+dwords would cost a whole payload read for a few dwords, and that read is what
+made 68-byte completions miss full rate (R2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - P (dwords)
+     - R
+     - tail
+     - cells
+   * - 0
+     - 0
+     - 0
+     - 0
+   * - 4
+     - 0
+     - 4
+     - 0
+   * - 5
+     - 1
+     - 0
+     - 1
+   * - 16
+     - 2
+     - 0
+     - 1
+   * - 17
+     - 2
+     - 1
+     - 1
+   * - 21
+     - 3
+     - 0
+     - 2
+   * - 128
+     - 16
+     - 0
+     - 8
+
+``TLP_SLOTS`` is 32 by default and may be set from 24 to 48 after trial
+synthesis. Slots 0 to 7 are non-posted, channel c owning slots 2c and 2c+1,
+and their payload (at most 8 dwords) stays in the non-posted store. Slots 8
+and up serve posted TLPs and completions. A bank of 64 cells holds eight
+512-byte TLPs. Because every TLP reserves all its cells at allocation, a bank
+can never fill with TLPs that are waiting for their own rows (R3).
+
+Pipeline and latency
+--------------------
+
+E0 is the ``core_clk`` edge that takes a beat at the port, and Ek is the k-th
+core edge after it. T0 is the first ``tx_clk`` edge that samples the new
+write pointer. No stage may be added to this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - work
+   * - E0
+     - port register takes the beat
+   * - E1
+     - header decode and checks, payload realignment, staging entry (bypass
+       when empty)
+   * - E2
+     - allocation (decided in cycle 2), descriptor and threshold, header and
+       bank write registers, rows written and tail seen
+   * - E3
+     - SRAM write edge, eligibility registered
+   * - E4
+     - selection and credit consumption registered, started set, next
+       register loaded
+   * - E5
+     - read address registers at the macro pins
+   * - E6
+     - macros read (218 ps, estimate), fragment registers loaded
+   * - E7
+     - aligner compaction, rotation and merge, FIFO entry and Gray write
+       pointer
+   * - E8
+     - spare
+   * - T0, T1
+     - write pointer synchronizer
+   * - T2
+     - FIFO read into the lane registers
+   * - T3
+     - launch registers at the pins
+   * - T4
+     - spare, taken by the asynchronous phase
+
+The bound is 9 ``core_clk`` plus 5 ``tx_clk`` cycles, 12.999 ns, for a TLP
+whose start condition holds on arrival. Only a TLP that fits in one beat can
+meet that condition, because the first beat holds at most five payload dwords
+and every threshold is at least one full row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - cycles
+     - time (ns)
+   * - E0 to E7
+     - 7 core
+     - 6.222
+   * - E7 to T0, the asynchronous phase
+     - up to 1 tx, and 1 more (T4) when the first synchronizer flop resolves
+       late
+     - up to 2.000
+   * - T0 to T3
+     - 3 tx
+     - 3.000
+   * - arrival to launch edge
+     - 7 core + 5 tx
+     - up to 11.222
+   * - bound
+     - 9 core + 5 tx
+     - 12.999
+
+The two core cycles left over are E8 and the time from the launch edge to the
+pins, which is the ``tx_clk`` insertion (at most 350 ps) and the launch flops'
+clock-to-output. E8 is used by a posted TLP or completion of one to four
+payload dwords, because its header row and tail row are both in the header
+bank and are read in two cycles, so its beat is written at E8. In RTL
+simulation no synchronizer resolves late, and the arrival-to-launch time is
+9.2 ns to 10.2 ns, or 10.1 ns to 11.1 ns for such a TLP.
+
+At E6 the macros take 218 ps (estimate) of the 888.8 ps cycle. With the 10%
+derate on their typical view and 27 ps of setup uncertainty, about 620 ps
+remain for the aligner's compaction, rotation and merge, less the setup time
+of the FIFO entry flops (estimate).
+
+Throughput
+----------
+
+Back-to-back TLPs of 16 payload dwords and up, with either header size, must
+fill every lane of every beat. A TLP of P payload dwords and an H-dword header
+takes (H + P)/8 beats of 1 ns on the lanes, since TLPs are packed at dword
+granularity. The read engine needs R core cycles of 0.889 ns, one per payload
+row, with the header and the tail riding along. The tail row rule gives
+8R <= P + 3 for every P, because a last row of five to seven dwords is rounded
+up by at most three dwords and a shorter one goes into the tail row. With
+H >= 3 the reads never outnumber the beats, and each read is 12.5% shorter
+than a beat. The aligner writes at most one beat per core cycle, which has the
+same 12.5% in hand over the lanes.
+
+The selection loop allows one start every other core cycle, because the
+eligibility register does not yet show the previous start. Two core cycles
+(1.778 ns) are less than the 2.375 ns of the shortest TLP in scope (P = 16,
+3-dword header), so a start is always ready in time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - P (dwords)
+     - R
+     - core cycles
+     - core time (ns)
+     - lane time, 3DW (ns)
+     - lane time, 4DW (ns)
+   * - 16
+     - 2
+     - 2
+     - 1.778
+     - 2.375
+     - 2.500
+   * - 17
+     - 2
+     - 2
+     - 1.778
+     - 2.500
+     - 2.625
+   * - 20
+     - 2
+     - 2
+     - 1.778
+     - 2.875
+     - 3.000
+   * - 21
+     - 3
+     - 3
+     - 2.667
+     - 3.000
+     - 3.125
+   * - 24
+     - 3
+     - 3
+     - 2.667
+     - 3.375
+     - 3.500
+   * - 29
+     - 4
+     - 4
+     - 3.556
+     - 4.000
+     - 4.125
+   * - 128
+     - 16
+     - 16
+     - 14.222
+     - 16.375
+     - 16.500
+
+The tightest case is P = 8k+5 with a 3-dword header (P = 21 above), where
+reads and beats are equal in number and the core side has exactly the 12.5%
+of the clock ratio to spare. Without the tail row, P = 17 would need three
+reads (2.667 ns) for 2.5 beats.
+
+Credit accounting
+-----------------
+
+The block keeps three counts for each of the six host limits (header and data,
+for posted, non-posted and completion).
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - kept in
+     - changes
+   * - limit
+     - ``credit_sync``, copied to the core
+     - with every credit word, from the host's Gray count
+   * - consumed
+     - ``start_scheduler``
+     - plus the cost at each start (E4), minus the cost at each give-back
+   * - delivered
+     - ``lane_launch``
+     - plus the cost of each TLP whose last dword leaves without nullify (T3)
+
+A TLP costs one header credit and ceil(P/4) data credits, at most 32. The
+counts wrap at the field size (256 for headers, 4096 for data), and a TLP of
+class c may start when (limit - consumed) mod the field size covers its cost
+in both counts of c. Credits are given back when a started TLP is nullified
+(late error or underrun) and when the next-register TLP is returned after an
+underrun. At any time consumed minus delivered is the cost of the TLPs that
+have started and have been neither given back nor delivered.
+
+After a reset the scheduler starts nothing and holds its consumed counts at 0
+until the first credit word that arrives with both the core reset and the tx
+reset released. That word sets consumed to the delivered counts, and every
+word updates the limits. Give-backs while waiting are ignored. For example,
+after a lone core reset in mid-stream, the TLPs that fully left are in the
+delivered counts, an open TLP was closed with nullify and is not, and nothing
+else is in flight, so the reload is exact. After a tx reset both delivered
+and the limits are 0, and the returned TLPs start again from their headers
+with new credits.
+
+Threshold and pacing
+--------------------
+
+A cut-through TLP is read at the host rate h while its source writes at rate
+r. If it starts with B bytes buffered, the reader reaches byte x at time x/h
+and the writer at (x - B)/r, so it never overtakes when B >= x(1 - r/h) for
+every x up to the payload length L. The worst case is x = L, which gives
+B = L(h - r)/h, or L(h - r)/(32h) rows of 32 bytes.
+
+The ring side turns the rates into an 8-bit fraction per source, and the
+tracker computes the threshold in rows at allocation:
+
+.. code-block:: text
+
+   f   = 0                                  if r >= h
+       = min(255, floor(256 (h - r) / h))   otherwise
+   thr = ((4P * f + 8191) >> 13) + 1 + MARGIN[src]
+
+With L = 4P, the first term is ceil(L f / 8192), which is L(h - r)/h in rows,
+rounded down through f and then up to whole rows.
+
+For example, a drive at ``SRC_RATE`` 64 (16 GB/s) feeding the default
+``HOST_RATE`` of 128 (32 GB/s) has f = 128. A 512-byte write needs 8 + 1 + 1 =
+10 rows, so it starts when 320 of its 512 bytes are in. A drive at the host
+rate or faster has f = 0 and needs 1 + ``MARGIN`` rows. The largest threshold
+is 32 rows (f = 255, P = 128, ``MARGIN`` 15), more than the 16 rows that TLP
+has, and such a TLP simply waits for its tail. The stored threshold therefore
+needs six bits.
+
+Cut-through reads are paced by a token bucket in units of 1/256 byte. One
+``HOST_RATE`` unit is 0.25 GB/s, or 0.25/1.125 = 0.2222 bytes per core cycle,
+which is 56.89 tokens. We use ``host_pace = HOST_RATE * 57``, 0.2% faster than
+the host, because a reader slower than the host would let a cut-through TLP
+run dry on the lanes. The bucket gains ``host_pace`` every cycle and is capped
+at ``ROW_TOKENS`` (8192, one row). A payload row read of a cut-through TLP
+takes 8192 tokens, while header reads and reads of store-and-forward TLPs are
+free. At ``HOST_RATE`` 128 the bucket gains 7296 tokens a cycle, which gives
+a row every 1.12 core cycles, or 32.06 GB/s.
+
+The extra row covers the bucket, which can be full when the TLP starts and
+lets the reader run one row ahead of the paced line. The fast pace and the
+rounding of f each cost less than 2 bytes on a 512-byte payload, which the
+same row absorbs. ``MARGIN`` (1 after reset) covers the way the source
+delivers. Beats arrive whole and a row counts only when its last dword is in,
+and since the header shifts the payload by three or four dwords a row
+straddles two beats. A row can also wait a few cycles for its bank behind
+other channels until its TLP is being read. A source that delivers less
+evenly needs a larger ``MARGIN``.
+
+The write pipeline itself needs no margin. The read engine compares each row
+with the rows written, counted at E2 for a write at E3, and its own read is
+at E6 or later. If a source falls behind anyway, the TLP is nullified and
+resent as store and forward, which costs bandwidth but never data.
+
+Clock-domain crossings
+----------------------
+
+Every crossing bit passes through a ``sync_bit`` (two plain flops).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - crossing
+     - direction
+     - scheme
+   * - tx FIFO write pointer
+     - core to tx
+     - 4-bit Gray code, two-stage synchronizer
+   * - tx FIFO read pointer
+     - tx to core
+     - 4-bit Gray code, two-stage synchronizer
+   * - tx FIFO entries
+     - core to tx
+     - held in flops, read only once the synchronized write pointer covers
+       them
+   * - limits and delivered counts
+     - tx to core
+     - held word, request toggle from core, acknowledge toggle from tx,
+       renewed about every 6 ns
+   * - ring configuration copy
+     - ring to core
+     - held word with toggle request and acknowledge, sent after each change
+       and after reset
+   * - counter snapshot
+     - core to ring
+     - held word with toggle request and acknowledge, at least every 40 ring
+       cycles
+   * - resets
+     - each port into each domain that uses it
+     - asynchronous assertion, release on the clock, two plain flops
+
+A held word or FIFO entry is stable for at least two receiving cycles before
+it is used. The constraints therefore bound each crossing path to one
+``core_clk`` period, as a limit on skew between its bits, and check no hold.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as tall as it is wide. Its area is set
+for 53% utilization, counting cells, tap cells and macros against the core.
+The floorplan script computes it from the first synthesis. The cell area is
+raised by 0.073 um2 for each flop, the cost of the swap to a scan flop, and
+the ten macros add 10 x 8.36 x 33.6 = 2,809 um2. The core area is the sum
+divided by 0.53. The width is the square root of two thirds of the core
+area and the height is 1.5 times the width, both snapped to the placement
+grid. The
+run record of the first placement gives the resulting figures.
+
+Data flows from west to east. The four ingress channels stand along the west
+edge in channel order, channel 0 in the north, next to their pins. The posted
+bank is a row of four macros in the north half and the completion bank a row
+of four in the south half. Every macro is placed R0 or MY and never turned,
+because all its pins are on one M4 edge, and every pin edge faces an open
+channel with halos and soft blockages at its mouth. The header pair, the
+tracker and the scheduler sit between the two rows. The read engine and
+aligner sit at the centroid of the ten pin edges, since the 256-bit read path
+after each 218 ps read is the known timing risk. The tx FIFO and credit logic
+are east of them, the eight lanes' launch registers and forwarded clock gates
+stand along the east edge beside their pins (lane 0 in the north), and the
+ring node sits at the north edge. The first placement's congestion map and the
+read path's wire lengths decide whether the macro rows stay as rows or become
+facing pairs.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the north centre. Its root mux sits at the pin, and the
+tree is a trunk on M5 and M6 with leaf clusters, with the SRAM clock pins on
+the register tree. Insertion must stay within 350 ps and skew within 80 ps at
+SS. The farthest sink is a gated register in the south-west corner, half a
+width and a full height from the pin (about 245 um at the first area
+estimate), where RVT clock cells would take about 385 ps (R10). The tree, the
+root mux and the clock gates therefore use LVT cells, to this budget at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - delay at SS (ps)
+   * - root mux
+     - 40
+   * - trunk
+     - 190
+   * - clock gate
+     - 45
+   * - leaf buffer
+     - 60
+   * - total
+     - 335
+
+``tx_clk`` enters at the east centre with its root mux at the pin. Its branch
+to the lane launch registers must stay within 350 ps, because the
+controller's round-trip FIFO is sized for that, and its skew within 80 ps.
+
+Each forwarded clock leaves through its lane's clock gate and a matched output
+stage, next to its lane's launch registers. The lane's data and clock leave on
+the same ``tx_clk`` edge, so the skew at the pins is the difference of two
+short paths. We balance each lane by hand and measure it one corner at a time,
+to keep every bit within 40 ps of its forwarded clock at SS and FF and the
+eight forwarded clocks within 120 ps of one another.
+
+``ring_clk`` enters at the north edge and feeds only the ring node and the
+ring halves of its handshakes. In shift mode ``scan_clk`` reaches every tree
+through the root muxes.
+
+Power grid
+----------
+
+The cells sit on M1 and M2 rails, with straps on M5 and M6 and the macros on
+an M4 to M5 grid. The block's supply pins are straps on M8 and M9. Signals
+route on M1 to M7 only. Static IR drop must stay within 2.5% per rail, taking
+1.5 mW for each SRAM (15 mW for the ten), and the cells' share comes from the
+activity of the workload run. The IR run records the drop.
+
+Scan
+----
+
+Scan uses 16 chains, each inside one clock domain. After synthesis an OpenDB
+script swaps every functional flop to ``SDFHx*``, and the chains are stitched
+by location after global placement. The reset synchronizer cells are not on
+the chains. The explicit clock gates in the RTL take ``scan_en`` as their test
+enable, so every register shifts. The scan flops have only an inverted output,
+so the chains invert. The flow's scan report gives each chain's domain,
+order and polarity.
+
+Sign-off names
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - level and top module
+     - ``dongting_egress``
+   * - configuration
+     - ``signoff/dongting_egress.toml``, including the locked
+       ``signoff/dongting_egress.limits.toml``
+   * - modes
+     - ``func``, ``shift``
+   * - SDC clocks
+     - ``core_clk``, ``tx_clk``, ``fwd_clk0`` to ``fwd_clk7``, ``ring_clk``,
+       ``scan_clk``
+   * - port prefixes
+     - ``xbar_``, ``tx_``, ``crd_``, ``ring_``, ``scan_``
+   * - bench figures
+     - ``FIGURE tx_beat_pct`` from the workload run (goal
+       ``bench_tx_beat_pct``, at least 100), ``FIGURE first_beat_latency_ns``
+       from the latency run (goal ``bench_first_beat_latency_ns``, at most
+       12.999)
