@@ -540,6 +540,7 @@ module dongting_egress
   dword_aligner u_dword_aligner (
     .clk                  (core_clk_root),
     .rst                  (core_rst | tx_rst_in_core),
+    .scan_en              (scan_en),
     .frag_valid           (frag_valid),
     .frag_class           (frag_class),
     .frag_header_dwords   (frag_header_dwords),
@@ -604,6 +605,7 @@ module dongting_egress
 
   // host credits
   credit_sync u_credit_sync (
+    .scan_en           (scan_en),
     .tx_clk            (tx_clk_root),
     .tx_side_rst       (tx_rst | core_rst_in_tx),
     .crd_ph            (crd_ph),
@@ -622,8 +624,10 @@ module dongting_egress
 
   // register ring
   ring_node u_ring_node (
+    .scan_en          (scan_en),
     .ring_clk         (ring_clk_root),
     .ring_rst         (ring_rst),
+    .ring_rst_early   (ring_rst_early),
     .core_rst_in_ring (core_rst_in_ring),
     .ring_in_valid    (ring_in_valid),
     .ring_in_word     (ring_in_word),
