@@ -279,7 +279,8 @@ therefore send the TLP as it arrives.
 A TLP is sent as its header dwords, exactly as received, followed by its
 payload dwords. A nullified TLP is a prefix of its dwords, always including
 the whole header and always shorter than the TLP, followed by one extra dword of zero data with valid, last
-and nullify set. The controller sends it with an inverted LCRC and EDB, and the
+and nullify set. The one exception is a TLP cut by a core reset, whose prefix
+may end anywhere (see Resets). The controller sends it with an inverted LCRC and EDB, and the
 host discards it.
 
 Each lane is launched on the rising edge of ``fwd_clk[i]`` and edge-aligned
