@@ -120,7 +120,7 @@ Crossbar write channels
 Each channel is an AXI4-Stream interface. A beat moves at a rising edge of
 ``core_clk`` where ``xbar_tvalid[i]`` and ``xbar_tready[i]`` are both 1. Once
 the crossbar raises ``xbar_tvalid[i]`` it holds the beat unchanged until it
-moves. ``xbar_tready[i]`` does not depend on ``xbar_tvalid[i]``.
+moves. ``xbar_tready[i]`` is a register output, so it never depends on ``xbar_tvalid[i]`` in the same cycle.
 
 A TLP is sent as a run of beats from one ``xbar_tfirst`` to the next
 ``xbar_tlast`` (one beat may carry both). Its dwords are packed from dword 0

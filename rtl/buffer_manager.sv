@@ -1,3 +1,8 @@
+// Payload and header storage. Each payload bank writes one row a cycle, chosen
+// round-robin among the channels, except that the channel feeding the TLP being
+// read wins its bank. Payload rows go into linked 64-byte cells taken from a free
+// map, non-posted payload goes into flops, and cells come back one a cycle as we
+// walk the chains of finished TLPs.
 module buffer_manager
   import dongting_pkg::*;
 #(
@@ -73,5 +78,396 @@ module buffer_manager
   input  logic                                reading_valid,
   input  logic [SLOT_BITS-1:0]                reading_slot
 );
+
+  localparam int POSTED = 0;
+  localparam int COMPLETION = 1;
+
+  function automatic logic [5:0] lowest_set(input logic [CELLS-1:0] map);
+    lowest_set = '0;
+    for (int position = CELLS - 1; position >= 0; position--) begin
+      if (map[position]) begin
+        lowest_set = 6'(position);
+      end
+    end
+  endfunction
+
+  // what each row needs
+  logic [CHANNELS-1:0] has_data;
+  logic [CHANNELS-1:0] nonposted;
+  logic [CHANNELS-1:0] payload_row;
+  logic [CHANNELS-1:0] tail_row;
+  logic [CHANNELS-1:0] bankless;
+  logic [CHANNELS-1:0] reading;
+  logic [1:0][CHANNELS-1:0] payload_request;
+  logic [CHANNELS-1:0] header_request;
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      has_data[channel] = row_dword_enable[channel] != 8'd0;
+      nonposted[channel] = row_class[channel] == CLASS_NONPOSTED;
+
+      // A payload row with no data still pops its cell when its index is even.
+      payload_row[channel] = !nonposted[channel] && !row_tail[channel] && (has_data[channel] || !row_index[channel][0]);
+      tail_row[channel] = !nonposted[channel] && row_tail[channel] && has_data[channel];
+      bankless[channel] = !payload_row[channel] && !tail_row[channel];
+
+      reading[channel] = reading_valid && row_slot[channel] == reading_slot;
+      payload_request[POSTED][channel] = row_valid[channel] && payload_row[channel] && row_class[channel] == CLASS_POSTED;
+      payload_request[COMPLETION][channel] = row_valid[channel] && payload_row[channel] && row_class[channel] == CLASS_COMPLETION;
+    end
+  end
+
+  // The header of a new descriptor waits here for a cycle, and takes the header
+  // bank ahead of tail rows in the next cycle. Its read comes at C6 at the
+  // earliest, after the write at C4.
+  logic                 header_pending;
+  logic [SLOT_BITS-1:0] header_pending_slot;
+  logic [127:0]         header_pending_data;
+  logic                 header_pending_clk;
+
+  assign header_request = row_valid & tail_row & {CHANNELS{!header_pending}};
+
+  clock_gate header_pending_gate (
+    .clk         (clk),
+    .enable      (alloc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (header_pending_clk)
+  );
+
+  always_ff @(posedge header_pending_clk) begin
+    header_pending_slot <= alloc_slot;
+    header_pending_data <= alloc_header;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_pending <= 1'b0;
+    end else begin
+      header_pending <= alloc_valid;
+    end
+  end
+
+  // bank arbitration
+  logic [1:0][CHANNELS-1:0] payload_grant;
+  logic [CHANNELS-1:0]      header_grant;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : payload_arbiter
+    row_arbiter arbiter (
+      .clk        (clk),
+      .rst        (rst),
+      .request    (payload_request[bank]),
+      .precedence (reading),
+      .grant      (payload_grant[bank])
+    );
+  end
+
+  row_arbiter header_arbiter (
+    .clk        (clk),
+    .rst        (rst),
+    .request    (header_request),
+    .precedence (reading),
+    .grant      (header_grant)
+  );
+
+  assign row_taken = (row_valid & bankless) | payload_grant[POSTED] | payload_grant[COMPLETION] | header_grant;
+
+  // free cells, one map per payload bank
+  logic [1:0][CELLS-1:0] free_map;
+  logic [1:0][5:0]       free_cell;
+  logic [1:0][6:0]       unreserved;
+  logic [1:0][5:0]       link_table [CELLS];
+  logic [CHANNELS-1:0][5:0] current_cell;
+
+  // release walk
+  logic [1:0]       walk_valid;
+  logic [1:0][1:0]  walk_class;
+  logic [1:0][5:0]  walk_cell;
+  logic [1:0][3:0]  walk_count;
+  logic             walk_bank;
+  logic [5:0]       walk_next;
+  logic             walk_done;
+
+  assign walk_bank = walk_class[0] == CLASS_COMPLETION;
+  assign walk_next = link_table[walk_cell[0]][walk_bank];
+  assign walk_done = walk_valid[0] && walk_count[0] == 4'd1;
+  assign release_ready = !walk_valid[1];
+  assign drop_ready = !walk_valid[1] && !release_valid;
+
+  // payload write registers at the macro pins
+  logic [1:0]            payload_write_enable;
+  logic [1:0][6:0]       payload_write_row;
+  logic [1:0][7:0]       payload_write_dwords;
+  logic [1:0][255:0]     payload_write_data;
+  logic [1:0]            payload_write_clk;
+  logic [1:0]            payload_granted;
+  logic [1:0][255:0]     granted_data;
+  logic [1:0][7:0]       granted_dwords;
+  logic [1:0][3:0]       granted_index;
+  logic [1:0][5:0]       granted_cell;
+  logic [1:0]            granted_pop;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      payload_granted[bank] = |payload_grant[bank];
+      granted_data[bank] = '0;
+      granted_dwords[bank] = '0;
+      granted_index[bank] = '0;
+      granted_cell[bank] = '0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (payload_grant[bank][channel]) begin
+          granted_data[bank] = granted_data[bank] | row_data[channel];
+          granted_dwords[bank] = granted_dwords[bank] | row_dword_enable[channel];
+          granted_index[bank] = granted_index[bank] | row_index[channel];
+          granted_cell[bank] = granted_cell[bank] | current_cell[channel];
+        end
+      end
+      granted_pop[bank] = payload_granted[bank] && !granted_index[bank][0];
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : payload_write
+    clock_gate data_gate (
+      .clk         (clk),
+      .enable      (payload_granted[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (payload_write_clk[bank])
+    );
+
+    logic [255:0] data;
+    logic [7:0]   dwords;
+    logic [6:0]   row;
+
+    always_ff @(posedge payload_write_clk[bank]) begin
+      data <= granted_data[bank];
+      dwords <= granted_dwords[bank];
+      row <= granted_pop[bank] ? {free_cell[bank], 1'b0} : {granted_cell[bank], 1'b1};
+    end
+
+    assign payload_write_data[bank] = data;
+    assign payload_write_dwords[bank] = dwords;
+    assign payload_write_row[bank] = row;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        payload_write_enable[bank] <= 1'b0;
+      end else begin
+        payload_write_enable[bank] <= payload_granted[bank] && granted_dwords[bank] != 8'd0;
+      end
+    end
+  end
+
+  // cell maps, links and reservation counts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_map <= '1;
+      unreserved <= {7'(CELLS), 7'(CELLS)};
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (granted_pop[bank]) begin
+          free_map[bank][free_cell[bank]] <= 1'b0;
+        end
+        if (walk_valid[0] && walk_bank == 1'(bank)) begin
+          free_map[bank][walk_cell[0]] <= 1'b1;
+        end
+        unreserved[bank] <= unreserved[bank]
+                            - (alloc_valid && alloc_class == (bank == POSTED ? CLASS_POSTED : CLASS_COMPLETION) ? 7'(alloc_cells) : 7'd0)
+                            + 7'(walk_valid[0] && walk_bank == 1'(bank));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      free_cell[bank] = lowest_set(free_map[bank]);
+    end
+  end
+
+  assign posted_cells_free = unreserved[POSTED];
+  assign completion_cells_free = unreserved[COMPLETION];
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (payload_grant[bank][channel] && granted_pop[bank]) begin
+          current_cell[channel] <= free_cell[bank];
+          if (row_index[channel] != 4'd0) begin
+            link_table[current_cell[channel]][bank] <= free_cell[bank];
+          end
+        end
+      end
+    end
+  end
+
+  assign link_next = link_table[link_cell][link_class == CLASS_COMPLETION];
+
+  // release queue, whose front entry is being walked
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_valid <= '0;
+    end else begin
+      if (walk_done) begin
+        walk_valid <= {1'b0, walk_valid[1]};
+        walk_class[0] <= walk_class[1];
+        walk_cell[0] <= walk_cell[1];
+        walk_count[0] <= walk_count[1];
+      end else if (walk_valid[0]) begin
+        walk_cell[0] <= walk_next;
+        walk_count[0] <= walk_count[0] - 4'd1;
+      end
+
+      if ((release_valid && release_ready) || (drop_valid && drop_ready)) begin
+        if (walk_valid[0] && !walk_done) begin
+          walk_valid[1] <= 1'b1;
+          walk_class[1] <= release_valid ? release_class : drop_class;
+          walk_cell[1] <= release_valid ? release_first_cell : drop_first_cell;
+          walk_count[1] <= release_valid ? release_cells : drop_cells;
+        end else if (walk_valid[1] && walk_done) begin
+          walk_valid[1] <= 1'b1;
+          walk_class[1] <= release_valid ? release_class : drop_class;
+          walk_cell[1] <= release_valid ? release_first_cell : drop_first_cell;
+          walk_count[1] <= release_valid ? release_cells : drop_cells;
+        end else begin
+          walk_valid[0] <= 1'b1;
+          walk_class[0] <= release_valid ? release_class : drop_class;
+          walk_cell[0] <= release_valid ? release_first_cell : drop_first_cell;
+          walk_count[0] <= release_valid ? release_cells : drop_cells;
+        end
+      end
+    end
+  end
+
+  // header write registers at the macro pins
+  logic                 header_write_enable;
+  logic [6:0]           header_write_row;
+  logic [3:0]           header_write_dwords;
+  logic [127:0]         header_write_data;
+  logic                 header_write_clk;
+  logic                 header_granted;
+  logic [127:0]         tail_data;
+  logic [3:0]           tail_dwords;
+  logic [SLOT_BITS-1:0] tail_slot;
+
+  always_comb begin
+    header_granted = |header_grant;
+    tail_data = '0;
+    tail_dwords = '0;
+    tail_slot = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (header_grant[channel]) begin
+        tail_data = tail_data | row_data[channel][127:0];
+        tail_dwords = tail_dwords | row_dword_enable[channel][3:0];
+        tail_slot = tail_slot | row_slot[channel];
+      end
+    end
+  end
+
+  clock_gate header_write_gate (
+    .clk         (clk),
+    .enable      (header_pending | header_granted),
+    .test_enable (scan_en),
+    .gated_clk   (header_write_clk)
+  );
+
+  always_ff @(posedge header_write_clk) begin
+    if (header_pending) begin
+      header_write_row <= {6'(header_pending_slot), 1'b0};
+      header_write_dwords <= 4'hF;
+      header_write_data <= header_pending_data;
+    end else begin
+      header_write_row <= {6'(tail_slot), 1'b1};
+      header_write_dwords <= tail_dwords;
+      header_write_data <= tail_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_write_enable <= 1'b0;
+    end else begin
+      header_write_enable <= header_pending | header_granted;
+    end
+  end
+
+  // macros
+  for (genvar m = 0; m < 4; m++) begin : posted_bank
+    sram_2p_128x64 ram (
+      .clk     (clk),
+      .wr_en   (payload_write_enable[POSTED]),
+      .wr_addr (payload_write_row[POSTED]),
+      .wr_data (payload_write_data[POSTED][64*m +: 64]),
+      .wr_mask ({{32{payload_write_dwords[POSTED][2*m+1]}}, {32{payload_write_dwords[POSTED][2*m]}}}),
+      .rd_en   (payload_read_enable && payload_read_class == CLASS_POSTED),
+      .rd_addr (payload_read_row),
+      .rd_data (posted_read_data[64*m +: 64])
+    );
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : completion_bank
+    sram_2p_128x64 ram (
+      .clk     (clk),
+      .wr_en   (payload_write_enable[COMPLETION]),
+      .wr_addr (payload_write_row[COMPLETION]),
+      .wr_data (payload_write_data[COMPLETION][64*m +: 64]),
+      .wr_mask ({{32{payload_write_dwords[COMPLETION][2*m+1]}}, {32{payload_write_dwords[COMPLETION][2*m]}}}),
+      .rd_en   (payload_read_enable && payload_read_class == CLASS_COMPLETION),
+      .rd_addr (payload_read_row),
+      .rd_data (completion_read_data[64*m +: 64])
+    );
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : header_bank
+    sram_2p_128x64 ram (
+      .clk     (clk),
+      .wr_en   (header_write_enable),
+      .wr_addr (header_write_row),
+      .wr_data (header_write_data[64*m +: 64]),
+      .wr_mask ({{32{header_write_dwords[2*m+1]}}, {32{header_write_dwords[2*m]}}}),
+      .rd_en   (header_read_enable),
+      .rd_addr (header_read_row),
+      .rd_data (header_read_data[64*m +: 64])
+    );
+  end
+
+  // non-posted payload, entry 2c+k written only by channel c
+  logic [255:0]       np_store [NP_SLOTS];
+  logic [NP_SLOTS-1:0] np_store_clk;
+
+  for (genvar entry = 0; entry < NP_SLOTS; entry++) begin : np_entry
+    logic write;
+
+    assign write = row_taken[entry / 2] && nonposted[entry / 2] && has_data[entry / 2]
+                   && row_slot[entry / 2][0] == 1'(entry % 2);
+
+    clock_gate np_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (np_store_clk[entry])
+    );
+
+    logic [255:0] stored;
+
+    always_ff @(posedge np_store_clk[entry]) begin
+      stored <= row_data[entry / 2];
+    end
+
+    assign np_store[entry] = stored;
+  end
+
+  assign np_read_data = np_store[np_read_entry];
+
+  // events toward the descriptors
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      written_valid[channel] = row_taken[channel];
+      written_slot[channel] = row_slot[channel];
+      written_row[channel] = has_data[channel];
+      written_last[channel] = row_last[channel];
+      written_error[channel] = row_error[channel];
+      written_first_cell_valid[channel] = (payload_grant[POSTED][channel] || payload_grant[COMPLETION][channel])
+                                          && row_index[channel] == 4'd0;
+      written_first_cell[channel] = payload_grant[COMPLETION][channel] ? free_cell[COMPLETION] : free_cell[POSTED];
+    end
+  end
 
 endmodule

@@ -1,3 +1,8 @@
+// Ingress of one crossbar write channel. A port register takes each beat, and in
+// the next cycle we decode and check the header and shift the payload down so that
+// every staging row starts at cell offset 0. The staging FIFO keeps each header
+// entry ahead of its rows: the tracker takes the header and gives it a slot, and
+// the buffer manager then takes the rows, one a cycle.
 module ingress_channel
   import dongting_pkg::*;
 #(
@@ -56,5 +61,536 @@ module ingress_channel
   output logic                 malformed_event,
   output logic [2:0]           malformed_src
 );
+
+  // Four entries keep one beat a cycle moving while the head row waits a cycle
+  // for its bank. A beat is processed only with two entries free, because a last
+  // beat can push two rows.
+  localparam int DEPTH = 4;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  typedef struct packed {
+    logic         header;
+    logic         malformed;
+    logic [1:0]   tlp_class;
+    logic [2:0]   source;
+    logic         header_4dw;
+    logic [7:0]   payload_dwords;
+    logic [3:0]   index;
+    logic         tail;
+    logic         last;
+    logic         error;
+    logic         bankless;
+    logic [7:0]   dword_enable;
+    logic [255:0] data;
+  } staging_entry_t;
+
+  function automatic logic [7:0] dword_prefix(input logic [3:0] count);
+    dword_prefix = 8'((9'd1 << count) - 9'd1);
+  endfunction
+
+  // port register
+  logic         port_valid;
+  logic         port_first;
+  logic         port_last;
+  logic         port_terr;
+  logic [2:0]   port_source;
+  logic [1:0]   port_class;
+  logic [7:0]   port_keep;
+  logic [255:0] port_data;
+  logic         in_tlp;
+  logic         stall;
+  logic         beat_moves;
+  logic         beat_taken;
+  logic         first_taken;
+  logic         port_hold;
+  logic         advance;
+  logic         port_clk;
+
+  assign beat_moves = xbar_tvalid & xbar_tready;
+  assign beat_taken = beat_moves & (in_tlp | xbar_tfirst);
+  assign first_taken = beat_moves & !in_tlp & xbar_tfirst;
+  assign port_hold = port_valid & stall;
+  assign advance = port_valid & !stall;
+
+  clock_gate port_gate (
+    .clk         (clk),
+    .enable      (beat_taken),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_first <= !in_tlp;
+    port_last <= xbar_tlast;
+    port_terr <= xbar_terr;
+    port_source <= xbar_tsrc;
+    port_class <= xbar_tclass;
+    port_keep <= xbar_tkeep;
+    port_data <= xbar_tdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      in_tlp <= 1'b0;
+      arrival_valid <= 1'b0;
+    end else begin
+      port_valid <= beat_taken | port_hold;
+      if (beat_taken) begin
+        in_tlp <= !xbar_tlast;
+      end
+      arrival_valid <= first_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_taken) begin
+      arrival_src <= xbar_tsrc;
+    end
+  end
+
+  // header decode
+  logic [2:0] fmt;
+  logic [4:0] tlp_type;
+  logic [9:0] length;
+  logic       type_known;
+  logic [1:0] type_class;
+  logic       payload_too_long;
+  logic       malformed;
+
+  assign fmt = port_data[31:29];
+  assign tlp_type = port_data[28:24];
+  assign length = port_data[9:0];
+
+  always_comb begin
+    type_known = 1'b0;
+    type_class = CLASS_NONPOSTED;
+    casez (tlp_type)
+      5'b00000: begin
+        type_known = !fmt[2];
+        type_class = fmt[1] ? CLASS_POSTED : CLASS_NONPOSTED;
+      end
+      5'b00001: begin
+        type_known = fmt[2:1] == 2'b00;
+      end
+      5'b00010, 5'b0010?: begin
+        type_known = fmt == 3'b000 || fmt == 3'b010;
+      end
+      5'b011??: begin
+        type_known = fmt[2:1] == 2'b01 && tlp_type[1:0] != 2'b11;
+      end
+      5'b10???: begin
+        type_known = !fmt[2] && fmt[0];
+        type_class = CLASS_POSTED;
+      end
+      5'b0101?: begin
+        type_known = !fmt[2] && !fmt[0];
+        type_class = CLASS_COMPLETION;
+      end
+      default: begin
+        type_known = 1'b0;
+      end
+    endcase
+  end
+
+  // a Length of 0 means 1024 dwords, too long for every class
+  always_comb begin
+    if (type_class == CLASS_NONPOSTED) begin
+      payload_too_long = fmt[1] && (length == 10'd0 || length > 10'd8);
+    end else begin
+      payload_too_long = fmt[1] && (length == 10'd0 || length > 10'd128);
+    end
+  end
+
+  assign malformed = !type_known || port_class != type_class || payload_too_long;
+
+  // sizes of the new TLP
+  logic [7:0] decoded_payload;
+  logic [4:0] decoded_groups;
+  logic [7:0] decoded_last_mask;
+  logic       decoded_tail;
+  logic [7:0] decoded_final_dword;
+  logic [4:0] decoded_end_beat;
+  logic [7:0] decoded_end_keep;
+
+  assign decoded_payload = fmt[1] ? length[7:0] : 8'd0;
+  assign decoded_groups = 5'((9'(decoded_payload) + 9'd7) >> 3);
+  assign decoded_last_mask = decoded_payload[2:0] == 3'd0 ? 8'hFF : dword_prefix({1'b0, decoded_payload[2:0]});
+  assign decoded_tail = type_class != CLASS_NONPOSTED && decoded_payload[2:0] != 3'd0 && decoded_payload[2:0] <= 3'd4;
+  assign decoded_final_dword = decoded_payload + (fmt[0] ? 8'd3 : 8'd2);
+  assign decoded_end_beat = decoded_final_dword[7:3];
+  assign decoded_end_keep = dword_prefix(4'(decoded_final_dword[2:0]) + 4'd1);
+
+  // current TLP, kept from its first beat
+  logic       tlp_drop;
+  logic       tlp_header_4dw;
+  logic [1:0] tlp_class;
+  logic [4:0] tlp_groups;
+  logic [7:0] tlp_last_mask;
+  logic       tlp_tail;
+  logic [4:0] tlp_end_beat;
+  logic [7:0] tlp_end_keep;
+  logic [4:0] tlp_beat;
+  logic       tlp_keep_error;
+
+  logic       drop;
+  logic       header_4dw;
+  logic [1:0] current_class;
+  logic [4:0] groups;
+  logic [7:0] last_mask;
+  logic       tail;
+  logic [4:0] end_beat;
+  logic [7:0] end_keep;
+  logic [4:0] beat;
+  logic       keep_error;
+
+  assign drop = port_first ? malformed : tlp_drop;
+  assign header_4dw = port_first ? fmt[0] : tlp_header_4dw;
+  assign current_class = port_first ? type_class : tlp_class;
+  assign groups = port_first ? decoded_groups : tlp_groups;
+  assign last_mask = port_first ? decoded_last_mask : tlp_last_mask;
+  assign tail = port_first ? decoded_tail : tlp_tail;
+  assign end_beat = port_first ? decoded_end_beat : tlp_end_beat;
+  assign end_keep = port_first ? decoded_end_keep : tlp_end_keep;
+  assign beat = port_first ? 5'd0 : tlp_beat;
+  assign keep_error = port_first ? 1'b0 : tlp_keep_error;
+
+  // realignment to cell offset 0
+  logic [159:0] carry;
+  logic [7:0]   received;
+  logic [255:0] low_row;
+  logic [255:0] high_row;
+  logic [7:0]   low_received;
+  logic [7:0]   high_received;
+
+  always_comb begin
+    for (int dword = 0; dword < 8; dword++) begin
+      received[dword] = !port_last || (port_keep & dword_prefix(4'(dword + 1))) == dword_prefix(4'(dword + 1));
+    end
+  end
+
+  // Low row: the dwords carried from the last beat, then this beat's first H.
+  // High row: this beat's dwords past H, on a last beat only.
+  always_comb begin
+    if (header_4dw) begin
+      low_row = {port_data[127:0], carry[159:32]};
+      high_row = {128'd0, port_data[255:128]};
+      low_received = {received[3:0], 4'hF};
+      high_received = {4'h0, received[7:4]};
+    end else begin
+      low_row = {port_data[95:0], carry};
+      high_row = {96'd0, port_data[255:96]};
+      low_received = {received[2:0], 5'h1F};
+      high_received = {3'h0, received[7:3]};
+    end
+  end
+
+  // rows of this beat
+  logic [4:0] low_group;
+  logic [5:0] next_group;
+  logic       low_push;
+  logic       high_push;
+  logic       status_push;
+  logic       pad_needed;
+  logic       tail_error;
+  logic [7:0] low_enable;
+  logic [7:0] high_enable;
+
+  assign low_group = beat - 5'd1;
+  assign low_push = !port_first && !drop && beat <= groups;
+  assign high_push = port_last && !drop && beat < groups && (header_4dw ? received[4] : received[3]);
+  assign next_group = 6'(beat) + 6'(high_push);
+  assign pad_needed = port_last && !drop && next_group < 6'(groups);
+  assign status_push = port_last && !drop && !low_push && !high_push && !pad_needed;
+  assign tail_error = port_terr || keep_error || beat != end_beat || port_keep != end_keep;
+  assign low_enable = low_received & (low_group == groups - 5'd1 ? last_mask : 8'hFF);
+  assign high_enable = high_received & (beat == groups - 5'd1 ? last_mask : 8'hFF);
+
+  // padding rows of a TLP that ended early, so that every reserved cell is popped
+  logic       pad_active;
+  logic [3:0] pad_group;
+  logic       pad_push;
+  logic       pad_final;
+  logic [POINTER_BITS:0] count;
+
+  assign pad_push = pad_active && count < (POINTER_BITS + 1)'(DEPTH);
+  assign pad_final = 5'(pad_group) == tlp_groups - 5'd1;
+
+  // entries pushed this cycle
+  staging_entry_t first_entry;
+  staging_entry_t second_entry;
+  logic           first_push;
+  logic           second_push;
+
+  function automatic logic bankless(input logic [1:0] entry_class, input logic [7:0] enable, input logic entry_tail, input logic odd);
+    bankless = entry_class == CLASS_NONPOSTED || (enable == 8'd0 && (entry_tail || odd));
+  endfunction
+
+  always_comb begin
+    first_entry = '0;
+    first_entry.tlp_class = current_class;
+    first_entry.source = port_source;
+    first_entry.header_4dw = header_4dw;
+    first_entry.data = port_first ? port_data : (low_push ? low_row : high_row);
+    second_entry = '0;
+    second_entry.tlp_class = current_class;
+    second_entry.data = high_row;
+    first_push = 1'b0;
+    second_push = 1'b0;
+
+    // High row or status behind a header or a low row. A status entry is marked
+    // as a tail with no data so that it takes no bank and no cell.
+    if (high_push) begin
+      second_entry.index = beat[3:0];
+      second_entry.tail = beat == groups - 5'd1 && tail;
+      second_entry.last = !pad_needed;
+      second_entry.error = !pad_needed && tail_error;
+      second_entry.dword_enable = high_enable;
+    end else begin
+      second_entry.tail = current_class != CLASS_NONPOSTED;
+      second_entry.last = 1'b1;
+      second_entry.error = tail_error;
+    end
+    second_entry.bankless = bankless(current_class, second_entry.dword_enable, second_entry.tail, second_entry.index[0]);
+
+    if (pad_active) begin
+      first_push = pad_push;
+      first_entry.tlp_class = tlp_class;
+      first_entry.index = pad_group;
+      first_entry.tail = pad_final && tlp_tail;
+      first_entry.last = pad_final;
+      first_entry.error = pad_final;
+    end else if (advance && port_first) begin
+      first_push = 1'b1;
+      first_entry.header = 1'b1;
+      first_entry.malformed = malformed;
+      first_entry.payload_dwords = decoded_payload;
+      second_push = high_push || status_push;
+    end else if (advance && low_push) begin
+      first_push = 1'b1;
+      first_entry.index = low_group[3:0];
+      first_entry.tail = low_group == groups - 5'd1 && tail;
+      first_entry.last = port_last && !high_push && !pad_needed;
+      first_entry.error = port_last && !high_push && !pad_needed && tail_error;
+      first_entry.dword_enable = low_enable;
+      second_push = high_push;
+    end else if (advance && (high_push || status_push)) begin
+      first_push = 1'b1;
+      first_entry.index = second_entry.index;
+      first_entry.tail = second_entry.tail;
+      first_entry.last = second_entry.last;
+      first_entry.error = second_entry.error;
+      first_entry.dword_enable = second_entry.dword_enable;
+    end
+    first_entry.bankless = bankless(first_entry.tlp_class, first_entry.dword_enable, first_entry.tail, first_entry.index[0]);
+  end
+
+  // TLP state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tlp_drop <= 1'b0;
+      tlp_beat <= 5'd0;
+      tlp_keep_error <= 1'b0;
+      pad_active <= 1'b0;
+    end else begin
+      if (advance) begin
+        tlp_drop <= drop && !port_last;
+        tlp_beat <= beat == 5'd31 ? beat : beat + 5'd1;
+        tlp_keep_error <= keep_error || (!port_last && port_keep != 8'hFF);
+      end
+      if (advance && pad_needed) begin
+        pad_active <= 1'b1;
+      end else if (pad_push && pad_final) begin
+        pad_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && port_first) begin
+      tlp_header_4dw <= fmt[0];
+      tlp_class <= type_class;
+      tlp_groups <= decoded_groups;
+      tlp_last_mask <= decoded_last_mask;
+      tlp_tail <= decoded_tail;
+      tlp_end_beat <= decoded_end_beat;
+      tlp_end_keep <= decoded_end_keep;
+    end
+    if (advance && pad_needed) begin
+      pad_group <= next_group[3:0];
+    end else if (pad_push) begin
+      pad_group <= pad_group + 4'd1;
+    end
+  end
+
+  logic carry_clk;
+
+  clock_gate carry_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry <= port_data[255:96];
+  end
+
+  // staging FIFO
+  staging_entry_t                  entries [DEPTH];
+  logic [POINTER_BITS-1:0]         write_pointer;
+  logic [POINTER_BITS-1:0]         read_pointer;
+  logic [DEPTH-1:0]                entry_clk;
+  // verilator lint_off UNUSEDSIGNAL
+  staging_entry_t                  front;
+  staging_entry_t                  behind;
+  // verilator lint_on UNUSEDSIGNAL
+  logic                            row_behind_header;
+  logic [SLOT_BITS-1:0]            current_slot;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : staging
+    logic           first_write;
+    logic           second_write;
+    staging_entry_t stored;
+
+    assign first_write = first_push && write_pointer == POINTER_BITS'(entry);
+    assign second_write = second_push && write_pointer + POINTER_BITS'(1) == POINTER_BITS'(entry);
+
+    clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (first_write | second_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      stored <= first_write ? first_entry : second_entry;
+    end
+
+    assign entries[entry] = stored;
+  end
+
+  assign front = entries[read_pointer];
+  assign behind = entries[read_pointer + POINTER_BITS'(1)];
+
+  // A bankless row right behind its header may go in the same cycle as the header.
+  assign row_behind_header = front.header;
+
+  assign head_valid = count != '0 && front.header;
+  assign head_malformed = front.malformed;
+  assign head_class = front.tlp_class;
+  assign head_src = front.source;
+  assign head_header_4dw = front.header_4dw;
+  assign head_header = front.data[127:0];
+  assign head_payload_dwords = front.payload_dwords;
+
+  assign row_valid = row_behind_header
+                     ? count >= (POINTER_BITS + 1)'(2) && !front.malformed && !behind.header && behind.bankless && head_taken
+                     : count != '0;
+  assign row_slot = row_behind_header ? head_slot : current_slot;
+  assign row_class = row_behind_header ? behind.tlp_class : front.tlp_class;
+  assign row_index = row_behind_header ? behind.index : front.index;
+  assign row_tail = row_behind_header ? behind.tail : front.tail;
+  assign row_data = row_behind_header ? behind.data : front.data;
+  assign row_dword_enable = row_behind_header ? behind.dword_enable : front.dword_enable;
+  assign row_last = row_behind_header ? behind.last : front.last;
+  assign row_error = row_behind_header ? behind.error : front.error;
+
+  logic [POINTER_BITS:0] pushed;
+  logic [POINTER_BITS:0] popped;
+
+  assign pushed = (POINTER_BITS + 1)'(first_push) + (POINTER_BITS + 1)'(second_push);
+  assign popped = (POINTER_BITS + 1)'(head_taken) + (POINTER_BITS + 1)'(row_taken);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      write_pointer <= write_pointer + POINTER_BITS'(pushed);
+      read_pointer <= read_pointer + POINTER_BITS'(popped);
+      count <= count + pushed - popped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_taken) begin
+      current_slot <= head_slot;
+    end
+  end
+
+  // non-posted heads use this channel's own two slots
+  always_ff @(posedge clk) begin
+    if (!rst && head_taken && !front.malformed && front.tlp_class == CLASS_NONPOSTED) begin
+      assert (head_slot[SLOT_BITS-1:1] == (SLOT_BITS - 1)'(CHANNEL));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      malformed_event <= 1'b0;
+    end else begin
+      malformed_event <= head_taken && front.malformed;
+    end
+    malformed_src <= front.source;
+  end
+
+  // non-posted entries in use
+  logic [1:0] np_used;
+  logic [2:0] np_used_next;
+  logic       np_malformed;
+
+  assign np_malformed = advance && port_first && malformed && port_class == CLASS_NONPOSTED;
+  assign np_used_next = 3'(np_used)
+                        + 3'(first_taken && xbar_tclass == CLASS_NONPOSTED)
+                        - 3'(np_malformed)
+                        - 3'(np_entry_freed[0])
+                        - 3'(np_entry_freed[1]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      np_used <= 2'd0;
+      xbar_np_ready <= 1'b0;
+    end else begin
+      np_used <= np_used_next[1:0];
+      xbar_np_ready <= !rst_early && np_used_next < 3'd2;
+    end
+  end
+
+  // ready for the next cycle
+  logic pending;
+  logic pending_next;
+  logic in_tlp_next;
+  logic stall_next;
+  logic port_valid_next;
+  logic beat_is_clear;
+  logic ready_next;
+
+  assign pending_next = first_taken || (pending && !head_taken);
+  assign in_tlp_next = beat_taken ? !xbar_tlast : in_tlp;
+  assign port_valid_next = beat_taken || port_hold;
+  assign stall_next = (pad_active && !(pad_push && pad_final)) || (advance && pad_needed)
+                      || count + pushed > (POINTER_BITS + 1)'(DEPTH - 2);
+
+  // A channel holds at most one TLP waiting for its descriptor, so a first beat
+  // waits until the previous header has been taken. With both non-posted entries
+  // in use, a first beat is taken only after it has been seen on the bus for a
+  // cycle and is not non-posted.
+  assign beat_is_clear = xbar_tvalid && !xbar_tready && !(xbar_tfirst && xbar_tclass == CLASS_NONPOSTED);
+  assign ready_next = !(port_valid_next && stall_next)
+                      && (in_tlp_next || (!pending_next && (np_used_next < 3'd2 || beat_is_clear)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+      stall <= 1'b0;
+      xbar_tready <= 1'b0;
+    end else begin
+      pending <= pending_next;
+      stall <= stall_next;
+      xbar_tready <= !rst_early && ready_next;
+    end
+  end
 
 endmodule

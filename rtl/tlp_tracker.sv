@@ -1,3 +1,8 @@
+// Descriptors of the TLPs in flight, one per slot. Each cycle we allocate at most
+// one staging head, in arrival order per source, into a free slot of its kind and
+// with its cells reserved, and record its age against every slot already valid.
+// Row events, starts and read results then move the descriptor until the slot is
+// freed, and an unstarted TLP with a tail error is dropped here.
 module tlp_tracker
   import dongting_pkg::*;
 #(
@@ -89,5 +94,362 @@ module tlp_tracker
   // non-posted entries freed, two per channel
   output logic [CHANNELS-1:0][1:0]            np_entry_freed
 );
+
+  // A threshold of all ones is never reached, so it stands in while the real one
+  // is computed and for TLPs that wait for their tail anyway.
+  localparam logic [5:0] NEVER = 6'h3F;
+
+  function automatic logic [3:0] cells_of(input logic [7:0] payload_dwords);
+    cells_of = 4'((9'(payload_dwords) + 9'd11) >> 4);
+  endfunction
+
+  // descriptors
+  logic [TLP_SLOTS-1:0]      valid;
+  logic [TLP_SLOTS-1:0]      started;
+  logic [TLP_SLOTS-1:0]      store_and_forward;
+  logic [TLP_SLOTS-1:0]      tail_seen;
+  logic [TLP_SLOTS-1:0]      error;
+  logic [TLP_SLOTS-1:0][4:0] rows_written;
+  logic [TLP_SLOTS-1:0][5:0] threshold;
+  logic [TLP_SLOTS-1:0][1:0] tlp_class;
+  logic [TLP_SLOTS-1:0][2:0] source;
+  logic [TLP_SLOTS-1:0]      header_4dw;
+  logic [TLP_SLOTS-1:0][7:0] payload_dwords;
+  logic [TLP_SLOTS-1:0][5:0] data_credits;
+  logic [TLP_SLOTS-1:0][5:0] first_cell;
+  logic [TLP_SLOTS-1:0][TLP_SLOTS-1:0] older;
+
+  // arrival order: waits_for[c][d] while channel d holds an earlier head of the same source
+  logic [CHANNELS-1:0]                pending;
+  logic [CHANNELS-1:0][2:0]           pending_source;
+  logic [CHANNELS-1:0][CHANNELS-1:0]  waits_for;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+      waits_for <= '0;
+    end else begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (arrival_valid[channel]) begin
+          pending[channel] <= 1'b1;
+        end else if (head_taken[channel]) begin
+          pending[channel] <= 1'b0;
+        end
+        for (int other = 0; other < CHANNELS; other++) begin
+          if (arrival_valid[channel]) begin
+            waits_for[channel][other] <= other != channel
+                                         && ((pending[other] && !head_taken[other] && pending_source[other] == arrival_src[channel])
+                                             || (other < channel && arrival_valid[other] && arrival_src[other] == arrival_src[channel]));
+          end else if (head_taken[other]) begin
+            waits_for[channel][other] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (arrival_valid[channel]) begin
+        pending_source[channel] <= arrival_src[channel];
+      end
+    end
+  end
+
+  // free slots
+  logic                 shared_free;
+  logic [SLOT_BITS-1:0] shared_slot;
+
+  always_comb begin
+    shared_free = 1'b0;
+    shared_slot = '0;
+    for (int slot = TLP_SLOTS - 1; slot >= NP_SLOTS; slot--) begin
+      if (!valid[slot]) begin
+        shared_free = 1'b1;
+        shared_slot = SLOT_BITS'(slot);
+      end
+    end
+  end
+
+  // heads that may go
+  logic [CHANNELS-1:0]                candidate;
+  logic [CHANNELS-1:0][SLOT_BITS-1:0] channel_slot;
+  logic [CHANNELS-1:0][3:0]           channel_cells;
+  logic [CHANNELS-1:0][5:0]           channel_credits;
+  logic [CHANNELS-1:0][7:0]           channel_factor;
+  logic [CHANNELS-1:0][3:0]           channel_margin;
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      logic nonposted_free;
+      logic cells_fit;
+
+      nonposted_free = !valid[2 * channel] || !valid[2 * channel + 1];
+      channel_cells[channel] = head_class[channel] == CLASS_NONPOSTED ? 4'd0 : cells_of(head_payload_dwords[channel]);
+      channel_credits[channel] = 6'((9'(head_payload_dwords[channel]) + 9'd3) >> 2);
+      channel_factor[channel] = rate_factor[head_src[channel]];
+      channel_margin[channel] = margin[head_src[channel]];
+      if (head_class[channel] == CLASS_COMPLETION) begin
+        cells_fit = 7'(channel_cells[channel]) <= completion_cells_free;
+      end else begin
+        cells_fit = 7'(channel_cells[channel]) <= posted_cells_free;
+      end
+
+      if (head_class[channel] == CLASS_NONPOSTED) begin
+        channel_slot[channel] = SLOT_BITS'(valid[2 * channel] ? 2 * channel + 1 : 2 * channel);
+      end else begin
+        channel_slot[channel] = shared_slot;
+      end
+
+      candidate[channel] = head_valid[channel] && !(|waits_for[channel])
+                           && (head_malformed[channel]
+                               || (config_valid && (head_class[channel] == CLASS_NONPOSTED ? nonposted_free : shared_free && cells_fit)));
+    end
+  end
+
+  row_arbiter allocation_arbiter (
+    .clk        (clk),
+    .rst        (rst),
+    .request    (candidate),
+    .precedence ('0),
+    .grant      (head_taken)
+  );
+
+  // granted head
+  logic [1:0] granted_class;
+  logic [2:0] granted_source;
+  logic       granted_4dw;
+  logic [7:0] granted_payload;
+  logic [5:0] granted_credits;
+  logic [7:0] granted_factor;
+  logic [3:0] granted_margin;
+
+  always_comb begin
+    head_slot = '0;
+    alloc_valid = 1'b0;
+    alloc_header = '0;
+    alloc_cells = '0;
+    granted_class = '0;
+    granted_source = '0;
+    granted_4dw = 1'b0;
+    granted_payload = '0;
+    granted_credits = '0;
+    granted_factor = '0;
+    granted_margin = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (head_taken[channel]) begin
+        head_slot = head_slot | channel_slot[channel];
+        alloc_valid = alloc_valid | !head_malformed[channel];
+        alloc_header = alloc_header | head_header[channel];
+        alloc_cells = alloc_cells | channel_cells[channel];
+        granted_class = granted_class | head_class[channel];
+        granted_source = granted_source | head_src[channel];
+        granted_4dw = granted_4dw | head_header_4dw[channel];
+        granted_payload = granted_payload | head_payload_dwords[channel];
+        granted_credits = granted_credits | channel_credits[channel];
+        granted_factor = granted_factor | channel_factor[channel];
+        granted_margin = granted_margin | channel_margin[channel];
+      end
+    end
+  end
+
+  assign alloc_slot = head_slot;
+  assign alloc_class = granted_class;
+
+  // Threshold in two steps after allocation: the product at C3 and the sum at
+  // C4. No row can be written before C3, so the stand-in costs no start.
+  logic                 product_request;
+  logic [SLOT_BITS-1:0] product_slot;
+  logic [7:0]           product_payload;
+  logic [7:0]           product_factor;
+  logic [3:0]           product_margin;
+  logic                 sum_request;
+  logic [SLOT_BITS-1:0] sum_slot;
+  logic [15:0]          sum_product;
+  logic [3:0]           sum_margin;
+  logic [5:0]           computed_threshold;
+
+  assign computed_threshold = 6'(sum_product[15:11]) + 6'(sum_product[10:0] != 11'd0) + 6'd1 + 6'(sum_margin);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_request <= 1'b0;
+      sum_request <= 1'b0;
+    end else begin
+      product_request <= alloc_valid && granted_class != CLASS_NONPOSTED && granted_payload != 8'd0;
+      sum_request <= product_request && !(alloc_valid && alloc_slot == product_slot);
+    end
+    product_slot <= alloc_slot;
+    product_payload <= granted_payload;
+    product_factor <= granted_factor;
+    product_margin <= granted_margin;
+    sum_slot <= product_slot;
+    sum_product <= 16'(product_payload) * 16'(product_factor);
+    sum_margin <= product_margin;
+  end
+
+  // tail-error drop of an unstarted TLP
+  logic                 drop_pick_valid;
+  logic [SLOT_BITS-1:0] drop_pick;
+  logic                 drop_fire;
+  logic                 drop_has_cells;
+
+  always_comb begin
+    drop_pick_valid = 1'b0;
+    drop_pick = '0;
+    for (int slot = TLP_SLOTS - 1; slot >= 0; slot--) begin
+      if (valid[slot] && !started[slot] && tail_seen[slot] && error[slot]) begin
+        drop_pick_valid = 1'b1;
+        drop_pick = SLOT_BITS'(slot);
+      end
+    end
+  end
+
+  assign drop_class = tlp_class[drop_pick];
+  assign drop_first_cell = first_cell[drop_pick];
+  assign drop_cells = tlp_class[drop_pick] == CLASS_NONPOSTED ? 4'd0 : cells_of(payload_dwords[drop_pick]);
+  assign drop_has_cells = drop_cells != 4'd0;
+  assign drop_valid = drop_pick_valid && !(start_valid && start_slot == drop_pick) && drop_has_cells;
+  assign drop_fire = drop_pick_valid && !(start_valid && start_slot == drop_pick) && (!drop_has_cells || drop_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_event <= 1'b0;
+    end else begin
+      drop_event <= drop_fire;
+    end
+    drop_src <= source[drop_pick];
+  end
+
+  // descriptor updates
+  logic [TLP_SLOTS-1:0] allocating;
+  logic [TLP_SLOTS-1:0] freeing;
+
+  always_comb begin
+    for (int slot = 0; slot < TLP_SLOTS; slot++) begin
+      allocating[slot] = alloc_valid && alloc_slot == SLOT_BITS'(slot);
+      freeing[slot] = (finish_valid && finish_slot == SLOT_BITS'(slot)
+                       && (finish_kind == FINISH_SENT || finish_kind == FINISH_DROP))
+                      || (drop_fire && drop_pick == SLOT_BITS'(slot));
+    end
+  end
+
+  for (genvar slot = 0; slot < TLP_SLOTS; slot++) begin : descriptor
+    logic       row_event;
+    logic       last_event;
+    logic       error_event;
+    logic       cell_event;
+    logic [5:0] cell_id;
+
+    always_comb begin
+      row_event = 1'b0;
+      last_event = 1'b0;
+      error_event = 1'b0;
+      cell_event = 1'b0;
+      cell_id = '0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (written_valid[channel] && written_slot[channel] == SLOT_BITS'(slot)) begin
+          row_event = row_event | written_row[channel];
+          last_event = last_event | written_last[channel];
+          error_event = error_event | written_error[channel];
+          cell_event = cell_event | written_first_cell_valid[channel];
+          cell_id = cell_id | written_first_cell[channel];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid[slot] <= 1'b0;
+        started[slot] <= 1'b0;
+        store_and_forward[slot] <= 1'b0;
+        tail_seen[slot] <= 1'b0;
+        error[slot] <= 1'b0;
+        rows_written[slot] <= '0;
+        older[slot] <= '0;
+      end else if (allocating[slot]) begin
+        valid[slot] <= 1'b1;
+        started[slot] <= 1'b0;
+        store_and_forward[slot] <= 1'b0;
+        tail_seen[slot] <= last_event;
+        error[slot] <= error_event;
+        rows_written[slot] <= 5'(row_event);
+        older[slot] <= valid;
+      end else begin
+        if (freeing[slot]) begin
+          valid[slot] <= 1'b0;
+        end
+        if (start_valid && start_slot == SLOT_BITS'(slot)) begin
+          started[slot] <= 1'b1;
+        end
+        if (finish_valid && finish_slot == SLOT_BITS'(slot) && finish_kind == FINISH_RESTART) begin
+          started[slot] <= 1'b0;
+          store_and_forward[slot] <= 1'b1;
+        end
+        if ((finish_valid && finish_slot == SLOT_BITS'(slot) && finish_kind == FINISH_RETURN)
+            || (return_valid && return_slot == SLOT_BITS'(slot))) begin
+          started[slot] <= 1'b0;
+        end
+        if (last_event) begin
+          tail_seen[slot] <= 1'b1;
+        end
+        if (error_event) begin
+          error[slot] <= 1'b1;
+        end
+        rows_written[slot] <= rows_written[slot] + 5'(row_event);
+
+        // a new descriptor is younger than every slot, so its column clears
+        if (alloc_valid) begin
+          older[slot][alloc_slot] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocating[slot]) begin
+        tlp_class[slot] <= granted_class;
+        source[slot] <= granted_source;
+        header_4dw[slot] <= granted_4dw;
+        payload_dwords[slot] <= granted_payload;
+        data_credits[slot] <= granted_credits;
+        threshold[slot] <= NEVER;
+      end else if (sum_request && sum_slot == SLOT_BITS'(slot)) begin
+        threshold[slot] <= computed_threshold;
+      end
+      if (cell_event) begin
+        first_cell[slot] <= cell_id;
+      end
+    end
+
+    assign slot_data_ready[slot] = tail_seen[slot] || (!store_and_forward[slot] && 6'(rows_written[slot]) >= threshold[slot]);
+  end
+
+  assign slot_valid = valid;
+  assign slot_started = started;
+  assign slot_class = tlp_class;
+  assign slot_src = source;
+  assign slot_data_credits = data_credits;
+  assign slot_older = older;
+
+  // descriptor of the TLP being read
+  assign read_class = tlp_class[read_slot];
+  assign read_src = source[read_slot];
+  assign read_header_4dw = header_4dw[read_slot];
+  assign read_payload_dwords = payload_dwords[read_slot];
+  assign read_data_credits = data_credits[read_slot];
+  assign read_first_cell = first_cell[read_slot];
+  assign read_rows_written = rows_written[read_slot];
+  assign read_tail_seen = tail_seen[read_slot];
+  assign read_error = error[read_slot];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      np_entry_freed <= '0;
+    end else begin
+      for (int slot = 0; slot < NP_SLOTS; slot++) begin
+        np_entry_freed[slot / 2][slot % 2] <= freeing[slot] && valid[slot];
+      end
+    end
+  end
 
 endmodule
