@@ -357,7 +357,8 @@ started. A TLP that is nullified by an underrun and sent again keeps its place,
 so nothing that waits for it starts before its second start. A TLP that is
 dropped stops holding later ones back once it is dropped. Between sources,
 and between TLPs that need not wait for each other, the order is free. When
-several TLPs may start, the block starts the one that arrived first.
+several TLPs may start, the block starts the one whose descriptor was
+allocated first.
 
 Start condition
 ---------------
