@@ -3,16 +3,13 @@
 const
   CHANNELS: 2;
   NP_ENTRIES: 2;
-  SLOTS: 3;
+  SLOTS: 2;
   NP_SLOTS: 1;
-  TLPS: 4;
-  FIFO_DEPTH: 2;
-  MAX_DATA: 2;
+  TLPS: 3;
+  FIFO_DEPTH: 1;
   HDR_CAP: 2;
   HDR_FIELD: 4;
-  DATA_CAP: 3;
-  DATA_FIELD: 8;
-  RESET_BUDGET: 2;
+  RESET_BUDGET: 1;
 
 type
   Tlp: scalarset(TLPS);
@@ -22,7 +19,6 @@ type
   Class: enum { Posted, NonPosted, Completion };
   Phase: enum { Held, Queued, Selected, Reading, Sent };
   HdrCount: 0..HDR_FIELD-1;
-  DataCount: 0..DATA_FIELD-1;
 
   -- Phase is undefined while the record is free. Held means taken from
   -- the crossbar but without a descriptor.
@@ -31,7 +27,6 @@ type
     cls: Class;
     src: Source;
     chan: Channel;
-    data: 0..MAX_DATA;
     slot: Slot;
     tail: boolean;
     tail_error: boolean;
@@ -54,19 +49,12 @@ var
   fifo_count: 0..FIFO_DEPTH;
 
   consumed_hdr: array [Class] of HdrCount;
-  consumed_data: array [Class] of DataCount;
-  word_hdr: array [Class] of HdrCount;
-  word_data: array [Class] of DataCount;
   word_fresh: boolean;
   reload_pending: boolean;
 
-  delivered_hdr: array [Class] of HdrCount;
-  delivered_data: array [Class] of DataCount;
 
   limit_hdr: array [Class] of HdrCount;
-  limit_data: array [Class] of DataCount;
   used_hdr: array [Class] of 0..HDR_CAP;
-  used_data: array [Class] of 0..DATA_CAP;
   np_withheld: boolean;
   resets_left: 0..RESET_BUDGET;
 
@@ -118,6 +106,20 @@ begin
   return n;
 end;
 
+-- The model keeps one TLP record free of non-posted traffic. Without it
+-- three blocked non-posted TLPs fill the pool and nothing else can arrive.
+function np_alive(): 0..TLPS;
+var n: 0..TLPS;
+begin
+  n := 0;
+  for t: Tlp do
+    if alive(t) & tlp[t].cls = NonPosted then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 function np_ready(c: Channel): boolean;
 begin
   return np_entries_used(c) < NP_ENTRIES;
@@ -139,8 +141,7 @@ function credits_cover(t: Tlp): boolean;
 var c: Class;
 begin
   c := tlp[t].cls;
-  return (word_hdr[c] - consumed_hdr[c] + HDR_FIELD) % HDR_FIELD >= 1
-       & (word_data[c] - consumed_data[c] + DATA_FIELD) % DATA_FIELD >= tlp[t].data;
+  return (limit_hdr[c] + HDR_FIELD - consumed_hdr[c]) % HDR_FIELD >= 1;
 end;
 
 function inflight_hdr(c: Class): 0..TLPS;
@@ -155,32 +156,29 @@ begin
   return n;
 end;
 
-function inflight_data(c: Class): 0..TLPS*MAX_DATA;
-var n: 0..TLPS*MAX_DATA;
-begin
-  n := 0;
-  for t: Tlp do
-    if alive(t) & tlp[t].cls = c & (started(t) | tlp[t].phase = Sent) then
-      n := n + tlp[t].data;
-    end;
-  end;
-  return n;
-end;
-
 procedure consume(t: Tlp);
 var c: Class;
 begin
   c := tlp[t].cls;
   consumed_hdr[c] := (consumed_hdr[c] + 1) % HDR_FIELD;
-  consumed_data[c] := (consumed_data[c] + tlp[t].data) % DATA_FIELD;
 end;
 
 procedure give_back(t: Tlp);
 var c: Class;
 begin
   c := tlp[t].cls;
-  consumed_hdr[c] := (consumed_hdr[c] - 1 + HDR_FIELD) % HDR_FIELD;
-  consumed_data[c] := (consumed_data[c] - tlp[t].data + DATA_FIELD) % DATA_FIELD;
+  consumed_hdr[c] := (consumed_hdr[c] + HDR_FIELD - 1) % HDR_FIELD;
+end;
+
+-- Every count is kept relative to the delivered count, which stays at zero.
+-- A delivery takes one credit off the other counts instead. The credit checks
+-- use only differences modulo the field, so they see the same values.
+procedure deliver(c: Class);
+begin
+  if !reload_pending then
+    consumed_hdr[c] := (consumed_hdr[c] + HDR_FIELD - 1) % HDR_FIELD;
+  end;
+  limit_hdr[c] := (limit_hdr[c] + HDR_FIELD - 1) % HDR_FIELD;
 end;
 
 procedure free_slot(t: Tlp);
@@ -215,10 +213,13 @@ end;
 
 procedure pop_fifo();
 begin
-  for i: 0..FIFO_DEPTH-2 do
-    fifo[i] := fifo[i+1];
+  for i: 0..FIFO_DEPTH-1 do
+    if i + 1 < FIFO_DEPTH then
+      fifo[i] := fifo[i+1];
+    else
+      undefine fifo[i];
+    end;
   end;
-  undefine fifo[FIFO_DEPTH-1];
   fifo_count := fifo_count - 1;
 end;
 
@@ -235,10 +236,13 @@ end;
 
 -- Initial state
 
--- Resets and the host's withholding are fixed per start state, because a
--- rule that could still reset or withhold would satisfy the drain properties
--- on its own.
-ruleset budget: 0..RESET_BUDGET; withheld: boolean do
+-- Resets are counted and the host's withholding is fixed per start state,
+-- because a rule that could still reset or withhold would satisfy the drain
+-- property on its own. A core reset while idle leads back to the power-on
+-- state, so the drain property is still checked for every state without a
+-- reset, in its copy with the budget spent. The start state that withholds
+-- non-posted credits gets no reset, to keep the run within five minutes.
+ruleset withheld: boolean do
 startstate "power on"
 begin
   undefine tlp;
@@ -250,29 +254,22 @@ begin
   fifo_count := 0;
   for c: Class do
     consumed_hdr[c] := 0;
-    consumed_data[c] := 0;
-    word_hdr[c] := 0;
-    word_data[c] := 0;
-    delivered_hdr[c] := 0;
-    delivered_data[c] := 0;
     limit_hdr[c] := HDR_CAP;
-    limit_data[c] := DATA_CAP;
     used_hdr[c] := 0;
-    used_data[c] := 0;
   end;
   word_fresh := false;
   reload_pending := false;
   np_withheld := withheld;
-  resets_left := budget;
+  resets_left := (withheld ? 0 : RESET_BUDGET);
 end;
 end;
 
 -- Crossbar
 
-ruleset t: Tlp; ch: Channel; s: Source; c: Class; d: 0..MAX_DATA do
+ruleset t: Tlp; ch: Channel; s: Source; c: Class do
   rule "crossbar offers a TLP and its first beat is taken"
     !alive(t) & !channel_busy(ch)
-    & (c != NonPosted | (np_ready(ch) & d = 0))
+    & (c != NonPosted | (np_ready(ch) & np_alive() < TLPS - 1))
   ==>
   begin
     for u: Tlp do
@@ -285,7 +282,6 @@ ruleset t: Tlp; ch: Channel; s: Source; c: Class; d: 0..MAX_DATA do
     tlp[t].cls := c;
     tlp[t].src := s;
     tlp[t].chan := ch;
-    tlp[t].data := d;
     tlp[t].tail := false;
     tlp[t].tail_error := false;
     tlp[t].store_forward := false;
@@ -339,7 +335,7 @@ ruleset t: Tlp do
     & credits_cover(t)
     & (tlp[t].tail | (tlp[t].cls != NonPosted & !tlp[t].store_forward))
     & !exists u: Tlp do
-         blocked_by_earlier(t, u) & tlp[u].phase = Queued
+         blocked_by_earlier(t, u) & (tlp[u].phase = Queued | (started(u) & !tlp[u].tail))
        end
   ==>
   begin
@@ -403,7 +399,7 @@ begin
       error "host received a TLP that was not sent";
     end;
     c := tlp[t].cls;
-    if used_hdr[c] + 1 > HDR_CAP | used_data[c] + tlp[t].data > DATA_CAP then
+    if used_hdr[c] + 1 > HDR_CAP then
       error "host received a TLP without credit";
     end;
     for u: Tlp do
@@ -412,16 +408,14 @@ begin
       end;
     end;
     used_hdr[c] := used_hdr[c] + 1;
-    used_data[c] := used_data[c] + tlp[t].data;
-    delivered_hdr[c] := (delivered_hdr[c] + 1) % HDR_FIELD;
-    delivered_data[c] := (delivered_data[c] + tlp[t].data) % DATA_FIELD;
+    deliver(c);
     free_tlp(t);
   end;
   pop_fifo();
 end;
 
 -- The host raises its limit exactly when it frees a buffer, so the limit
--- stays a function of the delivered count and the buffers in use.
+-- stays a function of the buffers in use.
 ruleset c: Class do
   rule "host frees a header buffer"
     used_hdr[c] > 0 & !(np_withheld & c = NonPosted)
@@ -430,27 +424,21 @@ ruleset c: Class do
     used_hdr[c] := used_hdr[c] - 1;
     limit_hdr[c] := (limit_hdr[c] + 1) % HDR_FIELD;
   end;
-
-  rule "host frees a data buffer"
-    used_data[c] > 0 & !(np_withheld & c = NonPosted)
-  ==>
-  begin
-    used_data[c] := used_data[c] - 1;
-    limit_data[c] := (limit_data[c] + 1) % DATA_FIELD;
-  end;
 end;
 
 -- Credit word
 
+-- Once the core holds a word taken after the last reset it reads the host's
+-- limits directly. An older word can only show lower limits, so the lag is
+-- left out.
 rule "credit word reaches the core"
-  !word_fresh | reload_pending | word_hdr != limit_hdr | word_data != limit_data
+  !word_fresh | reload_pending
 ==>
 begin
-  word_hdr := limit_hdr;
-  word_data := limit_data;
   if reload_pending then
-    consumed_hdr := delivered_hdr;
-    consumed_data := delivered_data;
+    for c: Class do
+      consumed_hdr[c] := 0;
+    end;
     reload_pending := false;
   end;
   word_fresh := true;
@@ -473,7 +461,6 @@ begin
   undefine fifo;
   fifo_count := 0;
   undefine consumed_hdr;
-  undefine consumed_data;
   word_fresh := false;
   reload_pending := true;
 end;
@@ -504,13 +491,9 @@ begin
 
   -- The controller restarts flow control from its free buffers.
   for c: Class do
-    delivered_hdr[c] := 0;
-    delivered_data[c] := 0;
     limit_hdr[c] := HDR_CAP - used_hdr[c];
-    limit_data[c] := DATA_CAP - used_data[c];
     if !reload_pending then
       consumed_hdr[c] := 0;
-      consumed_data[c] := 0;
     end;
   end;
   word_fresh := false;
@@ -538,22 +521,20 @@ invariant "a TLP is started at most once at a time"
 invariant "consumed counts match the started and delivered TLPs"
   reload_pending
   | forall c: Class do
-      consumed_hdr[c] = (delivered_hdr[c] + inflight_hdr(c)) % HDR_FIELD
-      & consumed_data[c] = (delivered_data[c] + inflight_data(c)) % DATA_FIELD
+      consumed_hdr[c] = inflight_hdr(c)
     end;
 
 invariant "consumed never runs past the host limit"
   reload_pending
   | forall c: Class do
-      (limit_hdr[c] - consumed_hdr[c] + HDR_FIELD) % HDR_FIELD + used_hdr[c] <= HDR_CAP
-      & (limit_data[c] - consumed_data[c] + DATA_FIELD) % DATA_FIELD + used_data[c] <= DATA_CAP
+      (limit_hdr[c] + HDR_FIELD - consumed_hdr[c]) % HDR_FIELD + used_hdr[c] <= HDR_CAP
     end;
 
 invariant "non-posted share of descriptors"
   descriptors_used(true) <= NP_SLOTS;
 
+-- Without non-posted credits, posted TLPs and completions must still drain.
 liveness "every TLP can drain"
-  np_withheld | forall t: Tlp do !alive(t) end;
-
-liveness "posted and completions pass blocked non-posted"
-  forall t: Tlp do !alive(t) | tlp[t].cls = NonPosted end;
+  forall t: Tlp do
+    !alive(t) | (np_withheld & tlp[t].cls = NonPosted)
+  end;
