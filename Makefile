@@ -5,7 +5,7 @@ SHELL := /bin/bash
 CONFIG := signoff/dongting_egress.toml
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: test model bench place flow-ci early check-floorplan ci signoff
+.PHONY: test model bench place ci
 
 # reference model
 test:
@@ -22,3 +22,11 @@ bench:
 # physical flow through detailed placement
 place:
 	$(MAKE) -f flow/flow.mk place
+
+# CI: sources and bench in sign-off, the model tests, the flow through
+# global placement with its floorplan check, and the early constraint check
+ci:
+	signoff run $(CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci_function
+	$(MAKE) test
+	$(MAKE) -f flow/flow.mk ci
+	signoff run $(CONFIG) --early build/flow/4_1_global_place.odb -j 8

@@ -1,5 +1,4 @@
-# Physical flow of dongting_egress, from synthesis to detailed placement.
-# Run from the repository root: make -f flow/flow.mk place
+# dongting_egress flow from synthesis to detailed placement, run from the repository root
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -75,23 +74,41 @@ export MIN_CLOCK_LAYER := M4
 
 # Timing
 export SDC_FUNC := constraints/$(DESIGN)_func.sdc
-export SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 export CORNERS := ss
 
 # Placement
-export PLACE_DENSITY := 0.62
+export PLACE_DENSITY := 0.75
 export SETUP_MARGIN_PS := 0
 
-# Stamps: each stage keeps a hash of its inputs and reruns only when it
-# changes, so a touched file with unchanged content costs nothing.
+# Stamps: each stage keeps a hash of its input files and settings, and
+# reruns only when that changes, so a touched file with the same content
+# costs nothing.
 define stamp
 	@mkdir -p $(BUILD_DIR)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ $(foreach name,$(2),echo '$(name)=$($(name))';) sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
+# Constraints that name nothing fail the stage.
+define no_unmatched
+	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(1); then \
+	  echo "$(1): constraints name objects that are not in the design"; exit 1; fi
+endef
+
 B := $(BUILD_DIR)
-SETUP := $(FLOW_DIR)/setup.tcl $(SDC_FUNC) $(FLOW_DIR)/flow.mk
+# The SDC is read at every stage, but only placement and later depend on it.
+SETUP := $(FLOW_DIR)/setup.tcl
+TIMING := $(FLOW_DIR)/setup.tcl $(SDC_FUNC)
+SETUP_VARS := CORNERS SS_LIBS FF_LIBS TT_LIBS MACRO_LIB DONT_USE_CELLS MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+SYNTH_VARS := RTL_FILES TLP_SLOTS SYNTH_LIBS SYNTH_DFF_LIB MACRO_LIB DONT_USE_CELLS ABC_PERIOD_PS \
+  ABC_DRIVER ABC_LOAD_FF TIEHI_CELL TIELO_CELL SLVT_MAX_PCT
+FLOORPLAN_VARS := $(SETUP_VARS) CORE_UTILIZATION ASPECT_RATIO SCAN_AREA_PER_FLOP CORE_MARGIN \
+  PLACE_SITE TAP_CELL TAP_DISTANCE TECH_LEF CELL_LEFS MACRO_LEF
+MACRO_VARS := MACRO_HALO CHANNEL_MOUTH MIN_TAP_ROW_WIDTH
+PDN_VARS := $(SETUP_VARS) MACRO_HALO MACRO_NAME TAP_CELL TAP_DISTANCE
+PLACE_VARS := $(SETUP_VARS) PLACE_DENSITY SETUP_MARGIN_PS THREADS
+FLOORPLAN_CHECK = $(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(B)/3_pdn.odb
 
 .PHONY: synth floorplan pdn global_place place ci check-floorplan check-floorplan-cases clean-flow FORCE
 FORCE:
@@ -100,11 +117,11 @@ synth: $(B)/1_synth.v
 floorplan: $(B)/2_4_scan.odb
 pdn: $(B)/3_pdn.odb
 global_place: $(B)/4_1_global_place.odb
-place: $(B)/4_3_place.odb check-floorplan
+place: check-floorplan
 
 # 1 synthesis
 $(B)/1_synth.hash: $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script FORCE
-	$(call stamp,$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script $(FLOW_DIR)/flow.mk,$(TLP_SLOTS) $(RTL_FILES))
+	$(call stamp,$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script,$(SYNTH_VARS))
 
 $(B)/1_synth.v: $(B)/1_synth.hash
 	$(TIME) -o $(B)/1_synth.time $(YOSYS) -q -l $(B)/1_synth.log -c $(FLOW_DIR)/synth.tcl
@@ -112,69 +129,77 @@ $(B)/1_synth.v: $(B)/1_synth.hash
 
 # 2 floorplan, macros, pins, scan swap
 $(B)/2_1_floorplan.hash: $(B)/1_synth.v $(SETUP) $(FLOW_DIR)/floorplan.tcl FORCE
-	$(call stamp,$(B)/1_synth.v $(SETUP) $(FLOW_DIR)/floorplan.tcl,)
+	$(call stamp,$(B)/1_synth.v $(SETUP) $(FLOW_DIR)/floorplan.tcl,$(FLOORPLAN_VARS))
 
 $(B)/2_1_floorplan.odb: $(B)/2_1_floorplan.hash
 	$(TIME) -o $(B)/2_1_floorplan.time $(OPENROAD) -log $(B)/2_1_floorplan.log $(FLOW_DIR)/floorplan.tcl
+	$(call no_unmatched,$(B)/2_1_floorplan.log)
 
 $(B)/2_2_macros.hash: $(B)/2_1_floorplan.odb scripts/place_macros.py FORCE
-	$(call stamp,$(B)/2_1_floorplan.odb scripts/place_macros.py $(FLOW_DIR)/flow.mk,)
+	$(call stamp,$(B)/2_1_floorplan.odb scripts/place_macros.py,$(MACRO_VARS))
 
 $(B)/2_2_macros.odb: $(B)/2_2_macros.hash
-	$(TIME) -o $(B)/2_2_macros.time $(OPENROAD_PY) scripts/place_macros.py $(B)/2_1_floorplan.odb $@ | tee $(B)/2_2_macros.log
+	$(TIME) -o $(B)/2_2_macros.time $(OPENROAD_PY) scripts/place_macros.py $(B)/2_1_floorplan.odb $@ \
+	  | tee $(B)/2_2_macros.log
 
 $(B)/2_3_pins.hash: $(B)/2_2_macros.odb scripts/place_pins.py FORCE
 	$(call stamp,$(B)/2_2_macros.odb scripts/place_pins.py,)
 
 $(B)/2_3_pins.odb: $(B)/2_3_pins.hash
-	$(TIME) -o $(B)/2_3_pins.time $(OPENROAD_PY) scripts/place_pins.py $(B)/2_2_macros.odb $@ | tee $(B)/2_3_pins.log
+	$(TIME) -o $(B)/2_3_pins.time $(OPENROAD_PY) scripts/place_pins.py $(B)/2_2_macros.odb $@ \
+	  | tee $(B)/2_3_pins.log
 
 $(B)/2_4_scan.hash: $(B)/2_3_pins.odb scripts/scan_swap.py FORCE
 	$(call stamp,$(B)/2_3_pins.odb scripts/scan_swap.py,)
 
 $(B)/2_4_scan.odb: $(B)/2_4_scan.hash
-	$(TIME) -o $(B)/2_4_scan.time $(OPENROAD_PY) scripts/scan_swap.py $(B)/2_3_pins.odb $@ | tee $(B)/2_4_scan.log
+	$(TIME) -o $(B)/2_4_scan.time $(OPENROAD_PY) scripts/scan_swap.py $(B)/2_3_pins.odb $@ \
+	  | tee $(B)/2_4_scan.log
 
 # 3 taps and power grid
 $(B)/3_pdn.hash: $(B)/2_4_scan.odb $(SETUP) $(FLOW_DIR)/pdn.tcl FORCE
-	$(call stamp,$(B)/2_4_scan.odb $(SETUP) $(FLOW_DIR)/pdn.tcl,)
+	$(call stamp,$(B)/2_4_scan.odb $(SETUP) $(FLOW_DIR)/pdn.tcl,$(PDN_VARS))
 
 $(B)/3_pdn.odb: $(B)/3_pdn.hash
 	$(TIME) -o $(B)/3_pdn.time $(OPENROAD) -log $(B)/3_pdn.log $(FLOW_DIR)/pdn.tcl
 
 # 4 placement
-$(B)/4_1_global_place.hash: $(B)/3_pdn.odb $(SETUP) $(FLOW_DIR)/global_place.tcl FORCE
-	$(call stamp,$(B)/3_pdn.odb $(SETUP) $(FLOW_DIR)/global_place.tcl,)
+$(B)/4_1_global_place.hash: $(B)/3_pdn.odb $(TIMING) $(FLOW_DIR)/global_place.tcl FORCE
+	$(call stamp,$(B)/3_pdn.odb $(TIMING) $(FLOW_DIR)/global_place.tcl,$(PLACE_VARS))
 
 $(B)/4_1_global_place.odb: $(B)/4_1_global_place.hash
-	$(TIME) -o $(B)/4_1_global_place.time $(OPENROAD) -log $(B)/4_1_global_place.log $(FLOW_DIR)/global_place.tcl
+	$(TIME) -o $(B)/4_1_global_place.time $(OPENROAD) -log $(B)/4_1_global_place.log \
+	  $(FLOW_DIR)/global_place.tcl
+	$(call no_unmatched,$(B)/4_1_global_place.log)
 
-$(B)/4_3_place.hash: $(B)/4_1_global_place.odb $(SETUP) $(FLOW_DIR)/place.tcl FORCE
-	$(call stamp,$(B)/4_1_global_place.odb $(SETUP) $(FLOW_DIR)/place.tcl,)
+$(B)/4_3_place.hash: $(B)/4_1_global_place.odb $(TIMING) $(FLOW_DIR)/place.tcl FORCE
+	$(call stamp,$(B)/4_1_global_place.odb $(TIMING) $(FLOW_DIR)/place.tcl,$(PLACE_VARS))
 
 $(B)/4_3_place.odb: $(B)/4_3_place.hash
 	$(TIME) -o $(B)/4_3_place.time $(OPENROAD) -log $(B)/4_3_place.log $(FLOW_DIR)/place.tcl
-	$(TIME) -o $(B)/4_4_images.time xvfb-run -a $(OPENROAD) -gui $(FLOW_DIR)/images.tcl > $(B)/4_4_images.log 2>&1
+	cat $(B)/4_3_place_summary.rpt
+	$(TIME) -o $(B)/4_4_images.time xvfb-run -a -s "-screen 0 1600x1200x24" $(OPENROAD) -gui $(FLOW_DIR)/images.tcl \
+	  > $(B)/4_4_images.log 2>&1
 
 # Floorplan and scan targets
-FLOORPLAN_CHECK = $(OPENROAD_PY) scripts/check_floorplan.py --settings $(FLOW_DIR)/flow.mk
-
 check-floorplan: $(B)/4_3_place.odb
-	$(FLOORPLAN_CHECK) $< | tee $(B)/check_floorplan.rpt
+	$(FLOORPLAN_CHECK) --settings $(FLOW_DIR)/flow.mk --stage place $< | tee $(B)/check_floorplan.rpt
 
-# Each case must fail with its own message; a case that passes fails here.
+# Each bad case must fail with its own message.
 check-floorplan-cases: $(B)/4_1_global_place.odb
 	@mkdir -p $(B)/cases
-	! $(OPENROAD_PY) scripts/check_floorplan.py --settings tests/cases/wrong_top_layer.mk $< > $(B)/cases/wrong_top_layer.log 2>&1
-	grep -q "FAIL routing layers: MAX_ROUTING_LAYER is M8" $(B)/cases/wrong_top_layer.log
+	! $(FLOORPLAN_CHECK) --settings tests/cases/wrong_top_layer.mk --stage global_place $< \
+	  > $(B)/cases/wrong_top_layer.log 2>&1
+	grep "FAIL routing layers: MAX_ROUTING_LAYER is M8" $(B)/cases/wrong_top_layer.log
 	$(OPENROAD) tests/cases/turned_macro.tcl > $(B)/cases/turned_macro_edit.log 2>&1
-	! $(FLOORPLAN_CHECK) $(B)/cases/turned_macro.odb > $(B)/cases/turned_macro.log 2>&1
-	grep -q "FAIL macro orientation: .* is R90" $(B)/cases/turned_macro.log
-	@echo "floorplan check cases: 2 seen to fail"
+	! $(FLOORPLAN_CHECK) --settings $(FLOW_DIR)/flow.mk --stage global_place $(B)/cases/turned_macro.odb \
+	  > $(B)/cases/turned_macro.log 2>&1
+	grep "FAIL macro orientation: .* is R90" $(B)/cases/turned_macro.log
+	@echo "floorplan check: both bad cases failed as they must"
 
-# CI: clean checkout through global placement
+# CI: from a clean checkout through global placement
 ci: $(B)/4_1_global_place.odb
-	$(FLOORPLAN_CHECK) --stage global_place $< | tee $(B)/check_floorplan_ci.rpt
+	$(FLOORPLAN_CHECK) --settings $(FLOW_DIR)/flow.mk --stage global_place $< | tee $(B)/check_floorplan_ci.rpt
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-floorplan-cases
 
 clean-flow:

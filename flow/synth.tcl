@@ -35,11 +35,12 @@ delete t:\$print
 
 # Name every register after the signal it drives, so equivalence can pair
 # RTL and netlist registers by name.
-rename -wire -suffix _reg t:\$_*DFF*
+yosys rename -wire -suffix _reg t:\$_*DFF*
 opt -purge
 
 # No adder map: ABC gets the adders as plain logic, which maps faster here
-# than the FAx1 and HAxp5 cells.
+# than the FAx1 and HAxp5 cells. The ABC script leaves out buffering, which
+# doubled the cell count, and repair_design buffers after placement instead.
 dfflibmap -liberty $dff_lib {*}$dont_use
 opt
 

@@ -1,0 +1,45 @@
+# Libraries, corners, parasitics and constraints for every OpenROAD stage
+
+# Corners
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+  # The register file ships a typical view only, so every corner reads it.
+  read_liberty -corner $corner $::env(MACRO_LIB)
+}
+
+# Design
+if {[info exists input_db]} {
+  read_db $input_db
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+  }
+  read_lef $::env(MACRO_LEF)
+  read_verilog $::env(BUILD_DIR)/1_synth.v
+  link_design $::env(DESIGN)
+}
+
+# Constraints
+read_sdc $::env(SDC_FUNC)
+
+# Parasitics
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform estimates clock wires at M1-like resistance. The tree runs on
+# M5 and above, so clock nets are estimated as M5.
+set_wire_rc -clock -layer M5
+# The platform gives M8 and M9 no resistance, which stops IR analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# Routing layers, once the tracks exist
+if {[info exists input_db]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+set_dont_use $::env(DONT_USE_CELLS)

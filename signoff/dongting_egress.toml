@@ -1,0 +1,40 @@
+include = "signoff/dongting_egress.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dongting_egress_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dongting_egress_shift.sdc"]
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# Shift mode times every port on scan_clk, with half the period outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# The flow swaps every flop for its scan twin after synthesis and stitches
+# the chains after global placement.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tx_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through its own domain's reset synchronizer"
