@@ -1,8 +1,14 @@
+// The aligner packs the dwords of each fragment behind the residue of fewer than eight dwords that it still holds, and every
+// eight of them make a beat for the tx FIFO. A beat that the FIFO cannot take waits in a queue of four, and the FIFO always gets
+// the oldest beat, so new dwords reach the FIFO entry through one AND-OR whose selects settle from registers while the macros
+// read. A partial beat is written only where a TLP ends, and the credits of the TLPs that end in a beat come from a queue of end
+// records kept in TLP order.
 module dword_aligner
   import dongting_pkg::*;
 (
   input  logic           clk,
   input  logic           rst,
+  input  logic           scan_en,
 
   // fragment from the read engine and the memory outputs it names
   input  logic           frag_valid,
@@ -28,5 +34,421 @@ module dword_aligner
   output beat_credits_t  fifo_credits,
   input  logic           fifo_full
 );
+
+  localparam int FRAG_DWORDS = 12;
+  localparam int SOURCE_DWORDS = 12;
+  localparam int RESIDUE_DWORDS = LANES - 1;
+  localparam int JOINED_DWORDS = 3 * LANES;
+  localparam int COUNT_BITS = $clog2(ALIGNER_DWORDS + 1);
+
+  // The residue and four waiting beats hold all ALIGNER_DWORDS places that the read engine may fill.
+  localparam int WAITING_BEATS = ALIGNER_DWORDS / LANES;
+  localparam int WAITING_BITS = $clog2(WAITING_BEATS);
+
+  // At most eleven TLPs can end inside 32 places, because every TLP is at least three dwords long.
+  localparam int END_RECORDS = 16;
+  localparam int END_BITS = $clog2(END_RECORDS);
+
+  typedef struct packed {
+    logic [31:0] data;
+    logic        first;
+    logic        last;
+    logic        nullify;
+  } dword_t;
+
+  typedef struct packed {
+    logic [1:0] tlp_class;
+    logic [5:0] data_credits;
+    logic       nullified;
+  } end_record_t;
+
+  // Source dwords: header bank 0-3, then payload 4-11
+  logic [SOURCE_DWORDS-1:0][31:0] source;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      source[i] = header_read_data[32*i +: 32];
+    end
+    for (int i = 0; i < 8; i++) begin
+      source[4+i] = {32{frag_class == CLASS_POSTED}} & posted_read_data[32*i +: 32]
+                  | {32{frag_class == CLASS_COMPLETION}} & completion_read_data[32*i +: 32]
+                  | {32{frag_class == CLASS_NONPOSTED}} & np_read_data[32*i +: 32];
+    end
+  end
+
+  // Fragment layout: the source of each fragment offset and its flags
+  logic [3:0]                                fragment_dwords;
+  logic [FRAG_DWORDS-1:0][SOURCE_DWORDS-1:0] offset_source;
+  logic [FRAG_DWORDS-1:0]                    offset_first;
+  logic [FRAG_DWORDS-1:0]                    offset_last;
+  logic [FRAG_DWORDS-1:0]                    offset_nullify;
+
+  always_comb begin
+    fragment_dwords = '0;
+    if (frag_valid && frag_nullify) begin
+      fragment_dwords = 4'd1;
+    end else if (frag_valid) begin
+      fragment_dwords = 4'(frag_header_dwords) + frag_payload_dwords + 4'(frag_tail_dwords);
+    end
+
+    for (int offset = 0; offset < FRAG_DWORDS; offset++) begin
+      offset_source[offset] = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (!frag_nullify && i < frag_header_dwords && offset == i) begin
+          offset_source[offset][i] = 1'b1;
+        end
+        if (!frag_nullify && i < frag_tail_dwords
+            && offset == i + int'(frag_header_dwords) + int'(frag_payload_dwords)) begin
+          offset_source[offset][i] = 1'b1;
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (!frag_nullify && i < frag_payload_dwords && offset == i + int'(frag_header_dwords)) begin
+          offset_source[offset][4+i] = 1'b1;
+        end
+      end
+      offset_first[offset] = frag_first && offset == 0;
+      offset_last[offset] = frag_last && offset + 1 == int'(fragment_dwords);
+      offset_nullify[offset] = frag_nullify && offset == 0;
+    end
+  end
+
+  dword_t [RESIDUE_DWORDS-1:0]                 residue;
+  logic [2:0]                                  residue_count;
+  logic [4:0]                                  joined_count;
+  // Beats: the oldest waiting beat goes first, then the joined dwords
+  dword_t [WAITING_BEATS-1:0][LANES-1:0] waiting;
+  logic [WAITING_BITS-1:0]               waiting_head;
+  logic [WAITING_BITS:0]                 waiting_count;
+  logic [COUNT_BITS-1:0]                 flush_pending;
+  logic [COUNT_BITS-1:0]                 available;
+  logic [COUNT_BITS-1:0]                 flush_point;
+  logic [1:0]                            joined_beats;
+  logic                                  from_waiting;
+  logic                                  full_beat;
+  logic                                  partial_beat;
+  logic                                  residue_flush;
+  logic                                  open_on_lanes;
+  logic [2:0]                            residue_count_next;
+  logic                                  residue_closed;
+  logic [1:0]                            residue_ends;
+  logic                                  bypass;
+  logic [3:0]                            drained;
+  dword_t [LANES-1:0]                    beat;
+  logic [LANES-1:0]                      beat_valid;
+
+  always_comb begin
+    joined_count = 5'(residue_count) + 5'(fragment_dwords);
+    available = COUNT_BITS'({waiting_count, 3'b000}) + COUNT_BITS'(joined_count);
+    flush_point = frag_valid && frag_stream_end ? available : flush_pending;
+    joined_beats = joined_count >= 5'd16 ? 2'd2 : joined_count >= 5'd8 ? 2'd1 : 2'd0;
+    from_waiting = waiting_count != '0;
+    full_beat = from_waiting || joined_beats != '0;
+
+    // A partial beat goes at the end of a stream, when no fragment comes and the residue ends with a whole TLP, and when the
+    // last beat written left a TLP open and the joined dwords now end a TLP. The tx FIFO launches a beat that continues a TLP
+    // at once, so a TLP that opens in it must never wait here for a later fragment. A partial beat never strands dwords of a
+    // later TLP behind it, so it always ends at the last joined dword.
+    partial_beat = !full_beat && joined_count != '0
+                && (flush_point == COUNT_BITS'(joined_count) || (!frag_valid && residue_closed)
+                    || (open_on_lanes && frag_valid && frag_last));
+
+    // When the last beat written left a TLP open and the residue holds its end, the residue goes alone as soon as the new
+    // fragment cannot fill a beat, and the fragment starts the next residue at place 0. This takes precedence over a partial
+    // beat, whose dwords then follow in the next cycle.
+    residue_flush = open_on_lanes && residue_closed && residue_count != '0 && frag_valid && !full_beat;
+
+    fifo_write = (full_beat || partial_beat || residue_flush) && !fifo_full;
+    bypass = fifo_write && !from_waiting;
+    if (!fifo_write) begin
+      drained = 4'd0;
+    end else if (full_beat) begin
+      drained = 4'(LANES);
+    end else if (residue_flush) begin
+      drained = 4'(residue_count);
+    end else begin
+      drained = 4'(joined_count);
+    end
+    aligner_drained = drained;
+
+    if (fifo_write && residue_flush) begin
+      residue_count_next = fragment_dwords[2:0];
+    end else if (fifo_write && partial_beat) begin
+      residue_count_next = '0;
+    end else begin
+      residue_count_next = joined_count[2:0];
+    end
+
+  end
+
+  // Residue followed by the new dwords. Each place takes its dword from the sources through one AND-OR, because the selects
+  // depend on registers only and settle while the macros read.
+  logic [JOINED_DWORDS-1:0]                    joined_valid;
+  logic [JOINED_DWORDS-1:0][SOURCE_DWORDS-1:0] joined_source;
+  dword_t [JOINED_DWORDS-1:0]                  joined;
+
+  always_comb begin
+    for (int place = 0; place < JOINED_DWORDS; place++) begin
+      joined_valid[place] = place < joined_count;
+      joined_source[place] = '0;
+      joined[place] = '0;
+      for (int offset = 0; offset < FRAG_DWORDS; offset++) begin
+        if (place - offset >= 0 && place - offset < LANES && residue_count == 3'(place - offset)) begin
+          joined_source[place] = offset_source[offset];
+          joined[place].first = offset_first[offset];
+          joined[place].last = offset_last[offset];
+          joined[place].nullify = offset_nullify[offset];
+        end
+      end
+      if (place < RESIDUE_DWORDS && place < residue_count) begin
+        joined[place] = residue[place];
+      end
+      for (int i = 0; i < SOURCE_DWORDS; i++) begin
+        joined[place].data = joined[place].data | ({32{joined_source[place][i]}} & source[i]);
+      end
+    end
+  end
+
+  // Beat lanes
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (from_waiting) begin
+        beat[lane] = waiting[waiting_head][lane];
+        beat_valid[lane] = 1'b1;
+      end else if (residue_flush) begin
+        beat[lane] = lane < RESIDUE_DWORDS ? residue[lane % RESIDUE_DWORDS] : '0;
+        beat_valid[lane] = lane < int'(residue_count);
+      end else begin
+        beat[lane] = joined[lane];
+        beat_valid[lane] = joined_valid[lane];
+      end
+      fifo_data[32*lane +: 32] = beat[lane].data;
+      fifo_ctl[4*lane + CTL_VALID] = beat_valid[lane];
+      fifo_ctl[4*lane + CTL_FIRST] = beat_valid[lane] && beat[lane].first;
+      fifo_ctl[4*lane + CTL_LAST] = beat_valid[lane] && beat[lane].last;
+      fifo_ctl[4*lane + CTL_NULLIFY] = beat_valid[lane] && beat[lane].nullify;
+    end
+  end
+
+  // Waiting beats, each loaded under its own clock gate with its count of TLP ends
+  logic [WAITING_BEATS-1:0][1:0]     waiting_ends;
+  logic [1:0]                        first_beat_ends;
+  logic [1:0]                        second_beat_ends;
+  logic [1:0]                        push_beats;
+  logic [WAITING_BITS-1:0]           waiting_tail;
+  logic [WAITING_BEATS-1:0]          waiting_load;
+  logic [WAITING_BEATS-1:0]          waiting_second;
+  logic [WAITING_BEATS-1:0]          waiting_clk;
+
+  always_comb begin
+    first_beat_ends = '0;
+    second_beat_ends = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_beat_ends = first_beat_ends + 2'(joined[lane].last);
+      second_beat_ends = second_beat_ends + 2'(joined[LANES+lane].last);
+    end
+
+    push_beats = joined_beats - 2'(bypass && joined_beats != '0);
+    waiting_tail = waiting_head + waiting_count[WAITING_BITS-1:0];
+    for (int entry = 0; entry < WAITING_BEATS; entry++) begin
+      waiting_load[entry] = (push_beats != '0 && waiting_tail == WAITING_BITS'(entry))
+                         || (push_beats == 2'd2 && waiting_tail + 1'b1 == WAITING_BITS'(entry));
+      waiting_second[entry] = bypass || waiting_tail != WAITING_BITS'(entry);
+    end
+  end
+
+  for (genvar entry = 0; entry < WAITING_BEATS; entry++) begin : waiting_beat
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (waiting_load[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (waiting_clk[entry])
+    );
+
+    dword_t [LANES-1:0] stored;
+    logic [1:0]         stored_ends;
+
+    always_ff @(posedge waiting_clk[entry]) begin
+      stored <= waiting_second[entry] ? joined[2*LANES-1:LANES] : joined[LANES-1:0];
+      stored_ends <= waiting_second[entry] ? second_beat_ends : first_beat_ends;
+    end
+
+    assign waiting[entry] = stored;
+    assign waiting_ends[entry] = stored_ends;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_head <= '0;
+      waiting_count <= '0;
+    end else begin
+      waiting_head <= waiting_head + WAITING_BITS'(fifo_write && from_waiting);
+      waiting_count <= waiting_count + (WAITING_BITS+1)'(push_beats) - (WAITING_BITS+1)'(fifo_write && from_waiting);
+    end
+  end
+
+  // Residue: what is left past the last whole beat, nothing after a partial beat, or the new fragment after a residue flush.
+  // The fragment gets its own select for that case, which keeps the flush decision off the selects of the beat lanes.
+  logic                        residue_clk;
+  dword_t [RESIDUE_DWORDS-1:0] fragment_front;
+  dword_t [RESIDUE_DWORDS-1:0] residue_next;
+
+  always_comb begin
+    for (int place = 0; place < RESIDUE_DWORDS; place++) begin
+      fragment_front[place] = '0;
+      fragment_front[place].first = offset_first[place];
+      fragment_front[place].last = offset_last[place];
+      fragment_front[place].nullify = offset_nullify[place];
+      for (int i = 0; i < SOURCE_DWORDS; i++) begin
+        fragment_front[place].data = fragment_front[place].data | ({32{offset_source[place][i]}} & source[i]);
+      end
+    end
+
+    for (int place = 0; place < RESIDUE_DWORDS; place++) begin
+      unique case (joined_beats)
+        2'd0:    residue_next[place] = joined[place];
+        2'd1:    residue_next[place] = joined[LANES+place];
+        default: residue_next[place] = joined[2*LANES+place];
+      endcase
+      if (fifo_write && residue_flush) begin
+        residue_next[place] = fragment_front[place];
+      end
+    end
+  end
+
+  clock_gate residue_gate (
+    .clk         (clk),
+    .enable      (frag_valid),
+    .test_enable (scan_en),
+    .gated_clk   (residue_clk)
+  );
+
+  always_ff @(posedge residue_clk) begin
+    residue <= residue_next;
+  end
+
+  logic [1:0] residue_next_ends;
+  logic       residue_next_closed;
+
+  always_comb begin
+    residue_next_ends = '0;
+    for (int place = 0; place < RESIDUE_DWORDS; place++) begin
+      residue_next_ends = residue_next_ends + 2'(residue_next[place].last && place < residue_count_next);
+    end
+    residue_next_closed = 1'b0;
+    for (int place = 0; place < RESIDUE_DWORDS; place++) begin
+      if (place + 1 == int'(residue_count_next)) begin
+        residue_next_closed = residue_next[place].last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      residue_count <= '0;
+      residue_ends <= '0;
+      residue_closed <= 1'b0;
+      open_on_lanes <= 1'b0;
+      flush_pending <= '0;
+    end else begin
+      residue_count <= residue_count_next;
+      residue_ends <= residue_next_ends;
+      residue_closed <= residue_next_closed;
+      if (fifo_write) begin
+        open_on_lanes <= full_beat && !beat[LANES-1].last;
+      end
+      flush_pending <= flush_point > COUNT_BITS'(drained) ? flush_point - COUNT_BITS'(drained) : '0;
+    end
+  end
+
+  // End records, one per TLP, popped by the last dwords of each beat
+  end_record_t [END_RECORDS-1:0] end_queue;
+  logic [END_BITS-1:0]           end_head;
+  logic [END_BITS:0]             end_count;
+  end_record_t                   new_end;
+  logic                          push_end;
+  logic [1:0]                    beat_ends;
+  logic [1:0]                    pop_ends;
+  end_record_t [2:0]             beat_end;
+
+  always_comb begin
+    new_end.tlp_class = frag_class;
+    new_end.data_credits = frag_data_credits;
+    new_end.nullified = frag_nullify;
+    push_end = frag_valid && frag_last;
+
+    // A fragment holds at most one last dword, so the ends of the beat are counted without looking at its lanes.
+    if (from_waiting) begin
+      beat_ends = waiting_ends[waiting_head];
+    end else if (residue_flush) begin
+      beat_ends = residue_ends;
+    end else begin
+      beat_ends = residue_ends + 2'(frag_valid && frag_last && joined_count <= 5'(LANES));
+    end
+    pop_ends = fifo_write ? beat_ends : 2'd0;
+
+    for (int index = 0; index < 3; index++) begin
+      if (index < end_count) begin
+        beat_end[index] = end_queue[END_BITS'(end_head + END_BITS'(index))];
+      end else begin
+        beat_end[index] = new_end;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_end) begin
+      end_queue[END_BITS'(end_head + end_count[END_BITS-1:0])] <= new_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_head <= '0;
+      end_count <= '0;
+    end else begin
+      end_head <= end_head + END_BITS'(pop_ends);
+      end_count <= end_count + (END_BITS+1)'(push_end) - (END_BITS+1)'(pop_ends);
+    end
+  end
+
+  // Credits of the first one, two and three records, chosen by the count of ends in the beat
+  function automatic beat_credits_t add_record(beat_credits_t sum, end_record_t record);
+    beat_credits_t result;
+    result = sum;
+    if (!record.nullified) begin
+      unique case (record.tlp_class)
+        CLASS_POSTED: begin
+          result.posted_header = sum.posted_header + 2'd1;
+          result.posted_data = sum.posted_data + record.data_credits;
+        end
+        CLASS_NONPOSTED: begin
+          result.nonposted_header = sum.nonposted_header + 2'd1;
+          result.nonposted_data = sum.nonposted_data + record.data_credits;
+        end
+        default: begin
+          result.completion_header = sum.completion_header + 2'd1;
+          result.completion_data = sum.completion_data + record.data_credits;
+        end
+      endcase
+    end
+    return result;
+  endfunction
+
+  beat_credits_t one_end;
+  beat_credits_t two_ends;
+  beat_credits_t three_ends;
+
+  always_comb begin
+    one_end = add_record('0, beat_end[0]);
+    two_ends = add_record(one_end, beat_end[1]);
+    three_ends = add_record(two_ends, beat_end[2]);
+    unique case (beat_ends)
+      2'd0:    fifo_credits = '0;
+      2'd1:    fifo_credits = one_end;
+      2'd2:    fifo_credits = two_ends;
+      default: fifo_credits = three_ends;
+    endcase
+  end
 
 endmodule

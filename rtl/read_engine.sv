@@ -1,3 +1,8 @@
+// The read engine reads one started TLP at a time from the banks, in fragments of at most one header-bank row and one payload
+// row a cycle: the header row with payload row 0 (or the non-posted store), then the payload rows along the cell chain, with the
+// short tail row beside the last of them. Before each fragment we check for a late error, an underrun, pacing tokens and room in
+// the aligner, and a TLP that must be dropped or restarted ends with a nullify dword. The next TLP waits in the next register and
+// follows the last fragment directly, except after a TLP read in a single fragment, which ends one cycle later.
 module read_engine
   import dongting_pkg::*;
 #(
@@ -83,5 +88,448 @@ module read_engine
   output logic                  late_error_event,
   output logic [2:0]            event_src
 );
+
+  localparam int ALIGNER_BITS = $clog2(ALIGNER_DWORDS + 1);
+  localparam int TOKEN_BITS = $clog2(ROW_TOKENS) + 1;
+
+  // After an underrun no start may be taken until the eligibility register has seen both returned slots unstarted.
+  localparam logic [1:0] RESTART_HOLD = 2'd3;
+
+  // current TLP
+  logic                    current_active;
+  logic                    current_fresh;
+  logic                    current_done;
+  logic                    current_returning;
+  logic [SLOT_BITS-1:0]    current_slot;
+  logic [1:0]              current_class;
+  logic [2:0]              current_src;
+  logic [5:0]              current_credits;
+  logic                    current_cut_through;
+  logic [5:0]              current_first_cell;
+  logic [5:0]              current_cell;
+  logic [4:0]              current_row;
+  logic [4:0]              current_rows_left;
+  logic [3:0]              current_last_row_dwords;
+  logic [2:0]              current_tail_dwords;
+  logic                    current_tail_pending;
+  logic [3:0]              current_cells;
+
+  // next register
+  logic                    next_valid;
+  logic [SLOT_BITS-1:0]    next_slot;
+  logic [1:0]              restart_hold;
+
+  // shared resources
+  logic [ALIGNER_BITS-1:0] aligner_free;
+  logic [TOKEN_BITS-1:0]   tokens;
+  logic                    tokens_ready;
+
+  assign read_slot = current_slot;
+  assign reading_valid = current_active;
+  assign reading_slot = current_slot;
+  assign link_class = current_class;
+  assign link_cell = current_cell;
+  assign next_free = !next_valid && restart_hold == '0;
+
+  // Shape of a TLP from its payload length
+  logic       is_nonposted;
+  logic [4:0] shape_rows;
+  logic [2:0] shape_tail_dwords;
+  logic [3:0] shape_last_row_dwords;
+  logic [3:0] shape_cells;
+
+  always_comb begin
+    is_nonposted = read_class == CLASS_NONPOSTED;
+    shape_rows = read_payload_dwords[7:3] + 5'(read_payload_dwords[2:0] > 3'd4);
+    shape_tail_dwords = read_payload_dwords[2:0] > 3'd4 ? 3'd0 : read_payload_dwords[2:0];
+    shape_last_row_dwords = read_payload_dwords[2:0] > 3'd4 ? {1'b0, read_payload_dwords[2:0]} : 4'd8;
+    if (is_nonposted) begin
+      shape_rows = '0;
+      shape_tail_dwords = '0;
+    end
+    shape_cells = 4'((shape_rows + 5'd1) >> 1);
+  end
+
+  // First fragment: header row with payload row 0, or with the non-posted store. It is judged from a few predicates of the
+  // payload length, because the descriptor arrives late in the cycle.
+  logic                    length_zero;
+  logic                    length_one_row;
+  logic                    length_beyond_row;
+  logic                    first_last;
+  logic                    first_written;
+  logic                    first_payload_read;
+  logic                    first_paced;
+  logic [2:0]              first_header_dwords;
+  logic [3:0]              first_payload_dwords;
+
+  always_comb begin
+    length_zero = read_payload_dwords == '0;
+    length_one_row = read_payload_dwords >= 8'd5 && read_payload_dwords <= 8'd8;
+    length_beyond_row = read_payload_dwords > 8'd8;
+    first_header_dwords = read_header_4dw ? 3'd4 : 3'd3;
+    first_payload_read = !is_nonposted && (length_one_row || length_beyond_row);
+    first_paced = first_payload_read && !read_tail_seen;
+    first_last = is_nonposted || length_zero || length_one_row;
+    first_payload_dwords = '0;
+    if (is_nonposted || length_one_row) begin
+      first_payload_dwords = read_payload_dwords[3:0];
+    end else if (length_beyond_row) begin
+      first_payload_dwords = 4'd8;
+    end
+
+    // The last fragment waits for the tail, so a tail error can never follow a TLP that was sent whole.
+    if (first_last) begin
+      first_written = read_tail_seen;
+    end else if (first_payload_read) begin
+      first_written = read_rows_written != '0 || read_tail_seen;
+    end else begin
+      first_written = 1'b1;
+    end
+  end
+
+  // Later fragments: the next payload row along the chain, the tail row beside the last one, or the tail row alone
+  logic                    more_valid;
+  logic                    more_last;
+  logic                    more_written;
+  logic                    more_payload_read;
+  logic [3:0]              more_payload_dwords;
+  logic [2:0]              more_tail_dwords;
+  logic [5:0]              more_cell;
+  logic [ALIGNER_BITS-1:0] more_dwords;
+
+  always_comb begin
+    more_valid = current_rows_left != '0 || current_tail_pending;
+    more_payload_read = current_rows_left != '0;
+    more_last = current_rows_left <= 5'd1;
+    more_cell = current_row[0] ? current_cell : link_next;
+    more_payload_dwords = '0;
+    more_tail_dwords = '0;
+    if (current_rows_left > 5'd1) begin
+      more_payload_dwords = 4'd8;
+    end else begin
+      more_payload_dwords = current_rows_left != '0 ? current_last_row_dwords : 4'd0;
+      more_tail_dwords = current_tail_pending ? current_tail_dwords : 3'd0;
+    end
+    more_dwords = ALIGNER_BITS'(more_payload_dwords) + ALIGNER_BITS'(more_tail_dwords);
+    if (more_last) begin
+      more_written = read_tail_seen;
+    end else begin
+      more_written = read_rows_written > current_row || read_tail_seen;
+    end
+  end
+
+  // Cells to release: only those that rows have popped, which is fewer than reserved when a short TLP ends in an error.
+  logic [3:0] written_cells;
+  logic [3:0] release_count;
+
+  always_comb begin
+    written_cells = 4'((read_rows_written + 5'd1) >> 1);
+    release_count = written_cells < current_cells ? written_cells : current_cells;
+  end
+
+  // Room in the aligner. The last fragment's dwords come off the count one edge late, so the count is corrected here from
+  // registers, and a full beat leaving the aligner this cycle counts as room already. That saves a cycle of the credit loop,
+  // which 32 places need to sustain eight dwords a cycle. A first fragment is assumed to be the largest, 12 dwords.
+  logic [ALIGNER_BITS-1:0] issued_dwords;
+  logic [ALIGNER_BITS-1:0] aligner_room;
+  logic                    full_beat_out;
+  logic                    first_fits;
+  logic                    more_fits;
+  logic                    nullify_fits;
+
+  always_comb begin
+    aligner_room = aligner_free - issued_dwords;
+    full_beat_out = aligner_drained[3];
+    first_fits = aligner_room >= ALIGNER_BITS'(12) || (full_beat_out && aligner_room >= ALIGNER_BITS'(4));
+    more_fits = more_dwords <= aligner_room
+             || (full_beat_out && (ALIGNER_BITS+1)'(more_dwords) <= (ALIGNER_BITS+1)'(aligner_room) + 'd8);
+    nullify_fits = aligner_room != '0 || full_beat_out;
+  end
+
+  // Issue decision
+  logic release_free;
+  logic reading;
+  logic issue_first;
+  logic issue_more;
+  logic issue_data;
+  logic issue_drop;
+  logic issue_underrun;
+  logic issue_last;
+  logic issue_sent;
+  logic current_ending;
+  logic plan_paced;
+
+  always_comb begin
+    release_free = !release_valid || release_ready;
+    reading = current_active && !current_done && !current_returning && !tx_rst_in_core;
+
+    // A first fragment that would end a TLP with an error is sent as not last, and the nullify dword follows it.
+    issue_first = reading && current_fresh && first_written && first_fits && (!first_paced || tokens_ready)
+               && (!first_last || read_error || !first_payload_read || release_free);
+    issue_more = reading && !current_fresh && !read_error && more_valid && more_written && more_fits
+              && (!current_cut_through || tokens_ready) && (!more_last || current_cells == '0 || release_free);
+    issue_drop = reading && !current_fresh && read_error && nullify_fits && (current_cells == '0 || release_free);
+    issue_underrun = reading && !current_fresh && !read_error && more_valid && !more_written && nullify_fits;
+    issue_data = issue_first || issue_more;
+    issue_last = (issue_first && first_last && !read_error) || (issue_more && more_last);
+    plan_paced = current_fresh ? first_paced : current_cut_through;
+
+    // A TLP read in one fragment ends in the cycle after it, which keeps the late descriptor off the next-register move.
+    issue_sent = current_done || (issue_more && more_last);
+    current_ending = issue_sent || issue_drop || issue_underrun;
+  end
+
+  // Current and next registers. The next slot follows every start, and next_valid says whether it went there.
+  always_ff @(posedge clk) begin
+    if (start_valid) begin
+      next_slot <= start_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || tx_rst_in_core) begin
+      current_active <= 1'b0;
+      current_fresh <= 1'b0;
+      current_done <= 1'b0;
+      current_returning <= 1'b0;
+      next_valid <= 1'b0;
+      restart_hold <= '0;
+    end else begin
+      if (restart_hold != '0) begin
+        restart_hold <= restart_hold - 2'd1;
+      end
+
+      if (issue_underrun) begin
+        restart_hold <= RESTART_HOLD;
+        next_valid <= 1'b0;
+        current_active <= next_valid || start_valid;
+        current_fresh <= 1'b0;
+        current_done <= 1'b0;
+        current_returning <= 1'b1;
+        current_slot <= next_valid ? next_slot : start_slot;
+      end else if (!current_active || current_returning || current_ending) begin
+        next_valid <= 1'b0;
+        current_active <= next_valid || start_valid;
+        current_fresh <= 1'b1;
+        current_done <= 1'b0;
+        current_returning <= 1'b0;
+        current_slot <= next_valid ? next_slot : start_slot;
+      end else begin
+        if (issue_data) begin
+          current_fresh <= 1'b0;
+        end
+        if (issue_first && first_last && !read_error) begin
+          current_done <= 1'b1;
+        end
+        if (start_valid) begin
+          next_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Progress through the TLP. The fields load in every cycle of the first fragment, and the last load is the one that issues.
+  always_ff @(posedge clk) begin
+    if (current_fresh) begin
+      current_class <= read_class;
+      current_src <= read_src;
+      current_credits <= read_data_credits;
+      current_cut_through <= !read_tail_seen;
+      current_first_cell <= read_first_cell;
+      current_cell <= read_first_cell;
+      current_cells <= shape_cells;
+      current_last_row_dwords <= shape_last_row_dwords;
+      current_tail_dwords <= shape_tail_dwords;
+      current_tail_pending <= shape_tail_dwords != '0;
+      current_row <= shape_rows != '0 ? 5'd1 : 5'd0;
+      current_rows_left <= shape_rows != '0 ? shape_rows - 5'd1 : 5'd0;
+    end else if (issue_more) begin
+      current_cell <= more_cell;
+      if (current_rows_left != '0) begin
+        current_row <= current_row + 5'd1;
+        current_rows_left <= current_rows_left - 5'd1;
+      end
+      if (more_tail_dwords != '0) begin
+        current_tail_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Aligner count and pacing tokens. Both outcomes of the token bucket are prepared from registers, so the late issue
+  // decision only selects one.
+  logic [TOKEN_BITS+2:0] tokens_sum;
+  logic [TOKEN_BITS+2:0] tokens_spent;
+  logic [TOKEN_BITS-1:0] tokens_kept;
+  logic [TOKEN_BITS-1:0] tokens_after_read;
+  logic                  ready_kept;
+  logic                  ready_after_read;
+
+  always_comb begin
+    tokens_sum = (TOKEN_BITS+3)'(tokens) + (TOKEN_BITS+3)'(host_pace);
+    tokens_spent = tokens_sum - (TOKEN_BITS+3)'(ROW_TOKENS);
+    tokens_kept = tokens_sum > (TOKEN_BITS+3)'(ROW_TOKENS) ? TOKEN_BITS'(ROW_TOKENS) : TOKEN_BITS'(tokens_sum);
+    tokens_after_read = tokens_spent > (TOKEN_BITS+3)'(ROW_TOKENS) ? TOKEN_BITS'(ROW_TOKENS) : TOKEN_BITS'(tokens_spent);
+    ready_kept = (TOKEN_BITS+3)'(tokens_kept) + (TOKEN_BITS+3)'(host_pace) >= (TOKEN_BITS+3)'(ROW_TOKENS);
+    ready_after_read = (TOKEN_BITS+3)'(tokens_after_read) + (TOKEN_BITS+3)'(host_pace) >= (TOKEN_BITS+3)'(ROW_TOKENS);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tokens <= '0;
+      tokens_ready <= 1'b0;
+    end else if (issue_data && plan_paced) begin
+      tokens <= tokens_after_read;
+      tokens_ready <= ready_after_read;
+    end else begin
+      tokens <= tokens_kept;
+      tokens_ready <= ready_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || tx_rst_in_core) begin
+      aligner_free <= ALIGNER_BITS'(ALIGNER_DWORDS);
+      issued_dwords <= '0;
+    end else begin
+      aligner_free <= aligner_room + ALIGNER_BITS'(aligner_drained);
+      if (issue_data) begin
+        issued_dwords <= issue_first ? ALIGNER_BITS'(first_header_dwords) + ALIGNER_BITS'(first_payload_dwords)
+                                     : more_dwords;
+      end else if (issue_drop || issue_underrun) begin
+        issued_dwords <= ALIGNER_BITS'(1);
+      end else begin
+        issued_dwords <= '0;
+      end
+    end
+  end
+
+  // Read addresses at the macro pins
+  logic                 address_valid;
+  logic [1:0]           address_class;
+  logic [2:0]           address_header_dwords;
+  logic [3:0]           address_payload_dwords;
+  logic [2:0]           address_tail_dwords;
+  logic                 address_first;
+  logic                 address_last;
+  logic                 address_nullify;
+  logic                 address_stream_end;
+  logic [5:0]           address_data_credits;
+  logic [2:0]           address_np_entry;
+  logic [5:0]           header_row_slot;
+
+  assign header_row_slot = 6'(current_slot);
+
+  always_ff @(posedge clk) begin
+    if (rst || tx_rst_in_core) begin
+      address_valid <= 1'b0;
+      payload_read_enable <= 1'b0;
+      header_read_enable <= 1'b0;
+    end else begin
+      address_valid <= issue_data || issue_drop || issue_underrun;
+      payload_read_enable <= issue_first ? first_payload_read : issue_more && more_payload_read;
+      header_read_enable <= issue_first || (issue_more && more_tail_dwords != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    payload_read_class <= current_fresh ? read_class : current_class;
+    payload_read_row <= current_fresh ? {read_first_cell, 1'b0} : {more_cell, current_row[0]};
+    header_read_row <= {header_row_slot, !current_fresh};
+    address_class <= current_fresh ? read_class : current_class;
+    address_data_credits <= current_fresh ? read_data_credits : current_credits;
+    address_np_entry <= current_slot[2:0];
+    address_header_dwords <= issue_first ? first_header_dwords : 3'd0;
+    address_payload_dwords <= issue_first ? first_payload_dwords : issue_more ? more_payload_dwords : 4'd0;
+    address_tail_dwords <= issue_more ? more_tail_dwords : 3'd0;
+    address_first <= issue_data && current_fresh;
+    address_last <= issue_last || issue_drop || issue_underrun;
+    address_nullify <= !issue_data;
+    address_stream_end <= issue_underrun || ((issue_last || issue_drop) && !next_valid && !start_valid);
+  end
+
+  // Fragment, one cycle later, beside the macro outputs
+  always_ff @(posedge clk) begin
+    if (rst || tx_rst_in_core) begin
+      frag_valid <= 1'b0;
+    end else begin
+      frag_valid <= address_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frag_class <= address_class;
+    frag_header_dwords <= address_header_dwords;
+    frag_payload_dwords <= address_payload_dwords;
+    frag_tail_dwords <= address_tail_dwords;
+    frag_first <= address_first;
+    frag_last <= address_last;
+    frag_nullify <= address_nullify;
+    frag_stream_end <= address_stream_end && !(current_done && (next_valid || start_valid));
+    frag_data_credits <= address_data_credits;
+    np_read_entry <= address_np_entry;
+  end
+
+  // End of a read, credits given back and events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finish_valid <= 1'b0;
+      return_valid <= 1'b0;
+      giveback_valid <= '0;
+      sent_event <= 1'b0;
+      underrun_event <= 1'b0;
+      late_error_event <= 1'b0;
+    end else begin
+      finish_valid <= current_ending || (tx_rst_in_core && current_active);
+      return_valid <= tx_rst_in_core ? next_valid : current_active && current_returning;
+      giveback_valid[0] <= !tx_rst_in_core && (issue_drop || issue_underrun);
+      giveback_valid[1] <= !tx_rst_in_core && current_active && current_returning;
+      sent_event <= issue_sent && !tx_rst_in_core;
+      underrun_event <= issue_underrun;
+      late_error_event <= issue_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    finish_slot <= current_slot;
+    return_slot <= current_returning ? current_slot : next_slot;
+    if (tx_rst_in_core) begin
+      finish_kind <= FINISH_RETURN;
+    end else if (issue_underrun) begin
+      finish_kind <= FINISH_RESTART;
+    end else if (issue_drop) begin
+      finish_kind <= FINISH_DROP;
+    end else begin
+      finish_kind <= FINISH_SENT;
+    end
+    giveback_class[0] <= current_class;
+    giveback_data_credits[0] <= current_credits;
+    giveback_class[1] <= read_class;
+    giveback_data_credits[1] <= read_data_credits;
+    event_src <= current_fresh ? read_src : current_src;
+  end
+
+  // Cell release, held until the buffer manager takes it
+  logic release_load;
+
+  assign release_load = !tx_rst_in_core && (issue_sent || issue_drop) && release_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_valid <= 1'b0;
+    end else if (release_load) begin
+      release_valid <= 1'b1;
+    end else if (release_ready) begin
+      release_valid <= 1'b0;
+    end
+  end
+
+  // The request fields follow the current TLP while the register is free, so only the valid bit waits for the issue decision.
+  always_ff @(posedge clk) begin
+    if (release_free) begin
+      release_class <= current_class;
+      release_first_cell <= current_first_cell;
+      release_cells <= release_count;
+    end
+  end
 
 endmodule
