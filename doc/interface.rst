@@ -233,7 +233,8 @@ the first beat of a non-posted TLP only in a cycle in which
 credits or for any other TLP, so posted TLPs and completions behind it on the
 same channel always move. A non-posted TLP offered against the rule waits
 with ``xbar_tready[i]`` low until an entry of its channel is free. An entry is
-freed when its TLP has been sent without nullify or dropped.
+freed when its TLP has been sent without nullify or dropped, and a
+malformed TLP takes none.
 
 Ready and reset
 ~~~~~~~~~~~~~~~

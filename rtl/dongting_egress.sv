@@ -593,6 +593,7 @@ module dongting_egress
   lane_launch u_lane_launch (
     .clk            (tx_clk_root),
     .rst            (tx_rst),
+    .rst_early      (tx_rst_early),
     .core_rst_in_tx (core_rst_in_tx),
     .scan_en        (scan_en),
     .fifo_valid     (fifo_valid),

@@ -9,6 +9,7 @@ module lane_launch
 (
   input  logic           clk,
   input  logic           rst,
+  input  logic           rst_early,
   input  logic           core_rst_in_tx,
   input  logic           scan_en,
 
@@ -109,9 +110,9 @@ module lane_launch
     end
   end
 
-  // launch registers (T3)
+  // launch registers (T3), idle from the edge at which the reset acts
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | rst_early) begin
       launch_data <= '0;
       launch_ctl <= '0;
     end else begin
@@ -137,9 +138,9 @@ module lane_launch
     end
   end
 
-  // Gate the forwarded clocks straight from the reset register. A separate
-  // run flop would let one more fwd_clk pulse out after rst rises.
-  assign run = !rst;
+  // Gate the forwarded clocks from the early reset register, so the last
+  // pulse is the one before the edge at which the lanes go idle.
+  assign run = !(rst | rst_early);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_clock
     clock_gate forward_gate (
