@@ -117,15 +117,21 @@ module buffer_manager
     end
   end
 
-  // The header of a new descriptor waits here for a cycle, and takes the header
-  // bank ahead of tail rows in the next cycle. Its read comes at C6 at the
-  // earliest, after the write at C4.
+  // The header of a new descriptor takes the header bank two cycles after its
+  // allocation, ahead of every tail row. A one-beat TLP then writes its tail row in
+  // the cycle after allocation without meeting its own header. For a TLP allocated
+  // at E2 the macro takes the header at E5, and the slot is read at E7 at the
+  // earliest, because no row of it is counted before E3.
   logic                 header_pending;
   logic [SLOT_BITS-1:0] header_pending_slot;
   logic [127:0]         header_pending_data;
   logic                 header_pending_clk;
+  logic                 header_late;
+  logic [SLOT_BITS-1:0] header_late_slot;
+  logic [127:0]         header_late_data;
+  logic                 header_late_clk;
 
-  assign header_request = row_valid & tail_row & {CHANNELS{!header_pending}};
+  assign header_request = row_valid & tail_row & {CHANNELS{!header_late}};
 
   clock_gate header_pending_gate (
     .clk         (clk),
@@ -139,11 +145,25 @@ module buffer_manager
     header_pending_data <= alloc_header;
   end
 
+  clock_gate header_late_gate (
+    .clk         (clk),
+    .enable      (header_pending),
+    .test_enable (scan_en),
+    .gated_clk   (header_late_clk)
+  );
+
+  always_ff @(posedge header_late_clk) begin
+    header_late_slot <= header_pending_slot;
+    header_late_data <= header_pending_data;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       header_pending <= 1'b0;
+      header_late <= 1'b0;
     end else begin
       header_pending <= alloc_valid;
+      header_late <= header_pending;
     end
   end
 
@@ -363,16 +383,16 @@ module buffer_manager
 
   clock_gate header_write_gate (
     .clk         (clk),
-    .enable      (header_pending | header_granted),
+    .enable      (header_late | header_granted),
     .test_enable (scan_en),
     .gated_clk   (header_write_clk)
   );
 
   always_ff @(posedge header_write_clk) begin
-    if (header_pending) begin
-      header_write_row <= {6'(header_pending_slot), 1'b0};
+    if (header_late) begin
+      header_write_row <= {6'(header_late_slot), 1'b0};
       header_write_dwords <= 4'hF;
-      header_write_data <= header_pending_data;
+      header_write_data <= header_late_data;
     end else begin
       header_write_row <= {6'(tail_slot), 1'b1};
       header_write_dwords <= tail_dwords;
@@ -384,7 +404,7 @@ module buffer_manager
     if (rst) begin
       header_write_enable <= 1'b0;
     end else begin
-      header_write_enable <= header_pending | header_granted;
+      header_write_enable <= header_late | header_granted;
     end
   end
 
@@ -466,7 +486,7 @@ module buffer_manager
       written_error[channel] = row_error[channel];
       written_first_cell_valid[channel] = (payload_grant[POSTED][channel] || payload_grant[COMPLETION][channel])
                                           && row_index[channel] == 4'd0;
-      written_first_cell[channel] = payload_grant[COMPLETION][channel] ? free_cell[COMPLETION] : free_cell[POSTED];
+      written_first_cell[channel] = row_class[channel] == CLASS_COMPLETION ? free_cell[COMPLETION] : free_cell[POSTED];
     end
   end
 

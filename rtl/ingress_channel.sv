@@ -79,7 +79,6 @@ module ingress_channel
     logic         tail;
     logic         last;
     logic         error;
-    logic         bankless;
     logic [7:0]   dword_enable;
     logic [255:0] data;
   } staging_entry_t;
@@ -322,10 +321,6 @@ module ingress_channel
   logic           first_push;
   logic           second_push;
 
-  function automatic logic bankless(input logic [1:0] entry_class, input logic [7:0] enable, input logic entry_tail, input logic odd);
-    bankless = entry_class == CLASS_NONPOSTED || (enable == 8'd0 && (entry_tail || odd));
-  endfunction
-
   always_comb begin
     first_entry = '0;
     first_entry.tlp_class = current_class;
@@ -351,7 +346,6 @@ module ingress_channel
       second_entry.last = 1'b1;
       second_entry.error = tail_error;
     end
-    second_entry.bankless = bankless(current_class, second_entry.dword_enable, second_entry.tail, second_entry.index[0]);
 
     if (pad_active) begin
       first_push = pad_push;
@@ -382,7 +376,6 @@ module ingress_channel
       first_entry.error = second_entry.error;
       first_entry.dword_enable = second_entry.dword_enable;
     end
-    first_entry.bankless = bankless(first_entry.tlp_class, first_entry.dword_enable, first_entry.tail, first_entry.index[0]);
   end
 
   // TLP state
@@ -437,16 +430,14 @@ module ingress_channel
   end
 
   // staging FIFO
-  staging_entry_t                  entries [DEPTH];
-  logic [POINTER_BITS-1:0]         write_pointer;
-  logic [POINTER_BITS-1:0]         read_pointer;
-  logic [DEPTH-1:0]                entry_clk;
+  staging_entry_t          entries [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [DEPTH-1:0]        read_select;
+  logic [DEPTH-1:0]        entry_clk;
   // verilator lint_off UNUSEDSIGNAL
-  staging_entry_t                  front;
-  staging_entry_t                  behind;
+  staging_entry_t          front;
   // verilator lint_on UNUSEDSIGNAL
-  logic                            row_behind_header;
-  logic [SLOT_BITS-1:0]            current_slot;
+  logic [SLOT_BITS-1:0]    current_slot;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : staging
     logic           first_write;
@@ -470,11 +461,16 @@ module ingress_channel
     assign entries[entry] = stored;
   end
 
-  assign front = entries[read_pointer];
-  assign behind = entries[read_pointer + POINTER_BITS'(1)];
-
-  // A bankless row right behind its header may go in the same cycle as the header.
-  assign row_behind_header = front.header;
+  // The read side selects with a one-hot pointer, because the front entry starts
+  // both the allocation and the bank arbitration paths.
+  always_comb begin
+    front = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_select[entry]) begin
+        front = front | entries[entry];
+      end
+    end
+  end
 
   assign head_valid = count != '0 && front.header;
   assign head_malformed = front.malformed;
@@ -484,33 +480,34 @@ module ingress_channel
   assign head_header = front.data[127:0];
   assign head_payload_dwords = front.payload_dwords;
 
-  assign row_valid = row_behind_header
-                     ? count >= (POINTER_BITS + 1)'(2) && !front.malformed && !behind.header && behind.bankless && head_taken
-                     : count != '0;
-  assign row_slot = row_behind_header ? head_slot : current_slot;
-  assign row_class = row_behind_header ? behind.tlp_class : front.tlp_class;
-  assign row_index = row_behind_header ? behind.index : front.index;
-  assign row_tail = row_behind_header ? behind.tail : front.tail;
-  assign row_data = row_behind_header ? behind.data : front.data;
-  assign row_dword_enable = row_behind_header ? behind.dword_enable : front.dword_enable;
-  assign row_last = row_behind_header ? behind.last : front.last;
-  assign row_error = row_behind_header ? behind.error : front.error;
+  // A row goes only once its header has left, so no row waits on head_taken.
+  assign row_valid = count != '0 && !front.header;
+  assign row_slot = current_slot;
+  assign row_class = front.tlp_class;
+  assign row_index = front.index;
+  assign row_tail = front.tail;
+  assign row_data = front.data;
+  assign row_dword_enable = front.dword_enable;
+  assign row_last = front.last;
+  assign row_error = front.error;
 
   logic [POINTER_BITS:0] pushed;
-  logic [POINTER_BITS:0] popped;
+  logic                  popped;
 
   assign pushed = (POINTER_BITS + 1)'(first_push) + (POINTER_BITS + 1)'(second_push);
-  assign popped = (POINTER_BITS + 1)'(head_taken) + (POINTER_BITS + 1)'(row_taken);
+  assign popped = head_taken | row_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
       count <= '0;
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(pushed);
-      read_pointer <= read_pointer + POINTER_BITS'(popped);
-      count <= count + pushed - popped;
+      if (popped) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      count <= count + pushed - (POINTER_BITS + 1)'(popped);
     end
   end
 

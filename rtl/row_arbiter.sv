@@ -9,30 +9,40 @@ module row_arbiter
   output logic [CHANNELS-1:0] grant
 );
 
-  logic [CHANNELS-1:0] last_grant;
-  logic [CHANNELS-1:0] urgent;
-  logic                found;
+  // ahead[c][d] is set while channel d comes before channel c in the round-robin
+  // order. We keep the order as a registered matrix so that a grant is two gate
+  // levels deep instead of a ripple through every offset.
+  logic [CHANNELS-1:0][CHANNELS-1:0] ahead;
+  logic [CHANNELS-1:0][CHANNELS-1:0] ahead_next;
+  logic [CHANNELS-1:0]               urgent;
+  logic                              any_urgent;
 
   assign urgent = request & precedence;
+  assign any_urgent = |urgent;
 
+  // precedence first, lowest channel if ever more than one
   always_comb begin
-    grant = '0;
-    found = 1'b0;
-
-    // precedence first, lowest channel if ever more than one
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (urgent[channel] && !found) begin
-        grant[channel] = 1'b1;
-        found = 1'b1;
+      logic [CHANNELS-1:0] lower;
+
+      lower = (CHANNELS'(1) << channel) - CHANNELS'(1);
+      if (any_urgent) begin
+        grant[channel] = urgent[channel] && !(|(urgent & lower));
+      end else begin
+        grant[channel] = request[channel] && !(|(request & ahead[channel]));
       end
     end
+  end
 
-    // then the first request after the last grant
-    for (int offset = 1; offset <= CHANNELS; offset++) begin
+  // order after a grant starts with the channel above the winner
+  always_comb begin
+    ahead_next = '0;
+    for (int winner = 0; winner < CHANNELS; winner++) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (last_grant[(channel + CHANNELS - offset) % CHANNELS] && request[channel] && !found) begin
-          grant[channel] = 1'b1;
-          found = 1'b1;
+        for (int other = 0; other < CHANNELS; other++) begin
+          if (grant[winner] && (other + CHANNELS - winner - 1) % CHANNELS < (channel + CHANNELS - winner - 1) % CHANNELS) begin
+            ahead_next[channel][other] = 1'b1;
+          end
         end
       end
     end
@@ -40,9 +50,13 @@ module row_arbiter
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_grant <= CHANNELS'(1) << (CHANNELS - 1);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int other = 0; other < CHANNELS; other++) begin
+          ahead[channel][other] <= other < channel;
+        end
+      end
     end else if (|grant) begin
-      last_grant <= grant;
+      ahead <= ahead_next;
     end
   end
 

@@ -156,17 +156,20 @@ module tlp_tracker
     end
   end
 
-  // free slots
+  // lowest free shared slot, as a number and one-hot
   logic                 shared_free;
   logic [SLOT_BITS-1:0] shared_slot;
+  logic [TLP_SLOTS-1:0] shared_select;
 
   always_comb begin
     shared_free = 1'b0;
     shared_slot = '0;
+    shared_select = '0;
     for (int slot = TLP_SLOTS - 1; slot >= NP_SLOTS; slot--) begin
       if (!valid[slot]) begin
         shared_free = 1'b1;
         shared_slot = SLOT_BITS'(slot);
+        shared_select = TLP_SLOTS'(1) << slot;
       end
     end
   end
@@ -189,10 +192,12 @@ module tlp_tracker
       channel_credits[channel] = 6'((9'(head_payload_dwords[channel]) + 9'd3) >> 2);
       channel_factor[channel] = rate_factor[head_src[channel]];
       channel_margin[channel] = margin[head_src[channel]];
+
+      // cells_of(P) <= F is the same as P <= 16F + 4, which needs no adder
       if (head_class[channel] == CLASS_COMPLETION) begin
-        cells_fit = 7'(channel_cells[channel]) <= completion_cells_free;
+        cells_fit = 11'(head_payload_dwords[channel]) <= {completion_cells_free, 4'd4};
       end else begin
-        cells_fit = 7'(channel_cells[channel]) <= posted_cells_free;
+        cells_fit = 11'(head_payload_dwords[channel]) <= {posted_cells_free, 4'd4};
       end
 
       if (head_class[channel] == CLASS_NONPOSTED) begin
@@ -256,6 +261,22 @@ module tlp_tracker
   assign alloc_slot = head_slot;
   assign alloc_class = granted_class;
 
+  // slot being allocated, one-hot, straight from the grant
+  logic                 shared_taken;
+  logic [TLP_SLOTS-1:0] allocating;
+
+  always_comb begin
+    shared_taken = 1'b0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      shared_taken = shared_taken | (head_taken[channel] && !head_malformed[channel] && head_class[channel] != CLASS_NONPOSTED);
+    end
+    allocating = shared_taken ? shared_select : '0;
+    for (int slot = 0; slot < NP_SLOTS; slot++) begin
+      allocating[slot] = head_taken[slot / 2] && !head_malformed[slot / 2] && head_class[slot / 2] == CLASS_NONPOSTED
+                         && valid[slot - slot % 2] == (slot % 2 == 1);
+    end
+  end
+
   // Threshold in two steps after allocation: the product at C3 and the sum at
   // C4. No row can be written before C3, so the stand-in costs no start.
   logic                 product_request;
@@ -288,29 +309,53 @@ module tlp_tracker
     sum_margin <= product_margin;
   end
 
-  // tail-error drop of an unstarted TLP
+  // Tail-error drop of an unstarted TLP. The pick over every slot is registered
+  // before it is used, and a drop waits while the scheduler starts any TLP, so
+  // that neither the pick nor a slot compare with start_slot is on the path to
+  // the free and the release queue.
   logic                 drop_pick_valid;
   logic [SLOT_BITS-1:0] drop_pick;
-  logic                 drop_fire;
+  logic                 drop_waiting;
+  logic [TLP_SLOTS-1:0] drop_select;
+  logic [SLOT_BITS-1:0] drop_slot;
   logic                 drop_has_cells;
+  logic                 drop_live;
+  logic                 drop_fire;
 
   always_comb begin
     drop_pick_valid = 1'b0;
     drop_pick = '0;
     for (int slot = TLP_SLOTS - 1; slot >= 0; slot--) begin
-      if (valid[slot] && !started[slot] && tail_seen[slot] && error[slot]) begin
+      if (valid[slot] && !started[slot] && tail_seen[slot] && error[slot] && !drop_select[slot]) begin
         drop_pick_valid = 1'b1;
         drop_pick = SLOT_BITS'(slot);
       end
     end
   end
 
-  assign drop_class = tlp_class[drop_pick];
-  assign drop_first_cell = first_cell[drop_pick];
-  assign drop_cells = tlp_class[drop_pick] == CLASS_NONPOSTED ? 4'd0 : cells_of(payload_dwords[drop_pick]);
-  assign drop_has_cells = drop_cells != 4'd0;
-  assign drop_valid = drop_pick_valid && !(start_valid && start_slot == drop_pick) && drop_has_cells;
-  assign drop_fire = drop_pick_valid && !(start_valid && start_slot == drop_pick) && (!drop_has_cells || drop_ready);
+  assign drop_live = drop_waiting && !(|(drop_select & started));
+  assign drop_valid = drop_live && !start_valid && drop_has_cells;
+  assign drop_fire = drop_live && !start_valid && (!drop_has_cells || drop_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_waiting <= 1'b0;
+      drop_select <= '0;
+    end else if (!drop_waiting || drop_fire || !drop_live) begin
+      drop_waiting <= drop_pick_valid;
+      drop_select <= drop_pick_valid ? TLP_SLOTS'(1) << drop_pick : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!drop_waiting || drop_fire || !drop_live) begin
+      drop_slot <= drop_pick;
+      drop_class <= tlp_class[drop_pick];
+      drop_first_cell <= first_cell[drop_pick];
+      drop_cells <= tlp_class[drop_pick] == CLASS_NONPOSTED ? 4'd0 : cells_of(payload_dwords[drop_pick]);
+      drop_has_cells <= tlp_class[drop_pick] != CLASS_NONPOSTED && cells_of(payload_dwords[drop_pick]) != 4'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -318,19 +363,17 @@ module tlp_tracker
     end else begin
       drop_event <= drop_fire;
     end
-    drop_src <= source[drop_pick];
+    drop_src <= source[drop_slot];
   end
 
   // descriptor updates
-  logic [TLP_SLOTS-1:0] allocating;
   logic [TLP_SLOTS-1:0] freeing;
 
   always_comb begin
     for (int slot = 0; slot < TLP_SLOTS; slot++) begin
-      allocating[slot] = alloc_valid && alloc_slot == SLOT_BITS'(slot);
       freeing[slot] = (finish_valid && finish_slot == SLOT_BITS'(slot)
                        && (finish_kind == FINISH_SENT || finish_kind == FINISH_DROP))
-                      || (drop_fire && drop_pick == SLOT_BITS'(slot));
+                      || (drop_fire && drop_select[slot]);
     end
   end
 
@@ -348,16 +391,21 @@ module tlp_tracker
       cell_event = 1'b0;
       cell_id = '0;
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (written_valid[channel] && written_slot[channel] == SLOT_BITS'(slot)) begin
-          row_event = row_event | written_row[channel];
-          last_event = last_event | written_last[channel];
-          error_event = error_event | written_error[channel];
-          cell_event = cell_event | written_first_cell_valid[channel];
+        logic hit;
+
+        hit = written_valid[channel] && written_slot[channel] == SLOT_BITS'(slot);
+        row_event = row_event | (hit && written_row[channel]);
+        last_event = last_event | (hit && written_last[channel]);
+        error_event = error_event | (hit && written_error[channel]);
+        cell_event = cell_event | (hit && written_first_cell_valid[channel]);
+        if (hit) begin
           cell_id = cell_id | written_first_cell[channel];
         end
       end
     end
 
+    // No row of a slot is taken in the cycle that allocates it, because its rows
+    // leave the staging FIFO only after the header.
     always_ff @(posedge clk) begin
       if (rst) begin
         valid[slot] <= 1'b0;
@@ -371,9 +419,9 @@ module tlp_tracker
         valid[slot] <= 1'b1;
         started[slot] <= 1'b0;
         store_and_forward[slot] <= 1'b0;
-        tail_seen[slot] <= last_event;
-        error[slot] <= error_event;
-        rows_written[slot] <= 5'(row_event);
+        tail_seen[slot] <= 1'b0;
+        error[slot] <= 1'b0;
+        rows_written[slot] <= '0;
         older[slot] <= valid;
       end else begin
         if (freeing[slot]) begin
@@ -396,12 +444,12 @@ module tlp_tracker
         if (error_event) begin
           error[slot] <= 1'b1;
         end
-        rows_written[slot] <= rows_written[slot] + 5'(row_event);
+        if (row_event) begin
+          rows_written[slot] <= rows_written[slot] + 5'd1;
+        end
 
         // a new descriptor is younger than every slot, so its column clears
-        if (alloc_valid) begin
-          older[slot][alloc_slot] <= 1'b0;
-        end
+        older[slot] <= older[slot] & ~allocating;
       end
     end
 
