@@ -79,6 +79,7 @@ export CORNERS := ss
 # Placement
 export PLACE_DENSITY := 0.75
 export SETUP_MARGIN_PS := 0
+export REPAIR_ITERATIONS := 3000
 
 # Stamps: each stage keeps a hash of its input files and settings, and
 # reruns only when that changes, so a touched file with the same content
@@ -107,7 +108,7 @@ FLOORPLAN_VARS := $(SETUP_VARS) CORE_UTILIZATION ASPECT_RATIO SCAN_AREA_PER_FLOP
   PLACE_SITE TAP_CELL TAP_DISTANCE TECH_LEF CELL_LEFS MACRO_LEF
 MACRO_VARS := MACRO_HALO CHANNEL_MOUTH MIN_TAP_ROW_WIDTH
 PDN_VARS := $(SETUP_VARS) MACRO_HALO MACRO_NAME TAP_CELL TAP_DISTANCE
-PLACE_VARS := $(SETUP_VARS) PLACE_DENSITY SETUP_MARGIN_PS THREADS
+PLACE_VARS := $(SETUP_VARS) PLACE_DENSITY SETUP_MARGIN_PS REPAIR_ITERATIONS THREADS
 FLOORPLAN_CHECK = $(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(B)/3_pdn.odb
 
 .PHONY: synth floorplan pdn global_place place ci check-floorplan check-floorplan-cases clean-flow FORCE

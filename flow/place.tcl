@@ -11,7 +11,10 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+# The iteration cap keeps a run that cannot converge from taking hours; the
+# worst paths then show what the RTL must change.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) \
+  -max_iterations $::env(REPAIR_ITERATIONS) -verbose
 write_db $build/4_2_repair.odb
 
 # Legalize
