@@ -354,8 +354,10 @@ table:
      - yes
 
 "Waits" means that the later TLP does not start before the earlier one has
-started. A TLP that is nullified by an underrun and sent again keeps its place,
-so nothing that waits for it starts before its second start. A TLP that is
+started and its last beat has been written. A started TLP whose last beat has
+arrived can no longer underrun, so a TLP that is nullified by an underrun and
+sent again keeps its place, and nothing that waits for it starts before its
+second start. A TLP that is
 dropped stops holding later ones back once it is dropped. Between sources,
 and between TLPs that need not wait for each other, the order is free. When
 several TLPs may start, the block starts the one whose descriptor was
