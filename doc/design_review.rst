@@ -7,10 +7,13 @@ its failing case. The specification carries each fix. Later changes to the
 architecture get the same review, and rows A1 and A2 are the first two.
 
 Test names in the last column are runs of the top-level testbench (workload,
-latency, ordering, np_starvation, cut_through, errors, ring, reset_lone,
-reset_min and reset_sweep), followed by the scenario within the run. Rows S1
-to S6, A1 and A2 were found by reading the plan and the requirements, and the
-test column names what must pass, not what has passed yet.
+latency, ordering, starvation, cut_through, errors, ring, reset_alone and
+reset_cut), followed by the scenario within the run. Rows S1 to S6, A1 to A4
+and M1 to M3 were found by reading the plan and the requirements or by the
+protocol models (doc/models.rst). All nine runs pass from the commit that
+added this sentence on, as the runs table records; the scenario named in a
+row is the one meant to show the fix, and its presence in the run is stated
+by the bench source, not by a separate check.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +73,7 @@ test column names what must pass, not what has passed yet.
      - medium
      - Non-posted TLPs use only slots 0 to 7 and the non-posted store, two
        entries per channel, offered under ``xbar_np_ready`` (S1).
-     - np_starvation, posted writes and completions keep flowing
+     - starvation, posted writes and completions keep flowing
    * - R7
      - A lone core reset in mid-TLP leaves an open TLP on the lanes and
        restarts the consumed counts at zero against cumulative limits. A lone
@@ -80,9 +83,9 @@ test column names what must pass, not what has passed yet.
        counts. An open TLP is ended with nullify when the FIFO is reset under
        it. A lone tx reset zeroes both counts and waits for a fresh credit
        word.
-     - reset_lone, each reset alone in mid-traffic and an access in the first
+     - reset_alone, each reset alone in mid-traffic and an access in the first
        cycle after it, with the credit model checking every start.
-       reset_min, the same at minimum length.
+       reset_alone, the same at minimum length.
    * - R8
      - ``xbar_tready`` high as core reset asserts retires a beat that the
        cleared port register drops, and the next beat is decoded as a header.
@@ -91,7 +94,7 @@ test column names what must pass, not what has passed yet.
      - ``xbar_tready`` is cleared through ``rst_early``, so it is low in the
        first cycle that the reset acts. The FIFO reads as full while either
        side is in reset.
-     - reset_sweep, core reset asserted in each cycle of a TLP on every
+     - reset_cut, core reset asserted in each cycle of a TLP on every
        channel, with the crossbar model checking that no accepted beat is
        lost
    * - R9
@@ -118,7 +121,7 @@ test column names what must pass, not what has passed yet.
      - One ``xbar_np_ready`` per channel. Each channel owns two non-posted
        entries with their slots, and the crossbar offers a non-posted TLP only
        while its channel's bit is high.
-     - np_starvation, all four channels offering reads as fast as their bits
+     - starvation, all four channels offering reads as fast as their bits
        allow with no non-posted header credits, while posted writes and
        completions on the same channels keep flowing
    * - S2
@@ -126,8 +129,9 @@ test column names what must pass, not what has passed yet.
        they got an age. With the posted bank full, the earlier large write
        waits for cells while the later small write needs none.
      - high
-     - Descriptors are allocated in arrival order per source, from a queue of
-       channel numbers per source recorded at the port.
+     - Descriptors are allocated in arrival order per source. Each channel
+       holds at most one TLP waiting for its descriptor, and a four by four
+       waits-for matrix set at the port keeps the order between channels.
      - ordering, one drive's writes on two channels with the posted bank
        full, a 512-byte write then a 4-dword write, delivered in order
    * - S3
@@ -136,7 +140,7 @@ test column names what must pass, not what has passed yet.
      - high
      - ``xbar_tfirst`` marks first beats, and after a core reset each channel
        discards beats until one carries it.
-     - reset_sweep, core reset in each beat of a multi-beat TLP, the rest
+     - reset_cut, core reset in each beat of a multi-beat TLP, the rest
        discarded and the next TLP delivered
    * - S4
      - After a lone tx reset, the read engine sent the rest of a TLP without
@@ -145,7 +149,7 @@ test column names what must pass, not what has passed yet.
      - The open read is aborted and the aligner cleared. The TLP being read
        and the one selected return to the scheduler, which reloads its counts
        from a fresh credit word.
-     - reset_lone, tx reset in mid-TLP with another TLP selected, both sent
+     - reset_alone, tx reset in mid-TLP with another TLP selected, both sent
        again from their headers, credit model checking every start
    * - S5
      - Asynchronous reset assertion reached live synchronous logic in the
@@ -154,7 +158,7 @@ test column names what must pass, not what has passed yet.
      - Two plain flops follow every reset synchronizer, and all functional
        logic, the ``xbar_tready`` gating included, uses only the registered
        reset.
-     - reset_sweep, each reset asserted in each cycle of a transfer between
+     - reset_cut, each reset asserted in each cycle of a transfer between
        clocks. The sign-off crossing check covers the structure.
    * - S6
      - One tx FIFO entry held one TLP's credit cost, but up to three TLPs can
@@ -162,7 +166,7 @@ test column names what must pass, not what has passed yet.
      - high
      - Each entry stores, by class, the credit totals of every TLP that ends
        in it without nullify.
-     - reset_lone, a stream of short TLPs ending three to a beat and then a
+     - reset_alone, a stream of short TLPs ending three to a beat and then a
        lone core reset, credit model checking every start after the reload
    * - A1
      - A cut-through TLP is filled at the paced host rate while the lanes
@@ -186,3 +190,45 @@ test column names what must pass, not what has passed yet.
        the restarted TLP again.
      - cut_through, drive 0 stalled in mid-TLP with its next write selected,
        delivered after the resent TLP
+   * - A3
+     - A TLP whose rest is still in the aligner opens in the last beat of the
+       one before it, and the tx FIFO launches a head that continues a TLP at
+       once, so the lanes show a gap inside the new TLP (seen in the workload
+       run as "gap inside a TLP at lane 0").
+     - high
+     - The aligner writes a partial beat only where it ends on a TLP's last
+       dword, and holds a beat that would leave a TLP open until the rest
+       follows.
+     - workload, ordering, errors and the reset runs, no gap inside any TLP
+   * - A4
+     - A one-beat TLP with a tail row collided with its own delayed header
+       write in the header bank, and its row went one cycle behind the head,
+       so the first beat left at 12.868 ns against 12.999 ns.
+     - medium
+     - A new header waits two cycles for the header bank, ahead of every
+       tail row, and every first row is written in cycle 3.
+     - latency, first_beat_latency_ns 11.940
+   * - M1
+     - A later posted write of one source starts once the earlier one has
+       started. The earlier one then underruns and is sent again after it
+       (message model).
+     - high
+     - A later TLP also waits for the earlier one's last beat to be written,
+       which the interface page now states. A2 stays as a second guard.
+     - ordering and cut_through, no order fault. The directed cases of
+       doc/models.rst are not yet separate bench scenarios.
+   * - M2
+     - The tail and the underrun decision meet in one cycle, and a later TLP
+       is selected on stale eligibility (scheduler model).
+     - high
+     - The read engine holds ``next_free`` low for three cycles after an
+       underrun, so no start is made from stale eligibility.
+     - cut_through, underrun cases, no order fault
+   * - M3
+     - A give-back still in its register crosses a tx reset and takes the
+       zeroed counts below zero (scheduler model).
+     - medium
+     - A tx reset clears the give-back register and the registered
+       eligibility.
+     - reset_alone, tx reset in mid-traffic, credit model checking every
+       start
