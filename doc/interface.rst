@@ -281,7 +281,9 @@ A TLP is sent as its header dwords, exactly as received, followed by its
 payload dwords. A nullified TLP is a prefix of its dwords, always including
 the whole header and always shorter than the TLP, followed by one extra dword of zero data with valid, last
 and nullify set. The one exception is a TLP cut by a core reset, whose prefix
-may end anywhere (see Resets). The controller sends it with an inverted LCRC and EDB, and the
+may end anywhere (see Resets). A TLP whose last beat came short of its declared
+length may also be started and nullified, and its nullified copy then
+carries undefined data in the dwords that the crossbar never sent. The controller sends it with an inverted LCRC and EDB, and the
 host discards it.
 
 Each lane is launched on the rising edge of ``fwd_clk[i]`` and edge-aligned
