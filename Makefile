@@ -23,10 +23,10 @@ bench:
 place:
 	$(MAKE) -f flow/flow.mk place
 
-# CI: sources and bench in sign-off, the model tests, the flow through
+# CI: sources, bench and mutants in sign-off, the model tests, the flow through
 # global placement with its floorplan check, and the early constraint check
 ci:
-	signoff run $(CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci_function
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
 	$(MAKE) test
 	$(MAKE) -f flow/flow.mk ci
 	signoff run $(CONFIG) --early build/flow/4_1_global_place.odb -j 8
