@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. The
+records beside this file give the cause, the fix and the figures before and
+after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS core_clk (ps)
+     - TNS core_clk (ps)
+     - WNS tx_clk (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - `place_76d8c1a`_
+     - 76d8c1a
+     - detailed placement
+     - -225.5
+     - -1,856,487
+     - -9.7
+     - not run
+     - not routed
+     - not routed
+     - 116,832 placed (99,323 synthesized)
+     - 16,412 synthesized, core 34,235
+
+.. _place_76d8c1a: place_76d8c1a.rst
