@@ -62,6 +62,92 @@ module dword_aligner
     logic       nullified;
   } end_record_t;
 
+  // The store data is registered at the edge that loads the fragment, because the store's entry mux is too wide to share a
+  // cycle with the path into the tx FIFO.
+  logic [255:0] np_data;
+
+  always_ff @(posedge clk) begin
+    np_data <= np_read_data;
+  end
+
+  // Fragment register. The read engine hands over each fragment with its addresses, and the layout is prepared here a cycle
+  // ahead, so the cycle of the macro outputs starts from registered selects, counts and class bits.
+  logic [3:0]                                layout_dwords;
+  logic [FRAG_DWORDS-1:0][SOURCE_DWORDS-1:0] layout_source;
+  logic [FRAG_DWORDS-1:0]                    layout_first;
+  logic [FRAG_DWORDS-1:0]                    layout_last;
+  logic [FRAG_DWORDS-1:0]                    layout_nullify;
+
+  always_comb begin
+    layout_dwords = '0;
+    if (frag_valid && frag_nullify) begin
+      layout_dwords = 4'd1;
+    end else if (frag_valid) begin
+      layout_dwords = 4'(frag_header_dwords) + frag_payload_dwords + 4'(frag_tail_dwords);
+    end
+
+    for (int offset = 0; offset < FRAG_DWORDS; offset++) begin
+      layout_source[offset] = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (!frag_nullify && i < frag_header_dwords && offset == i) begin
+          layout_source[offset][i] = 1'b1;
+        end
+        if (!frag_nullify && i < frag_tail_dwords
+            && offset == i + int'(frag_header_dwords) + int'(frag_payload_dwords)) begin
+          layout_source[offset][i] = 1'b1;
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (!frag_nullify && i < frag_payload_dwords && offset == i + int'(frag_header_dwords)) begin
+          layout_source[offset][4+i] = 1'b1;
+        end
+      end
+      layout_first[offset] = frag_first && offset == 0;
+      layout_last[offset] = frag_last && offset + 1 == int'(layout_dwords);
+      layout_nullify[offset] = frag_nullify && offset == 0;
+    end
+  end
+
+  logic                                      fragment_valid;
+  logic [3:0]                                fragment_dwords;
+  logic [1:0]                                fragment_class;
+  logic                                      fragment_posted;
+  logic                                      fragment_completion;
+  logic                                      fragment_nonposted;
+  logic                                      fragment_last;
+  logic                                      fragment_nullify;
+  logic                                      fragment_stream_end;
+  logic [5:0]                                fragment_data_credits;
+  logic [FRAG_DWORDS-1:0][SOURCE_DWORDS-1:0] offset_source;
+  logic [FRAG_DWORDS-1:0]                    offset_first;
+  logic [FRAG_DWORDS-1:0]                    offset_last;
+  logic [FRAG_DWORDS-1:0]                    offset_nullify;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fragment_valid <= 1'b0;
+      fragment_dwords <= '0;
+    end else begin
+      fragment_valid <= frag_valid;
+      fragment_dwords <= layout_dwords;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fragment_class <= frag_class;
+    fragment_posted <= frag_class == CLASS_POSTED;
+    fragment_completion <= frag_class == CLASS_COMPLETION;
+    fragment_nonposted <= frag_class == CLASS_NONPOSTED;
+    fragment_last <= frag_last;
+    fragment_nullify <= frag_nullify;
+    fragment_stream_end <= frag_stream_end;
+    fragment_data_credits <= frag_data_credits;
+    offset_source <= layout_source;
+    offset_first <= layout_first;
+    offset_last <= layout_last;
+    offset_nullify <= layout_nullify;
+  end
+
   // Source dwords: header bank 0-3, then payload 4-11
   logic [SOURCE_DWORDS-1:0][31:0] source;
 
@@ -70,46 +156,9 @@ module dword_aligner
       source[i] = header_read_data[32*i +: 32];
     end
     for (int i = 0; i < 8; i++) begin
-      source[4+i] = {32{frag_class == CLASS_POSTED}} & posted_read_data[32*i +: 32]
-                  | {32{frag_class == CLASS_COMPLETION}} & completion_read_data[32*i +: 32]
-                  | {32{frag_class == CLASS_NONPOSTED}} & np_read_data[32*i +: 32];
-    end
-  end
-
-  // Fragment layout: the source of each fragment offset and its flags
-  logic [3:0]                                fragment_dwords;
-  logic [FRAG_DWORDS-1:0][SOURCE_DWORDS-1:0] offset_source;
-  logic [FRAG_DWORDS-1:0]                    offset_first;
-  logic [FRAG_DWORDS-1:0]                    offset_last;
-  logic [FRAG_DWORDS-1:0]                    offset_nullify;
-
-  always_comb begin
-    fragment_dwords = '0;
-    if (frag_valid && frag_nullify) begin
-      fragment_dwords = 4'd1;
-    end else if (frag_valid) begin
-      fragment_dwords = 4'(frag_header_dwords) + frag_payload_dwords + 4'(frag_tail_dwords);
-    end
-
-    for (int offset = 0; offset < FRAG_DWORDS; offset++) begin
-      offset_source[offset] = '0;
-      for (int i = 0; i < 4; i++) begin
-        if (!frag_nullify && i < frag_header_dwords && offset == i) begin
-          offset_source[offset][i] = 1'b1;
-        end
-        if (!frag_nullify && i < frag_tail_dwords
-            && offset == i + int'(frag_header_dwords) + int'(frag_payload_dwords)) begin
-          offset_source[offset][i] = 1'b1;
-        end
-      end
-      for (int i = 0; i < 8; i++) begin
-        if (!frag_nullify && i < frag_payload_dwords && offset == i + int'(frag_header_dwords)) begin
-          offset_source[offset][4+i] = 1'b1;
-        end
-      end
-      offset_first[offset] = frag_first && offset == 0;
-      offset_last[offset] = frag_last && offset + 1 == int'(fragment_dwords);
-      offset_nullify[offset] = frag_nullify && offset == 0;
+      source[4+i] = {32{fragment_posted}} & posted_read_data[32*i +: 32]
+                  | {32{fragment_completion}} & completion_read_data[32*i +: 32]
+                  | {32{fragment_nonposted}} & np_data[32*i +: 32];
     end
   end
 
@@ -133,6 +182,9 @@ module dword_aligner
   logic                                  residue_closed;
   logic [1:0]                            residue_ends;
   logic                                  bypass;
+  logic                                  beat_taken;
+  logic                                  flush_match;
+  logic                                  last_in_fragment;
   logic [3:0]                            drained;
   dword_t [LANES-1:0]                    beat;
   logic [LANES-1:0]                      beat_valid;
@@ -140,26 +192,30 @@ module dword_aligner
   always_comb begin
     joined_count = 5'(residue_count) + 5'(fragment_dwords);
     available = COUNT_BITS'({waiting_count, 3'b000}) + COUNT_BITS'(joined_count);
-    flush_point = frag_valid && frag_stream_end ? available : flush_pending;
+    flush_point = fragment_valid && fragment_stream_end ? available : flush_pending;
     joined_beats = joined_count >= 5'd16 ? 2'd2 : joined_count >= 5'd8 ? 2'd1 : 2'd0;
     from_waiting = waiting_count != '0;
     full_beat = from_waiting || joined_beats != '0;
+    beat_taken = full_beat && !fifo_full;
+
+    // Without waiting beats, a stream end always flushes to the last joined dword, so the sum in available is not needed here.
+    flush_match = (fragment_valid && fragment_stream_end) || flush_pending == COUNT_BITS'(joined_count);
 
     // A partial beat goes at the end of a stream, when no fragment comes and the residue ends with a whole TLP, and when the
     // last beat written left a TLP open and the joined dwords now end a TLP. The tx FIFO launches a beat that continues a TLP
     // at once, so a TLP that opens in it must never wait here for a later fragment. A partial beat never strands dwords of a
     // later TLP behind it, so it always ends at the last joined dword.
     partial_beat = !full_beat && joined_count != '0
-                && (flush_point == COUNT_BITS'(joined_count) || (!frag_valid && residue_closed)
-                    || (open_on_lanes && frag_valid && frag_last));
+                && (flush_match || (!fragment_valid && residue_closed)
+                    || (open_on_lanes && fragment_valid && fragment_last));
 
     // When the last beat written left a TLP open and the residue holds its end, the residue goes alone as soon as the new
     // fragment cannot fill a beat, and the fragment starts the next residue at place 0. This takes precedence over a partial
     // beat, whose dwords then follow in the next cycle.
-    residue_flush = open_on_lanes && residue_closed && residue_count != '0 && frag_valid && !full_beat;
+    residue_flush = open_on_lanes && residue_closed && residue_count != '0 && fragment_valid && !full_beat;
 
     fifo_write = (full_beat || partial_beat || residue_flush) && !fifo_full;
-    bypass = fifo_write && !from_waiting;
+    bypass = beat_taken && !from_waiting;
     if (!fifo_write) begin
       drained = 4'd0;
     end else if (full_beat) begin
@@ -169,7 +225,10 @@ module dword_aligner
     end else begin
       drained = 4'(joined_count);
     end
-    aligner_drained = drained;
+
+    // Bit 3 (a full beat leaves) feeds the read engine's issue decision in this cycle, so it is built from the beat
+    // condition alone and not from the drained count, which waits on the partial-beat checks.
+    aligner_drained = {beat_taken, drained[2:0]};
 
     if (fifo_write && residue_flush) begin
       residue_count_next = fragment_dwords[2:0];
@@ -248,7 +307,7 @@ module dword_aligner
       second_beat_ends = second_beat_ends + 2'(joined[LANES+lane].last);
     end
 
-    push_beats = joined_beats - 2'(bypass && joined_beats != '0);
+    push_beats = joined_beats - 2'(bypass);
     waiting_tail = waiting_head + waiting_count[WAITING_BITS-1:0];
     for (int entry = 0; entry < WAITING_BEATS; entry++) begin
       waiting_load[entry] = (push_beats != '0 && waiting_tail == WAITING_BITS'(entry))
@@ -282,8 +341,8 @@ module dword_aligner
       waiting_head <= '0;
       waiting_count <= '0;
     end else begin
-      waiting_head <= waiting_head + WAITING_BITS'(fifo_write && from_waiting);
-      waiting_count <= waiting_count + (WAITING_BITS+1)'(push_beats) - (WAITING_BITS+1)'(fifo_write && from_waiting);
+      waiting_head <= waiting_head + WAITING_BITS'(beat_taken && from_waiting);
+      waiting_count <= waiting_count + (WAITING_BITS+1)'(joined_beats) - (WAITING_BITS+1)'(beat_taken);
     end
   end
 
@@ -318,7 +377,7 @@ module dword_aligner
 
   clock_gate residue_gate (
     .clk         (clk),
-    .enable      (frag_valid),
+    .enable      (fragment_valid),
     .test_enable (scan_en),
     .gated_clk   (residue_clk)
   );
@@ -330,16 +389,43 @@ module dword_aligner
   logic [1:0] residue_next_ends;
   logic       residue_next_closed;
 
+  // Flush point after the beat, with each possible beat size subtracted ahead of the write decision
+  logic [COUNT_BITS-1:0] point_after_full;
+  logic [COUNT_BITS-1:0] point_after_residue;
+  logic [COUNT_BITS-1:0] point_after_joined;
+  logic [COUNT_BITS-1:0] flush_pending_next;
+
   always_comb begin
-    residue_next_ends = '0;
-    for (int place = 0; place < RESIDUE_DWORDS; place++) begin
-      residue_next_ends = residue_next_ends + 2'(residue_next[place].last && place < residue_count_next);
+    point_after_full = flush_point > COUNT_BITS'(LANES) ? flush_point - COUNT_BITS'(LANES) : '0;
+    point_after_residue = flush_point > COUNT_BITS'(residue_count) ? flush_point - COUNT_BITS'(residue_count) : '0;
+    point_after_joined = flush_point > COUNT_BITS'(joined_count) ? flush_point - COUNT_BITS'(joined_count) : '0;
+    if (!fifo_write) begin
+      flush_pending_next = flush_point;
+    end else if (full_beat) begin
+      flush_pending_next = point_after_full;
+    end else if (residue_flush) begin
+      flush_pending_next = point_after_residue;
+    end else begin
+      flush_pending_next = point_after_joined;
     end
-    residue_next_closed = 1'b0;
-    for (int place = 0; place < RESIDUE_DWORDS; place++) begin
-      if (place + 1 == int'(residue_count_next)) begin
-        residue_next_closed = residue_next[place].last;
-      end
+  end
+
+  // Ends and the closing dword of the next residue, from the counts alone. A fragment holds at most one last dword, at its
+  // final place, and the old residue stays in the residue only when no beat is formed.
+  always_comb begin
+    last_in_fragment = fragment_valid && fragment_last && fragment_dwords != '0;
+    if (fifo_write && residue_flush) begin
+      residue_next_ends = 2'(last_in_fragment);
+      residue_next_closed = last_in_fragment;
+    end else if (fifo_write && partial_beat) begin
+      residue_next_ends = '0;
+      residue_next_closed = 1'b0;
+    end else if (joined_beats == '0) begin
+      residue_next_ends = residue_ends + 2'(last_in_fragment);
+      residue_next_closed = fragment_dwords != '0 ? last_in_fragment : residue_closed;
+    end else begin
+      residue_next_ends = 2'(last_in_fragment && joined_count[2:0] != '0);
+      residue_next_closed = last_in_fragment && joined_count[2:0] != '0;
     end
   end
 
@@ -357,7 +443,7 @@ module dword_aligner
       if (fifo_write) begin
         open_on_lanes <= full_beat && !beat[LANES-1].last;
       end
-      flush_pending <= flush_point > COUNT_BITS'(drained) ? flush_point - COUNT_BITS'(drained) : '0;
+      flush_pending <= flush_pending_next;
     end
   end
 
@@ -372,10 +458,10 @@ module dword_aligner
   end_record_t [2:0]             beat_end;
 
   always_comb begin
-    new_end.tlp_class = frag_class;
-    new_end.data_credits = frag_data_credits;
-    new_end.nullified = frag_nullify;
-    push_end = frag_valid && frag_last;
+    new_end.tlp_class = fragment_class;
+    new_end.data_credits = fragment_data_credits;
+    new_end.nullified = fragment_nullify;
+    push_end = fragment_valid && fragment_last;
 
     // A fragment holds at most one last dword, so the ends of the beat are counted without looking at its lanes.
     if (from_waiting) begin
@@ -383,7 +469,7 @@ module dword_aligner
     end else if (residue_flush) begin
       beat_ends = residue_ends;
     end else begin
-      beat_ends = residue_ends + 2'(frag_valid && frag_last && joined_count <= 5'(LANES));
+      beat_ends = residue_ends + 2'(fragment_valid && fragment_last && joined_count <= 5'(LANES));
     end
     pop_ends = fifo_write ? beat_ends : 2'd0;
 

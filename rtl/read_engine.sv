@@ -42,7 +42,7 @@ module read_engine
   output logic [5:0]            link_cell,
   input  logic [5:0]            link_next,
 
-  // fragment toward the aligner, one cycle after its addresses
+  // fragment toward the aligner, beside its addresses
   output logic                  frag_valid,
   output logic [1:0]            frag_class,
   output logic [2:0]            frag_header_dwords,
@@ -356,21 +356,30 @@ module read_engine
   end
 
   // Aligner count and pacing tokens. Both outcomes of the token bucket are prepared from registers, so the late issue
-  // decision only selects one.
-  logic [TOKEN_BITS+2:0] tokens_sum;
-  logic [TOKEN_BITS+2:0] tokens_spent;
+  // decision only selects one. The ready bits are compared on tokens plus twice the pace, which equals refilling, clipping
+  // and refilling again, and keeps the second adder off the path.
+  localparam int SUM_BITS = TOKEN_BITS + 4;
+
+  logic [SUM_BITS-1:0]   tokens_sum;
+  logic [SUM_BITS-1:0]   tokens_twice_paced;
   logic [TOKEN_BITS-1:0] tokens_kept;
   logic [TOKEN_BITS-1:0] tokens_after_read;
   logic                  ready_kept;
   logic                  ready_after_read;
 
   always_comb begin
-    tokens_sum = (TOKEN_BITS+3)'(tokens) + (TOKEN_BITS+3)'(host_pace);
-    tokens_spent = tokens_sum - (TOKEN_BITS+3)'(ROW_TOKENS);
-    tokens_kept = tokens_sum > (TOKEN_BITS+3)'(ROW_TOKENS) ? TOKEN_BITS'(ROW_TOKENS) : TOKEN_BITS'(tokens_sum);
-    tokens_after_read = tokens_spent > (TOKEN_BITS+3)'(ROW_TOKENS) ? TOKEN_BITS'(ROW_TOKENS) : TOKEN_BITS'(tokens_spent);
-    ready_kept = (TOKEN_BITS+3)'(tokens_kept) + (TOKEN_BITS+3)'(host_pace) >= (TOKEN_BITS+3)'(ROW_TOKENS);
-    ready_after_read = (TOKEN_BITS+3)'(tokens_after_read) + (TOKEN_BITS+3)'(host_pace) >= (TOKEN_BITS+3)'(ROW_TOKENS);
+    tokens_sum = SUM_BITS'(tokens) + SUM_BITS'(host_pace);
+    tokens_twice_paced = SUM_BITS'(tokens) + {SUM_BITS'(host_pace), 1'b0};
+    tokens_kept = tokens_sum > SUM_BITS'(ROW_TOKENS) ? TOKEN_BITS'(ROW_TOKENS) : TOKEN_BITS'(tokens_sum);
+
+    // A pace lowered under a granted read leaves fewer than ROW_TOKENS, and the bucket is then filled rather than wrapped.
+    if (tokens_sum > SUM_BITS'(2 * ROW_TOKENS) || tokens_sum < SUM_BITS'(ROW_TOKENS)) begin
+      tokens_after_read = TOKEN_BITS'(ROW_TOKENS);
+    end else begin
+      tokens_after_read = TOKEN_BITS'(tokens_sum - SUM_BITS'(ROW_TOKENS));
+    end
+    ready_kept = tokens_twice_paced >= SUM_BITS'(ROW_TOKENS);
+    ready_after_read = tokens_sum < SUM_BITS'(ROW_TOKENS) || tokens_twice_paced >= SUM_BITS'(2 * ROW_TOKENS);
   end
 
   always_ff @(posedge clk) begin
@@ -403,7 +412,8 @@ module read_engine
     end
   end
 
-  // Read addresses at the macro pins
+  // Read addresses at the macro pins. The non-posted store entry goes out with them, and the aligner registers the store data
+  // at the edge that loads the fragment.
   logic                 address_valid;
   logic [1:0]           address_class;
   logic [2:0]           address_header_dwords;
@@ -414,7 +424,6 @@ module read_engine
   logic                 address_nullify;
   logic                 address_stream_end;
   logic [5:0]           address_data_credits;
-  logic [2:0]           address_np_entry;
   logic [5:0]           header_row_slot;
 
   assign header_row_slot = 6'(current_slot);
@@ -437,7 +446,7 @@ module read_engine
     header_read_row <= {header_row_slot, !current_fresh};
     address_class <= current_fresh ? read_class : current_class;
     address_data_credits <= current_fresh ? read_data_credits : current_credits;
-    address_np_entry <= current_slot[2:0];
+    np_read_entry <= current_slot[2:0];
     address_header_dwords <= issue_first ? first_header_dwords : 3'd0;
     address_payload_dwords <= issue_first ? first_payload_dwords : issue_more ? more_payload_dwords : 4'd0;
     address_tail_dwords <= issue_more ? more_tail_dwords : 3'd0;
@@ -447,27 +456,17 @@ module read_engine
     address_stream_end <= issue_underrun || ((issue_last || issue_drop) && !next_valid && !start_valid);
   end
 
-  // Fragment, one cycle later, beside the macro outputs
-  always_ff @(posedge clk) begin
-    if (rst || tx_rst_in_core) begin
-      frag_valid <= 1'b0;
-    end else begin
-      frag_valid <= address_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    frag_class <= address_class;
-    frag_header_dwords <= address_header_dwords;
-    frag_payload_dwords <= address_payload_dwords;
-    frag_tail_dwords <= address_tail_dwords;
-    frag_first <= address_first;
-    frag_last <= address_last;
-    frag_nullify <= address_nullify;
-    frag_stream_end <= address_stream_end && !(current_done && (next_valid || start_valid));
-    frag_data_credits <= address_data_credits;
-    np_read_entry <= address_np_entry;
-  end
+  // The fragment goes to the aligner with its addresses, and the aligner registers it beside the macro outputs.
+  assign frag_valid = address_valid;
+  assign frag_class = address_class;
+  assign frag_header_dwords = address_header_dwords;
+  assign frag_payload_dwords = address_payload_dwords;
+  assign frag_tail_dwords = address_tail_dwords;
+  assign frag_first = address_first;
+  assign frag_last = address_last;
+  assign frag_nullify = address_nullify;
+  assign frag_stream_end = address_stream_end && !(current_done && (next_valid || start_valid));
+  assign frag_data_credits = address_data_credits;
 
   // End of a read, credits given back and events
   always_ff @(posedge clk) begin
