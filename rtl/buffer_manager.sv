@@ -82,11 +82,16 @@ module buffer_manager
   localparam int POSTED = 0;
   localparam int COMPLETION = 1;
 
+  // Lowest set bit by halving, six levels deep. A priority loop maps to a ripple
+  // through all 64 bits.
   function automatic logic [5:0] lowest_set(input logic [CELLS-1:0] map);
-    lowest_set = '0;
-    for (int position = CELLS - 1; position >= 0; position--) begin
-      if (map[position]) begin
-        lowest_set = 6'(position);
+    logic [CELLS-1:0] part;
+
+    part = map;
+    for (int level = 5; level >= 0; level--) begin
+      lowest_set[level] = (part & ((CELLS'(1) << (1 << level)) - CELLS'(1))) == '0;
+      if (lowest_set[level]) begin
+        part = part >> (1 << level);
       end
     end
   endfunction
@@ -191,9 +196,12 @@ module buffer_manager
 
   assign row_taken = (row_valid & bankless) | payload_grant[POSTED] | payload_grant[COMPLETION] | header_grant;
 
-  // free cells, one map per payload bank
+  // free cells, one map per payload bank, plus spares taken out of it
   logic [1:0][CELLS-1:0] free_map;
-  logic [1:0][5:0]       free_cell;
+  logic [1:0]            spare_valid;
+  logic [1:0][5:0]       spare_cell;
+  logic [1:0]            backup_valid;
+  logic [1:0][5:0]       backup_cell;
   logic [1:0][6:0]       unreserved;
   logic [1:0][5:0]       link_table [CELLS];
   logic [CHANNELS-1:0][5:0] current_cell;
@@ -260,7 +268,7 @@ module buffer_manager
     always_ff @(posedge payload_write_clk[bank]) begin
       data <= granted_data[bank];
       dwords <= granted_dwords[bank];
-      row <= granted_pop[bank] ? {free_cell[bank], 1'b0} : {granted_cell[bank], 1'b1};
+      row <= granted_pop[bank] ? {spare_cell[bank], 1'b0} : {granted_cell[bank], 1'b1};
     end
 
     assign payload_write_data[bank] = data;
@@ -276,29 +284,72 @@ module buffer_manager
     end
   end
 
-  // cell maps, links and reservation counts
+  // cell maps, spares, links and reservation counts
+  logic [1:0]            walk_free;
+  logic [1:0]            map_empty;
+  logic [1:0][5:0]       map_lowest;
+  logic [1:0]            fresh_valid;
+  logic [1:0][5:0]       fresh_cell;
+  logic [1:0]            map_take;
+
+  // A fresh cell leaves the map whenever the backup spare is empty, whatever the
+  // grants do, so the map update stays off the arbitration path.
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      walk_free[bank] = walk_valid[0] && walk_bank == 1'(bank);
+      map_empty[bank] = free_map[bank] == '0;
+      map_lowest[bank] = lowest_set(free_map[bank]);
+      map_take[bank] = !backup_valid[bank] && !map_empty[bank];
+      fresh_valid[bank] = !backup_valid[bank] && (!map_empty[bank] || walk_free[bank]);
+      fresh_cell[bank] = map_empty[bank] ? walk_cell[0] : map_lowest[bank];
+    end
+  end
+
+  // The reservation of an allocation reaches the count one edge late, so the
+  // tracker leaves a cycle between two posted or completion allocations.
+  logic [1:0] reserve_valid;
+  logic [3:0] reserve_cells;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_map <= '1;
+      reserve_valid <= '0;
+    end else begin
+      reserve_valid[POSTED] <= alloc_valid && alloc_class == CLASS_POSTED;
+      reserve_valid[COMPLETION] <= alloc_valid && alloc_class == CLASS_COMPLETION;
+    end
+    reserve_cells <= alloc_cells;
+  end
+
+  // Two spares per bank, taken out of the map ahead of the rows that pop them. A
+  // pop always finds a valid spare, because a reserved cell means a free one and
+  // the spares fill before any cell stays in the map.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_map <= {2{{(CELLS - 2){1'b1}}, 2'b00}};
+      spare_valid <= '1;
+      spare_cell <= '0;
+      backup_valid <= '1;
+      backup_cell <= {6'd1, 6'd1};
       unreserved <= {7'(CELLS), 7'(CELLS)};
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         if (granted_pop[bank]) begin
-          free_map[bank][free_cell[bank]] <= 1'b0;
+          spare_valid[bank] <= backup_valid[bank] || fresh_valid[bank];
+          spare_cell[bank] <= backup_valid[bank] ? backup_cell[bank] : fresh_cell[bank];
+          backup_valid[bank] <= 1'b0;
+        end else if (!spare_valid[bank]) begin
+          spare_valid[bank] <= fresh_valid[bank];
+          spare_cell[bank] <= fresh_cell[bank];
+        end else if (!backup_valid[bank]) begin
+          backup_valid[bank] <= fresh_valid[bank];
+          backup_cell[bank] <= fresh_cell[bank];
         end
-        if (walk_valid[0] && walk_bank == 1'(bank)) begin
-          free_map[bank][walk_cell[0]] <= 1'b1;
-        end
+        free_map[bank] <= (free_map[bank] & ~(map_take[bank] ? CELLS'(1) << map_lowest[bank] : '0))
+                          | (walk_free[bank] && !(fresh_valid[bank] && map_empty[bank]) ? CELLS'(1) << walk_cell[0] : '0);
         unreserved[bank] <= unreserved[bank]
-                            - (alloc_valid && alloc_class == (bank == POSTED ? CLASS_POSTED : CLASS_COMPLETION) ? 7'(alloc_cells) : 7'd0)
-                            + 7'(walk_valid[0] && walk_bank == 1'(bank));
+                            - (reserve_valid[bank] ? 7'(reserve_cells) : 7'd0)
+                            + 7'(walk_free[bank]);
       end
-    end
-  end
-
-  always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      free_cell[bank] = lowest_set(free_map[bank]);
     end
   end
 
@@ -308,10 +359,10 @@ module buffer_manager
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (payload_grant[bank][channel] && granted_pop[bank]) begin
-          current_cell[channel] <= free_cell[bank];
+        if (payload_grant[bank][channel] && !row_index[channel][0]) begin
+          current_cell[channel] <= spare_cell[bank];
           if (row_index[channel] != 4'd0) begin
-            link_table[current_cell[channel]][bank] <= free_cell[bank];
+            link_table[current_cell[channel]][bank] <= spare_cell[bank];
           end
         end
       end
@@ -474,7 +525,17 @@ module buffer_manager
     assign np_store[entry] = stored;
   end
 
-  assign np_read_data = np_store[np_read_entry];
+  // The read side times this from np_read_entry into the aligner, so the select is
+  // decoded once and the entries are merged flat instead of through a mux tree.
+  logic [NP_SLOTS-1:0] np_read_select;
+
+  always_comb begin
+    np_read_data = '0;
+    for (int entry = 0; entry < NP_SLOTS; entry++) begin
+      np_read_select[entry] = np_read_entry == 3'(entry);
+      np_read_data = np_read_data | (np_store[entry] & {256{np_read_select[entry]}});
+    end
+  end
 
   // events toward the descriptors
   always_comb begin
@@ -486,7 +547,7 @@ module buffer_manager
       written_error[channel] = row_error[channel];
       written_first_cell_valid[channel] = (payload_grant[POSTED][channel] || payload_grant[COMPLETION][channel])
                                           && row_index[channel] == 4'd0;
-      written_first_cell[channel] = row_class[channel] == CLASS_COMPLETION ? free_cell[COMPLETION] : free_cell[POSTED];
+      written_first_cell[channel] = row_class[channel] == CLASS_COMPLETION ? spare_cell[COMPLETION] : spare_cell[POSTED];
     end
   end
 

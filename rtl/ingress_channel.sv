@@ -296,7 +296,7 @@ module ingress_channel
   logic [7:0] high_enable;
 
   assign low_group = beat - 5'd1;
-  assign low_push = !port_first && !drop && beat <= groups;
+  assign low_push = !port_first && !tlp_drop && tlp_beat <= tlp_groups;
   assign high_push = port_last && !drop && beat < groups && (header_4dw ? received[4] : received[3]);
   assign next_group = 6'(beat) + 6'(high_push);
   assign pad_needed = port_last && !drop && next_group < 6'(groups);
@@ -433,6 +433,8 @@ module ingress_channel
   staging_entry_t          entries [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [DEPTH-1:0]        read_select;
+  (* keep *) logic [DEPTH-1:0] head_select;
+  (* keep *) logic [DEPTH-1:0] data_select;
   logic [DEPTH-1:0]        entry_clk;
   // verilator lint_off UNUSEDSIGNAL
   staging_entry_t          front;
@@ -462,23 +464,42 @@ module ingress_channel
   end
 
   // The read side selects with a one-hot pointer, because the front entry starts
-  // both the allocation and the bank arbitration paths.
+  // both the allocation and the bank arbitration paths. The pointer has three
+  // copies to share out its load: one for the fields of a row, one for those of a
+  // header and one for the 256 data bits.
+  staging_entry_t head_front;
+  logic [255:0]   front_data;
+
   always_comb begin
     front = '0;
+    head_front = '0;
+    front_data = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (read_select[entry]) begin
-        front = front | entries[entry];
+        front.header = front.header | entries[entry].header;
+        front.tlp_class = front.tlp_class | entries[entry].tlp_class;
+        front.index = front.index | entries[entry].index;
+        front.tail = front.tail | entries[entry].tail;
+        front.last = front.last | entries[entry].last;
+        front.error = front.error | entries[entry].error;
+        front.dword_enable = front.dword_enable | entries[entry].dword_enable;
+      end
+      if (head_select[entry]) begin
+        head_front = head_front | entries[entry];
+      end
+      if (data_select[entry]) begin
+        front_data = front_data | entries[entry].data;
       end
     end
   end
 
-  assign head_valid = count != '0 && front.header;
-  assign head_malformed = front.malformed;
-  assign head_class = front.tlp_class;
-  assign head_src = front.source;
-  assign head_header_4dw = front.header_4dw;
-  assign head_header = front.data[127:0];
-  assign head_payload_dwords = front.payload_dwords;
+  assign head_valid = count != '0 && head_front.header;
+  assign head_malformed = head_front.malformed;
+  assign head_class = head_front.tlp_class;
+  assign head_src = head_front.source;
+  assign head_header_4dw = head_front.header_4dw;
+  assign head_header = front_data[127:0];
+  assign head_payload_dwords = head_front.payload_dwords;
 
   // A row goes only once its header has left, so no row waits on head_taken.
   assign row_valid = count != '0 && !front.header;
@@ -486,7 +507,7 @@ module ingress_channel
   assign row_class = front.tlp_class;
   assign row_index = front.index;
   assign row_tail = front.tail;
-  assign row_data = front.data;
+  assign row_data = front_data;
   assign row_dword_enable = front.dword_enable;
   assign row_last = front.last;
   assign row_error = front.error;
@@ -501,11 +522,15 @@ module ingress_channel
     if (rst) begin
       write_pointer <= '0;
       read_select <= DEPTH'(1);
+      head_select <= DEPTH'(1);
+      data_select <= DEPTH'(1);
       count <= '0;
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(pushed);
       if (popped) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+        data_select <= {data_select[DEPTH-2:0], data_select[DEPTH-1]};
       end
       count <= count + pushed - (POINTER_BITS + 1)'(popped);
     end
@@ -519,7 +544,7 @@ module ingress_channel
 
   // non-posted heads use this channel's own two slots
   always_ff @(posedge clk) begin
-    if (!rst && head_taken && !front.malformed && front.tlp_class == CLASS_NONPOSTED) begin
+    if (!rst && head_taken && !head_front.malformed && head_front.tlp_class == CLASS_NONPOSTED) begin
       assert (head_slot[SLOT_BITS-1:1] == (SLOT_BITS - 1)'(CHANNEL));
     end
   end
@@ -528,9 +553,9 @@ module ingress_channel
     if (rst) begin
       malformed_event <= 1'b0;
     end else begin
-      malformed_event <= head_taken && front.malformed;
+      malformed_event <= head_taken && head_front.malformed;
     end
-    malformed_src <= front.source;
+    malformed_src <= head_front.source;
   end
 
   // non-posted entries in use
@@ -567,8 +592,15 @@ module ingress_channel
   assign pending_next = first_taken || (pending && !head_taken);
   assign in_tlp_next = beat_taken ? !xbar_tlast : in_tlp;
   assign port_valid_next = beat_taken || port_hold;
+
+  // The room check counts two rows for every last beat and one for any other, so
+  // that the header decode stays off the path to xbar_tready.
+  logic [POINTER_BITS:0] push_bound;
+
+  assign push_bound = pad_active ? (POINTER_BITS + 1)'(pad_push)
+                                 : (POINTER_BITS + 1)'(advance) + (POINTER_BITS + 1)'(advance && port_last);
   assign stall_next = (pad_active && !(pad_push && pad_final)) || (advance && pad_needed)
-                      || count + pushed > (POINTER_BITS + 1)'(DEPTH - 2);
+                      || count + push_bound > (POINTER_BITS + 1)'(DEPTH - 2);
 
   // A channel holds at most one TLP waiting for its descriptor, so a first beat
   // waits until the previous header has been taken. With both non-posted entries

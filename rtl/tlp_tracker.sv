@@ -103,6 +103,27 @@ module tlp_tracker
     cells_of = 4'((9'(payload_dwords) + 9'd11) >> 4);
   endfunction
 
+  // cells_of(P) <= F is the same as P <= 16F + 4. Eight free cells hold any TLP
+  // of at most 128 dwords, which leaves a 3-bit compare of P / 16 with F.
+  function automatic logic payload_fits(input logic [7:0] payload_dwords, input logic [6:0] free);
+    payload_fits = free[6:3] != 4'd0
+                   || (!payload_dwords[7] && (payload_dwords[6:4] < free[2:0]
+                                              || (payload_dwords[6:4] == free[2:0] && payload_dwords[3:0] <= 4'd4)));
+  endfunction
+
+  // Lowest set bit by halving. A priority loop maps to a ripple through every slot.
+  function automatic logic [SLOT_BITS-1:0] lowest_set(input logic [TLP_SLOTS-1:0] map);
+    logic [TLP_SLOTS-1:0] part;
+
+    part = map;
+    for (int level = SLOT_BITS - 1; level >= 0; level--) begin
+      lowest_set[level] = (part & ((TLP_SLOTS'(1) << (1 << level)) - TLP_SLOTS'(1))) == '0;
+      if (lowest_set[level]) begin
+        part = part >> (1 << level);
+      end
+    end
+  endfunction
+
   // descriptors
   logic [TLP_SLOTS-1:0]      valid;
   logic [TLP_SLOTS-1:0]      started;
@@ -117,6 +138,7 @@ module tlp_tracker
   logic [TLP_SLOTS-1:0][7:0] payload_dwords;
   logic [TLP_SLOTS-1:0][5:0] data_credits;
   logic [TLP_SLOTS-1:0][5:0] first_cell;
+  logic [TLP_SLOTS-1:0][3:0] cells;
   logic [TLP_SLOTS-1:0][TLP_SLOTS-1:0] older;
 
   // arrival order: waits_for[c][d] while channel d holds an earlier head of the same source
@@ -156,22 +178,32 @@ module tlp_tracker
     end
   end
 
-  // lowest free shared slot, as a number and one-hot
+  // Lowest free shared slot, registered a cycle ahead of its use. A shared
+  // allocation is never made in the cycle after another, so the registered pick
+  // is still free when it is used, because frees only add to the free slots.
   logic                 shared_free;
+  logic                 shared_recent;
+  logic                 shared_pick_valid;
   logic [SLOT_BITS-1:0] shared_slot;
   logic [TLP_SLOTS-1:0] shared_select;
+  logic [TLP_SLOTS-1:0] shared_idle;
+  logic [SLOT_BITS-1:0] shared_lowest;
+  logic                 shared_taken;
 
-  always_comb begin
-    shared_free = 1'b0;
-    shared_slot = '0;
-    shared_select = '0;
-    for (int slot = TLP_SLOTS - 1; slot >= NP_SLOTS; slot--) begin
-      if (!valid[slot]) begin
-        shared_free = 1'b1;
-        shared_slot = SLOT_BITS'(slot);
-        shared_select = TLP_SLOTS'(1) << slot;
-      end
+  assign shared_idle = ~valid & ~TLP_SLOTS'((1 << NP_SLOTS) - 1);
+  assign shared_lowest = lowest_set(shared_idle);
+  assign shared_free = shared_pick_valid && !shared_recent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shared_recent <= 1'b0;
+      shared_pick_valid <= 1'b0;
+    end else begin
+      shared_recent <= shared_taken;
+      shared_pick_valid <= shared_idle != '0;
     end
+    shared_slot <= shared_lowest;
+    shared_select <= TLP_SLOTS'(1) << shared_lowest;
   end
 
   // heads that may go
@@ -193,11 +225,10 @@ module tlp_tracker
       channel_factor[channel] = rate_factor[head_src[channel]];
       channel_margin[channel] = margin[head_src[channel]];
 
-      // cells_of(P) <= F is the same as P <= 16F + 4, which needs no adder
       if (head_class[channel] == CLASS_COMPLETION) begin
-        cells_fit = 11'(head_payload_dwords[channel]) <= {completion_cells_free, 4'd4};
+        cells_fit = payload_fits(head_payload_dwords[channel], completion_cells_free);
       end else begin
-        cells_fit = 11'(head_payload_dwords[channel]) <= {posted_cells_free, 4'd4};
+        cells_fit = payload_fits(head_payload_dwords[channel], posted_cells_free);
       end
 
       if (head_class[channel] == CLASS_NONPOSTED) begin
@@ -262,7 +293,6 @@ module tlp_tracker
   assign alloc_class = granted_class;
 
   // slot being allocated, one-hot, straight from the grant
-  logic                 shared_taken;
   logic [TLP_SLOTS-1:0] allocating;
 
   always_comb begin
@@ -309,52 +339,60 @@ module tlp_tracker
     sum_margin <= product_margin;
   end
 
-  // Tail-error drop of an unstarted TLP. The pick over every slot is registered
-  // before it is used, and a drop waits while the scheduler starts any TLP, so
-  // that neither the pick nor a slot compare with start_slot is on the path to
-  // the free and the release queue.
+  // Tail-error drop of an unstarted TLP, in two registered steps: the pick over
+  // every slot, then the fields of the picked slot. A drop waits while the
+  // scheduler starts any TLP, so that no slot compare with start_slot is on the
+  // path to the free and the release queue. The fields of a slot with its tail
+  // seen no longer change, so they are reloaded every cycle.
   logic                 drop_pick_valid;
+  logic [TLP_SLOTS-1:0] drop_candidate;
   logic [SLOT_BITS-1:0] drop_pick;
   logic                 drop_waiting;
+  logic                 drop_loaded;
+  logic                 drop_conflict;
+  logic                 drop_repick;
   logic [TLP_SLOTS-1:0] drop_select;
   logic [SLOT_BITS-1:0] drop_slot;
   logic                 drop_has_cells;
   logic                 drop_live;
   logic                 drop_fire;
 
-  always_comb begin
-    drop_pick_valid = 1'b0;
-    drop_pick = '0;
-    for (int slot = TLP_SLOTS - 1; slot >= 0; slot--) begin
-      if (valid[slot] && !started[slot] && tail_seen[slot] && error[slot] && !drop_select[slot]) begin
-        drop_pick_valid = 1'b1;
-        drop_pick = SLOT_BITS'(slot);
-      end
-    end
-  end
+  assign drop_candidate = valid & ~started & tail_seen & error & ~drop_select;
+  assign drop_pick_valid = drop_candidate != '0;
+  assign drop_pick = lowest_set(drop_candidate);
 
-  assign drop_live = drop_waiting && !(|(drop_select & started));
+  assign drop_conflict = |(drop_select & started);
+  assign drop_repick = !drop_waiting || drop_conflict;
+  assign drop_live = drop_waiting && drop_loaded && !drop_conflict;
   assign drop_valid = drop_live && !start_valid && drop_has_cells;
   assign drop_fire = drop_live && !start_valid && (!drop_has_cells || drop_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       drop_waiting <= 1'b0;
+      drop_loaded <= 1'b0;
       drop_select <= '0;
-    end else if (!drop_waiting || drop_fire || !drop_live) begin
+    end else if (drop_fire) begin
+      drop_waiting <= 1'b0;
+      drop_loaded <= 1'b0;
+      drop_select <= '0;
+    end else if (drop_repick) begin
       drop_waiting <= drop_pick_valid;
+      drop_loaded <= 1'b0;
       drop_select <= drop_pick_valid ? TLP_SLOTS'(1) << drop_pick : '0;
+    end else begin
+      drop_loaded <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!drop_waiting || drop_fire || !drop_live) begin
+    if (drop_repick) begin
       drop_slot <= drop_pick;
-      drop_class <= tlp_class[drop_pick];
-      drop_first_cell <= first_cell[drop_pick];
-      drop_cells <= tlp_class[drop_pick] == CLASS_NONPOSTED ? 4'd0 : cells_of(payload_dwords[drop_pick]);
-      drop_has_cells <= tlp_class[drop_pick] != CLASS_NONPOSTED && cells_of(payload_dwords[drop_pick]) != 4'd0;
     end
+    drop_class <= tlp_class[drop_slot];
+    drop_first_cell <= first_cell[drop_slot];
+    drop_cells <= cells[drop_slot];
+    drop_has_cells <= cells[drop_slot] != 4'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -459,6 +497,7 @@ module tlp_tracker
         source[slot] <= granted_source;
         header_4dw[slot] <= granted_4dw;
         payload_dwords[slot] <= granted_payload;
+        cells[slot] <= alloc_cells;
         data_credits[slot] <= granted_credits;
         threshold[slot] <= NEVER;
       end else if (sum_request && sum_slot == SLOT_BITS'(slot)) begin
