@@ -194,18 +194,23 @@ and a malformed non-posted TLP takes none.
 TLP tracker
 ~~~~~~~~~~~
 
-The tracker keeps, for every source, a queue of the channels that took that
-source's first beats, in arrival order. Beats taken at the same edge are
-queued lower channel first. A head is allocated only when its channel is at
-the front of its source's queue, so allocation follows arrival within each
-source, and allocation order is the age order.
+Each channel holds at most one TLP that waits for its descriptor. The tracker
+records, in a four by four waits-for matrix set when first beats are taken at
+the ports, which of those TLPs arrived earlier (at the same edge the lower
+channel counts as earlier). A head is allocated only when no earlier waiting
+TLP of its source is left, so allocation follows arrival within each source,
+and allocation order is the age order.
 
 Allocation is decided combinationally in cycle 2, for one channel per cycle,
 round-robin among the heads that may go. It needs the first configuration
 copy since reset (``config_valid``), the queue front, a free slot of the right
-kind and, for a posted TLP or a completion, enough unreserved cells. At E2 the
+kind and, for a posted TLP or a completion, enough unreserved cells. The free
+shared slot is picked from registers a cycle ahead, and two allocations of
+shared slots are at least two cycles apart, so the pick and the reservation
+(applied one edge after the allocation) are always current. At E2 the
 descriptor is written, the header write and the cell reservation are passed
-to the buffer manager, and the threshold is computed and stored. A descriptor
+to the buffer manager, and the threshold follows in the next two cycles,
+before any row of the TLP can be written. A descriptor
 holds the class, source, header size, payload length, data credits, first
 cell, rows written, total rows, tail seen, error, threshold, started and
 store-and-forward bits. The age matrix is updated at the same edge. The new
@@ -213,8 +218,10 @@ slot's row is set to the slots that are valid now, and its column is cleared,
 so ``slot_older[s][j]`` is 1 when slot j was allocated before slot s.
 
 Rows written, tail seen, error and the first cell are updated at the edge
-that loads the bank write registers. The tracker marks a slot started at the
-scheduler's start (E4), and handles the read engine's finish kinds as below.
+that loads the bank write registers, which for the first row of a TLP is E3
+at the earliest. An unstarted TLP with a tail error is picked for dropping
+from registers and dropped a cycle later. The tracker marks a slot started at the
+scheduler's start, and handles the read engine's finish kinds as below.
 
 .. list-table::
    :header-rows: 1
@@ -239,15 +246,18 @@ Buffer manager
 ~~~~~~~~~~~~~~
 
 Each bank takes one write per cycle. The requests are the four channels' head
-rows and, in the header bank, the allocation's header write, which has
-priority. Channels are served round-robin, except that the channel whose row
+rows and, in the header bank, the allocation's header write, which waits two
+cycles and then has priority, so that the tail row of a one-beat TLP is
+written in the cycle after its allocation. Channels are served round-robin, except that the channel whose row
 belongs to the TLP being read wins its bank (R5). Non-posted rows go to the
 non-posted store in flops and never conflict.
 
-Each payload bank has a free list of its 64 cells, a link table and a count of
-unreserved free cells. An allocation reserves all of its TLP's cells at once.
-Each row with an even index then pops one cell, which is sure to be there, and
-links it after the TLP's previous cell, and the next odd row uses the second
+Each payload bank has a free map of its 64 cells, two spare cells already
+taken from the map, a link table and a count of unreserved free cells. An
+allocation reserves all of its TLP's cells at once. Each row with an even
+index then pops one cell from the spares, which the reservation guarantees,
+and links it after the TLP's previous cell. The map refills the spares in the
+background, and the next odd row uses the second
 half of the same cell. Reads come straight from the read engine's address
 registers, and both payload banks may see the same address, with only the
 named bank enabled. The release queue takes one request per cycle (the read
@@ -257,25 +267,28 @@ following the links.
 Start scheduler
 ~~~~~~~~~~~~~~~
 
-At E3 the scheduler registers, for every slot, whether it is valid, not
+Each cycle the scheduler registers, for every slot (E4 for a new one-beat TLP), whether it is valid, not
 started, ready, covered by credits and free of ordering constraints. A slot is
 ready when its tail has been seen, or when its rows written reach its
 threshold and it is not in store-and-forward mode. A non-posted TLP and a TLP
 without payload are ready only at their tail. The ordering test looks for an
-older, valid, unstarted slot of the same source whose class is posted or equal
-to this slot's class, which is the table in the Interface page, section
-Ordering and selection.
+older, valid slot of the same source whose class is posted or equal to this
+slot's class and that has not both started and had its last beat written,
+which is the table in the Interface page, section Ordering and selection.
 
-In cycle 4 the oldest eligible slot is selected, when the read engine's next
+In the next cycle the oldest eligible slot is selected, when the read engine's next
 register is free and no start was made in the previous cycle. The start and
-the credit consumption are registered at E4.
+the credit consumption are registered at that edge (E5 for a new one-beat
+TLP).
 
 Read engine
 ~~~~~~~~~~~
 
 A start loads the next register. The current TLP is read in fragments, at
-most one per cycle, with the addresses registered at the macro pins (E5) and
-the fragment described to the aligner one cycle later (E6).
+most one per cycle, with the addresses registered at the macro pins and the
+fragment description passed to the aligner from the same registers. The
+aligner registers the description, and the non-posted store data, one cycle
+later, together with the macro read.
 
 #. The first fragment holds header row 2s and payload row 0, or the
    non-posted store entry, in the same cycle.
@@ -543,30 +556,28 @@ write pointer. No stage may be added to this table.
      - header decode and checks, payload realignment, staging entry (bypass
        when empty)
    * - E2
-     - allocation (decided in cycle 2), descriptor and threshold, header and
-       bank write registers, rows written and tail seen
+     - allocation (decided in cycle 2), descriptor written
    * - E3
-     - SRAM write edge, eligibility registered
+     - first row in the bank write registers, rows written and tail seen
    * - E4
+     - SRAM write edge, eligibility registered
+   * - E5
      - selection and credit consumption registered, started set, next
        register loaded
-   * - E5
-     - read address registers at the macro pins
    * - E6
-     - macros read (218 ps, estimate), fragment registers loaded
+     - read address registers at the macro pins
    * - E7
+     - macros read (218 ps, estimate), aligner's fragment and non-posted data
+       registers
+   * - E8
      - aligner compaction, rotation and merge, FIFO entry and Gray write
        pointer
-   * - E8
-     - spare
    * - T0, T1
      - write pointer synchronizer
    * - T2
      - FIFO read into the lane registers
    * - T3
      - launch registers at the pins
-   * - T4
-     - spare, taken by the asynchronous phase
 
 The bound is 9 ``core_clk`` plus 5 ``tx_clk`` cycles, 12.999 ns, for a TLP
 whose start condition holds on arrival. Only a TLP that fits in one beat can
@@ -579,32 +590,32 @@ and every threshold is at least one full row.
    * - segment
      - cycles
      - time (ns)
-   * - E0 to E7
-     - 7 core
-     - 6.222
-   * - E7 to T0, the asynchronous phase
-     - up to 1 tx, and 1 more (T4) when the first synchronizer flop resolves
-       late
+   * - E0 to E8
+     - 8 core
+     - 7.111
+   * - E8 to T0, the asynchronous phase
+     - up to 1 tx, and 1 more when the first synchronizer flop resolves late
      - up to 2.000
    * - T0 to T3
      - 3 tx
      - 3.000
    * - arrival to launch edge
-     - 7 core + 5 tx
-     - up to 11.222
+     - 8 core + 5 tx
+     - up to 12.111
    * - bound
      - 9 core + 5 tx
      - 12.999
 
-The two core cycles left over are E8 and the time from the launch edge to the
-pins, which is the ``tx_clk`` insertion (at most 350 ps) and the launch flops'
-clock-to-output. E8 is used by a posted TLP or completion of one to four
-payload dwords, because its header row and tail row are both in the header
-bank and are read in two cycles, so its beat is written at E8. In RTL
-simulation no synchronizer resolves late, and the arrival-to-launch time is
-9.2 ns to 10.2 ns, or 10.1 ns to 11.1 ns for such a TLP.
+The plan's table had the first row written at E2 and the FIFO at E7. The
+first row moved to E3 when the allocation, the bank arbitration and the
+descriptor update were split for timing, so E8, the plan's spare, now holds
+the FIFO write, and no core stage is left spare. What remains of the bound,
+0.89 ns, covers the ``tx_clk`` insertion (at most 350 ps) and the launch
+flops' clock-to-output. The latency run of the testbench, where no
+synchronizer resolves late, measured 11.940 ns at commit 4d68010 (the
+worst over its one-beat TLPs).
 
-At E6 the macros take 218 ps (estimate) of the 888.8 ps cycle. With the 10%
+At E7 the macros take 218 ps (estimate) of the 888.8 ps cycle. With the 10%
 derate on their typical view and 27 ps of setup uncertainty, about 620 ps
 remain for the aligner's compaction, rotation and merge, less the setup time
 of the FIFO entry flops (estimate).
@@ -775,8 +786,8 @@ other channels until its TLP is being read. A source that delivers less
 evenly needs a larger ``MARGIN``.
 
 The write pipeline itself needs no margin. The read engine compares each row
-with the rows written, counted at E2 for a write at E3, and its own read is
-at E6 or later. If a source falls behind anyway, the TLP is nullified and
+with the rows written, counted at the edge that loads a row's write
+registers, one edge before the macro writes it, and its own read comes later. If a source falls behind anyway, the TLP is nullified and
 resent as store and forward, which costs bandwidth but never data.
 
 Clock-domain crossings
