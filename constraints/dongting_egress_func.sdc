@@ -87,7 +87,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_output_delay -clock fwd_clk$lane -min 40 $lane_ports
   # Lane data leaves on the same tx_clk edge as its forwarded clock and is
   # sampled mid-bit, so setup is checked on that one edge to hold the data
-  # within 40 ps of the clock at the pins.
+  # within 40 ps of the clock at the pins. With that window met, the
+  # controller's falling-edge sample 500 ps later sees data that settled at
+  # least 460 ps before it and holds at least 460 ps after it, which is the
+  # proof that checking one edge is the whole requirement.
   set_multicycle_path -setup 0 -to $lane_ports
   # Hold is checked on the same edge as setup.
   set_multicycle_path -hold -1 -to $lane_ports
