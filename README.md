@@ -18,9 +18,9 @@ closed, and clock trees, routing and the sign-off run are still to come.
 
 | target | limit | result | from |
 |---|---|---|---|
-| first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.940 ns | bench latency run, bceac74 |
+| first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on 4d68010 |
 | sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | bench workload run |
-| bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 99.0% and 98.1%, 29 of 30 and 18 of 20 | sign-off on 76d8c1a with the present bench |
+| bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 99.0% and 98.1%, 29 of 30 and 17 of 20 | sign-off on 4d68010 |
 | setup at SS, core_clk | no negative slack (placement target -44 ps) | -225.5 ps at placement, ideal clocks | runs/place_76d8c1a.rst |
 | setup at SS, tx_clk | no negative slack (placement target -50 ps) | -9.7 ps at placement | runs/place_76d8c1a.rst |
 | hold at SS and FF | no negative slack | not run | |
@@ -69,12 +69,15 @@ and `xvfb-run` for the placement pictures.
 
 ## Notes
 
-- Three drawn mutants survive the bench: `received[7]` stuck at 1 on channel
-  2 (it changes only dwords past those sent, which reach the lanes only inside
-  a nullified copy), `current_fresh` stuck at 1 for the event source in the
-  read engine, and `credit_word_valid` stuck at 1 for the consumed counts
-  while a credit word is awaited. The last two look equivalent at the ports
-  from reading the RTL, which no proof has confirmed.
+- Four drawn mutants survive the bench (sign-off on 4d68010): `received[7]`
+  stuck at 1 on channel 2 (it changes only dwords past those sent, which reach
+  the lanes only inside a nullified copy), `current_fresh` stuck at 1 for the
+  event source in the read engine, `credit_word_valid` stuck at 1 for the
+  consumed counts while a credit word is awaited, and the core reset stuck at
+  0 in the reset of the ring node's snapshot handshake. The middle two look
+  equivalent at the ports from reading the RTL, which no proof has confirmed,
+  and the last needs a core reset that falls inside a snapshot transfer,
+  which no run aims at yet.
 - The forwarded-clock outputs are checked on one edge of their own clock
   (multicycle 0 for setup and -1 for hold), which is the standard form for
   source-synchronous outputs against "pin" budgets; the reason is written in
