@@ -31,4 +31,17 @@ after.
      - 116,832 placed (99,323 synthesized)
      - 16,412 synthesized, core 34,235
 
+   * - `place_4d68010`_
+     - 4d68010
+     - detailed placement
+     - -155.6
+     - -928,781
+     - +14.1
+     - not run
+     - not routed
+     - not routed
+     - 119,941 placed (104,518 synthesized)
+     - 16,930 synthesized, core 35,299
+
 .. _place_76d8c1a: place_76d8c1a.rst
+.. _place_4d68010: place_4d68010.rst
