@@ -8,7 +8,7 @@ lanes (`tx_clk`, 1.0 GHz) as soon as host credits cover it and enough of it is
 buffered that the stream cannot run dry. It is one flat ASAP7 block,
 `dongting_egress`, in SystemVerilog with our own OpenROAD Tcl flow under make.
 
-<img src="runs/place_76d8c1a.png" width="200" alt="placed dongting_egress, posted bank north, completion bank south, header pair between">
+<img src="runs/place_4d68010.png" width="200" alt="placed dongting_egress, posted bank north, completion bank south, header pair between">
 
 The block is **not signed off**. The RTL, testbench, models, constraints and
 the flow through detailed placement exist; timing at placement is not yet
@@ -21,19 +21,19 @@ closed, and clock trees, routing and the sign-off run are still to come.
 | first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on 4d68010 |
 | sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | bench workload run |
 | bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 99.0% and 98.1%, 29 of 30 and 17 of 20 | sign-off on 4d68010 |
-| setup at SS, core_clk | no negative slack (placement target -44 ps) | -225.5 ps at placement, ideal clocks | runs/place_76d8c1a.rst |
-| setup at SS, tx_clk | no negative slack (placement target -50 ps) | -9.7 ps at placement | runs/place_76d8c1a.rst |
+| setup at SS, core_clk | no negative slack (placement target -44 ps) | -155.6 ps at placement, ideal clocks | runs/place_4d68010.rst |
+| setup at SS, tx_clk | no negative slack (placement target -50 ps) | +14.1 ps at placement (met) | runs/place_4d68010.rst |
 | hold at SS and FF | no negative slack | not run | |
 | lane data against its forwarded clock | within 40 ps at SS and FF | not measured (no clock tree) | |
 | forwarded clocks against each other | within 120 ps | not measured | |
 | insertion delay core_clk, tx_clk to lanes | at most 350 ps | not measured | |
 | skew per domain | at most 80 ps | not measured | |
-| port budgets, constraints | the limits | early sign-off passes (sdc, constrained, exceptions, taps) | `signoff run --early` on 76d8c1a |
-| SLVT share | at most 35% | 11.1% of placed cells | runs/place_76d8c1a.rst |
-| outline and utilization | 1.5:1 at 53% | 132.4 by 198.6 um, 53.2% at the floorplan | floorplan check |
+| port budgets, constraints | the limits | early sign-off passes (sdc, constrained, exceptions, taps) | `signoff run --early` in CI |
+| SLVT share | at most 35% | 5.7% of placed cells | runs/place_4d68010.rst |
+| outline and utilization | 1.5:1 at 53% | 53.2% at the floorplan, core 35,299 um2 | runs/place_4d68010.rst | floorplan check |
 | pin sides, macro orientation, layers | as the plan | pass | floorplan check |
 | static IR drop | at most 2.5% per rail | not run | |
-| placed cells | about 50,000 | 116,832 | runs/place_76d8c1a.rst |
+| placed cells | about 50,000 | 119,941 | runs/place_4d68010.rst |
 
 Open items with their figures are in `signoff/pending`. The block is one
 level, so flat timing is the block's own timing.
