@@ -30,7 +30,7 @@ closed, and clock trees, routing and the sign-off run are still to come.
 | skew per domain | at most 80 ps | not measured | |
 | port budgets, constraints | the limits | early sign-off passes (sdc, constrained, exceptions, taps) | `signoff run --early` in CI |
 | SLVT share | at most 35% | 5.7% of placed cells | runs/place_4d68010.rst |
-| outline and utilization | 1.5:1 at 53% | 53.2% at the floorplan, core 35,299 um2 | runs/place_4d68010.rst | floorplan check |
+| outline and utilization | 1.5:1 at 53% | 1.5:1, 53.2% at the floorplan (core 35,299 um2) | floorplan check, runs/place_4d68010.rst |
 | pin sides, macro orientation, layers | as the plan | pass | floorplan check |
 | static IR drop | at most 2.5% per rail | not run | |
 | placed cells | about 50,000 | 119,941 | runs/place_4d68010.rst |
