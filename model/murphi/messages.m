@@ -58,7 +58,7 @@ var
   np_withheld: boolean;
   resets_left: 0..RESET_BUDGET;
 
--- Helpers
+-- Functions
 
 function alive(t: Tlp): boolean;
 begin

@@ -61,7 +61,7 @@ var
 
   resets_left: 0..RESET_BUDGET;
 
--- Helpers
+-- Functions
 
 function must_wait(later: Class; earlier: Class): boolean;
 begin
