@@ -308,7 +308,7 @@ module tlp_tracker
   end
 
   // Threshold in two steps after allocation: the product at C3 and the sum at
-  // C4. No row can be written before C3, so the stand-in costs no start.
+  // C4. No row can be written before C3, so the unreachable value held until then costs no start.
   logic                 product_request;
   logic [SLOT_BITS-1:0] product_slot;
   logic [7:0]           product_payload;
