@@ -105,8 +105,10 @@ export GRT_REPAIR_ITERATIONS := 600
 export GRT_ADJUST_M2 := 0.4
 export GRT_ADJUST_M3 := 0.3
 export GRT_ADJUST_UPPER := 0.2
-export FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# The filler placer matches each gap to its neighbours' threshold implant,
+# so every flavour needs its own decaps and fillers.
+export FILL_CELLS := $(foreach vt,R L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export DROUTE_END_ITERATION := 64
 export GDS_CELL_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
