@@ -43,21 +43,26 @@ foreach {mux port} {u_core_clock_mux core_clk u_tx_clock_mux tx_clk u_ring_clock
 # stand where the leaf buffers would and all branches have the same depth.
 # The clones share the clock, enable and test enable of the original, and
 # all of them are sized up to drive their cluster without a buffer.
+# Clusters come from recursive bisection across the longer side of each
+# group's bounding box, so that every cluster is compact. Cutting at a sorted
+# order's fixed count, as before, left some clusters spread across the die,
+# and their registers were clocked up to 60 ps after the rest.
 proc sink_clusters {sinks size} {
   set count [expr {int(ceil(double([llength $sinks]) / $size))}]
-  set columns [expr {max(1, int(round(sqrt($count))))}]
-  set by_x [lsort -integer -index 1 $sinks]
-  set per_column [expr {int(ceil(double([llength $by_x]) / $columns))}]
-  set clusters {}
-  for {set start 0} {$start < [llength $by_x]} {incr start $per_column} {
-    set column [lsort -integer -index 2 [lrange $by_x $start [expr {$start + $per_column - 1}]]]
-    set rows [expr {int(ceil(double([llength $column]) / $size))}]
-    set per_row [expr {int(ceil(double([llength $column]) / $rows))}]
-    for {set row 0} {$row < [llength $column]} {incr row $per_row} {
-      lappend clusters [lrange $column $row [expr {$row + $per_row - 1}]]
-    }
+  if {$count <= 1} {
+    return [list $sinks]
   }
-  return $clusters
+  set xs [lmap entry $sinks {lindex $entry 1}]
+  set ys [lmap entry $sinks {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  # The first part takes a share of the sinks in proportion to its clusters.
+  set first_count [expr {$count / 2}]
+  set split [expr {int(round(double([llength $sorted]) * $first_count / $count))}]
+  return [concat [sink_clusters [lrange $sorted 0 [expr {$split - 1}]] $size] \
+    [sink_clusters [lrange $sorted $split end] $size]]
 }
 
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_MASTER)]
@@ -228,6 +233,121 @@ foreach {iterm net_name} [join $sram_pins] {
   puts "[$inst getName]: clocked from [$parent_net getName] through $name"
   incr macro_count
 }
+
+# Leaf balance of core_clk
+# The tree builder balances the gates' clock pins with the registers, so a
+# gated register comes one gate delay (35 to 55 ps) after a free-running one,
+# and a few registers hang straight on a branch buffer, a leaf delay ahead of
+# the rest. Both are evened out on the arrivals at SS with placement
+# estimates: a register pin on a net that also drives tree cells gets a leaf
+# buffer of its own, and a gate whose registers arrive more than
+# GATE_LATE_PS after the free-running median is moved up one level, to the
+# net that feeds its leaf buffer.
+proc clock_driver {iterm_net} {
+  foreach iterm [$iterm_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc is_tree_cell {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match BUF* $name] || [string match ICG* $name]}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
+set core_pins [all_registers -clock core_clk -clock_pins]
+
+# Register pins on branch nets
+set branch_sinks [dict create]
+foreach pin $core_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [is_tree_cell [$load getInst]]} {
+      dict lappend branch_sinks [$net getName] $iterm
+      break
+    }
+  }
+}
+set leaf_count 0
+dict for {net_name iterms} $branch_sinks {
+  set net [$block findNet $net_name]
+  set buffer [odb::dbInst_create $block $leaf_master "clock_leaf_balance_$leaf_count"]
+  set leaf_net [odb::dbNet_create $block "clock_leaf_balance_${leaf_count}_net"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $leaf_net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  puts "$net_name: [llength $iterms] register clock pins behind clock_leaf_balance_$leaf_count"
+  incr leaf_count
+}
+
+# Late gates
+set free_arrivals {}
+set gate_worst [dict create]
+foreach pin $core_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [clock_driver [$iterm getNet]]
+  if {$driver eq ""} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  set master [[$driver getMaster] getName]
+  if {[string match BUF* $master]} {
+    lappend free_arrivals $arrival
+  } elseif {$master eq $::env(CTS_GATE_MASTER)} {
+    set name [$driver getName]
+    if {![dict exists $gate_worst $name] || $arrival > [dict get $gate_worst $name]} {
+      dict set gate_worst $name $arrival
+    }
+  }
+}
+set free_arrivals [lsort -real $free_arrivals]
+set median [lindex $free_arrivals [expr {[llength $free_arrivals] / 2}]]
+set moved 0
+set parents_used [dict create]
+# Latest first, so that a shared parent goes to the gate that needs it most.
+set gate_order [lsort -real -decreasing -stride 2 -index 1 $gate_worst]
+foreach {name worst} $gate_order {
+  if {$worst <= $median + $::env(GATE_LATE_PS)} {
+    continue
+  }
+  set gate [$block findInst $name]
+  set leaf [clock_driver [[$gate findITerm CLK] getNet]]
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  set parent_net [[$leaf findITerm A] getNet]
+  # One gate a parent net, or the added load delays the parent's other
+  # branches in turn.
+  if {[dict exists $parents_used [$parent_net getName]]} {
+    continue
+  }
+  dict set parents_used [$parent_net getName] 1
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $parent_net
+  incr moved
+}
+puts [format "leaf balance: %d leaf buffers added, %d of %d gates moved up (free-running median %.1f ps)" \
+  $leaf_count $moved [dict size $gate_worst] $median]
 
 global_connect
 detailed_placement
