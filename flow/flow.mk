@@ -283,6 +283,8 @@ $(B)/6_final.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(
 $(B)/6_final.odb: $(B)/6_final.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_final.time $(OPENROAD) -log $(B)/6_final.log $(FLOW_DIR)/finish.tcl
 	$(TIME) -o $(B)/6_final_gds.time $(FLOW_DIR)/gds.sh $(B) > $(B)/6_final_gds.log 2>&1
+	IMAGE_STAGE=6_final xvfb-run -a -s "-screen 0 1600x1200x24" $(OPENROAD) -gui $(FLOW_DIR)/images.tcl \
+	  > $(B)/6_final_images.log 2>&1
 	cat $(B)/6_final_summary.rpt
 
 # Floorplan and scan targets
