@@ -241,8 +241,10 @@ by the bench source, not by a separate check.
      - Each register-driving gate is cloned per cluster of 16 registers by
        location and drives its cluster directly; the builder gets only the
        root nets (runs/cts_trials_4d68010.rst).
-     - insertion and skew from ``flow/checks.mk`` on each run; still over
-       350 ps at SS on 12b7adc, so it stands in signoff/pending
+     - insertion and skew from ``flow/checks.mk`` on each run; over
+       350 ps at SS up to the third full run (runs/full_309d1f1.rst), within
+       both limits on the tree of be235a5 at placement estimates
+       (runs/tree_be235a5.rst)
    * - C2
      - With the gates cloned, one enable drives up to a few dozen gates, and
        each gate's clock arrives one gate delay before its registers'. On the

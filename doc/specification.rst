@@ -925,6 +925,16 @@ root mux and the clock gates therefore use LVT cells, to this budget at SS:
    * - total
      - 335
 
+The tree as built (be235a5, runs/tree_be235a5.rst) takes this further: the
+trunk driver, tree buffers and clock gate clones are SLVT, each
+register-driving gate is cloned once for every 16 of its registers, clustered
+by recursive bisection so that no cluster is spread, registers that the
+builder hangs on a branch buffer get a leaf buffer of their own, and a gate
+whose registers come more than 30 ps after the free-running median is fed one
+level higher. On the placement of cdab1bf this gave 256 to 326 ps of
+insertion and 70 ps of skew at SS with placement estimates, against 275 to
+405 ps and 129 ps with the LVT tree.
+
 ``tx_clk`` enters at the east centre with its root mux at the pin. Its branch
 to the lane launch registers must stay within 350 ps, because the
 controller's round-trip FIFO is sized for that, and its skew within 80 ps.

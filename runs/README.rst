@@ -91,9 +91,35 @@ after.
      - 118,516 placed (106,298 synthesized)
      - 17,366 synthesized, core 36,380
 
+   * - `full_309d1f1`_
+     - 309d1f1 (RTL of cdab1bf, tree of b46835f)
+     - global route
+     - -68.5 (global route, SS)
+     - -58,042
+     - -16.1
+     - -3.6 core_clk (SS and FF)
+     - 0
+     - not routed
+     - 119,066 placed, 140,583 after global route
+     - core 36,380
+
+   * - `tree_be235a5`_
+     - be235a5 (placements of 11212dc and cdab1bf)
+     - clock tree and lane stage
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - not routed
+     - core_clk insertion 326.4 ps, skew 69.9 ps at SS
+     - as full_309d1f1
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
 .. _cts_trials_4d68010: cts_trials_4d68010.rst
 .. _full_12b7adc: full_12b7adc.rst
 .. _place_11212dc: place_11212dc.rst
+.. _full_309d1f1: full_309d1f1.rst
+.. _tree_be235a5: tree_be235a5.rst
