@@ -12,7 +12,7 @@ global_connect
 check_placement -verbose
 
 # Route
-detailed_route -output_drc $build/6_2_route_drc.rpt -output_maze $build/6_2_maze.log \
+detailed_route -output_drc $build/6_2_route_drc.rpt \
   -droute_end_iter $::env(DROUTE_END_ITERATION) -or_seed 1 -verbose 1
 check_antennas -report_file $build/6_2_antennas.rpt
 write_db $build/6_2_detail_route.odb

@@ -8,19 +8,20 @@ lanes (`tx_clk`, 1.0 GHz) as soon as host credits cover it and enough of it is
 buffered that the stream cannot run dry. It is one flat ASAP7 block,
 `dongting_egress`, in SystemVerilog with our own OpenROAD Tcl flow under make.
 
-<img src="runs/place_11212dc.png" width="200" alt="placed dongting_egress, posted bank north, completion bank south, header pair between">
+<img src="runs/place_309d1f1.png" width="200" alt="placed dongting_egress, posted bank north, completion bank south, header pair between">
 
 The block is **not signed off**. The RTL, testbench, models, constraints and
 the whole flow from synthesis to GDS, with the hand-off views and the
-project's own clock, lane and scan checks, exist. The first full run (RTL of
-12b7adc) reached global route with no overflow and was stopped in the repair
-that follows, because it had shown two constraint faults that need a rerun
-from global placement (runs/full_12b7adc.rst). A second run on the RTL of
-11212dc with the corrected constraints passed the tree and the repair after
-it (core_clk setup -40.5 ps, hold -65.7 ps over SS and FF with placement
-parasitics) and was in global route when this was written. Detailed routing,
-GDS and the sign-off run of both modes have not been reached yet, so every
-row below names the stage that gave it.
+project's own clock, lane and scan checks, exist. The third full run (RTL of
+cdab1bf, flow of 309d1f1, runs/full_309d1f1.rst) went from a clean build
+through the scan stitch, the tree, the lane stage and both repairs to global
+route with no overflow (core_clk setup -68.5 ps, hold -3.6 ps at one
+endpoint, over SS and FF on the route's estimates), and was then killed by
+the kernel for memory (42 GB) in the first pass of detailed routing. GDS, the
+final views and the sign-off run of both modes have not been reached, so
+every row below names the stage that gave it. A new clock tree (be235a5,
+runs/tree_be235a5.rst) brings core_clk within its insertion and skew limits
+at placement estimates; it has not been routed yet.
 
 ## Targets and results
 
@@ -29,20 +30,22 @@ row below names the stage that gave it.
 | first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on 11212dc |
 | sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check on 11212dc |
 | bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 96.8%, 28 of 30 and 18 of 20 | sign-off on 11212dc (coverage in CI from 5cd2d8c) |
-| setup at SS, core_clk | no negative slack (placement target -44 ps) | -98.3 ps at placement, ideal clocks | runs/place_11212dc.rst |
-| setup at SS, tx_clk | no negative slack (placement target -50 ps) | +46.5 ps at placement (met) | runs/place_11212dc.rst |
-| hold at SS and FF | no negative slack | -327 ps after the tree (scan_in timed from a fixed zero, since fixed in the SDC) | runs/full_12b7adc.rst |
-| lane data against its forwarded clock | within 40 ps at SS and FF | -9.9 to +30.5 ps (SS), -6.3 to +13.9 ps (FF), every lane | lane stage of 11212dc, placement parasitics |
-| forwarded clocks against each other | within 120 ps | 15.3 ps (SS), 14.5 ps (FF) | lane stage of 11212dc, placement parasitics |
-| insertion delay, core_clk | at most 350 ps at SS | 390 ps (miss) | clock tree of 11212dc, placement parasitics |
-| insertion delay, tx_clk to the lane launch registers | at most 350 ps | 212 ps | clock tree of 11212dc, placement parasitics |
-| skew per domain | at most 80 ps | core_clk 121 ps (miss), tx_clk 85 ps before the lane stage, ring_clk 19 ps | clock tree of 11212dc, placement parasitics |
+| setup at SS, core_clk | no negative slack (placement target -44 ps) | -82.3 ps at placement, ideal clocks; -68.5 ps at global route | runs/full_309d1f1.rst |
+| setup at SS, tx_clk | no negative slack (placement target -50 ps) | +35.1 ps at placement (met); -16.1 ps at one endpoint at global route | runs/full_309d1f1.rst |
+| hold at SS and FF | no negative slack | -3.6 ps at one core_clk endpoint at global route; shift mode +10.0 ps after its repair | runs/full_309d1f1.rst |
+| lane data against its forwarded clock | within 40 ps at SS and FF | -9.7 to +30.5 ps (SS), -6.2 to +13.7 ps (FF), every lane | lane stage of the third full run, placement parasitics |
+| forwarded clocks against each other | within 120 ps | 45.5 ps (SS), 38.5 ps (FF) | lane stage of the third full run, placement parasitics |
+| insertion delay, core_clk | at most 350 ps at SS | 404.6 ps (miss) on the third full run; 326.4 ps on the tree of be235a5 | flow/checks.mk on 5_2_lanes.odb, placement parasitics, runs/tree_be235a5.rst |
+| insertion delay, tx_clk to the lane launch registers | at most 350 ps | 236.3 ps; 208.3 ps on the tree of be235a5 | as above |
+| skew per domain | at most 80 ps | core_clk 129.2 ps (miss), tx_clk 84.1 ps (miss), ring_clk 20.8 ps on the third full run; 69.9, 49.7 and 15.8 ps on the tree of be235a5 | as above |
 | port budgets, constraints | the limits | early sign-off passes (sdc, constrained, exceptions, taps) | `signoff run --early` in CI |
-| SLVT share | at most 35% | 6.1% of placed cells | runs/place_11212dc.rst |
+| SLVT share | at most 35% | 7.0% of cells at global route | runs/full_309d1f1.rst |
 | outline and utilization | 1.5:1 at 53% | 1.5:1, 53.1% at the floorplan of 12b7adc (core 35,890 um2) | floorplan check, runs/place_12b7adc.rst |
 | pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placed database of 12b7adc |
-| static IR drop | at most 2.5% per rail | not run | |
-| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 118,516 placed, 106,298 synthesized | runs/place_11212dc.rst |
+| static IR drop | at most 2.5% per rail | not run (no routed database) | |
+| global route overflow | none | 0, 35.4% of resources | runs/full_309d1f1.rst |
+| detailed route, DRC, LVS, GDS | clean | not reached (killed for memory in the first pass) | runs/full_309d1f1.rst |
+| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 119,066 placed, 106,578 synthesized | runs/full_309d1f1.rst |
 
 Open items with their figures are in `signoff/pending`. The block is one
 level, so flat timing is the block's own timing. Figures that rest on the
@@ -95,17 +98,24 @@ KLayout stream script are read where they lie), `rumur` from Debian for
   difference, and a reading of the RTL argues that none can occur; no proof
   has confirmed it.
 - The clock tree is not the stock one: the root muxes are fixed at their pins
-  with a BUFx24 trunk driver, every register-driving clock gate is cloned per
+  with a trunk driver, every register-driving clock gate is cloned per
   cluster of 16 registers and drives it directly, and the SRAM clock pins get
   one buffer each from the register tree (doc/specification.rst, runs/
-  cts_trials_4d68010.rst). core_clk insertion still misses 350 ps at SS.
+  cts_trials_4d68010.rst). Since be235a5 the tree cells are SLVT, the gate
+  clusters come from recursive bisection, and a leaf-balance step evens out
+  registers on branch buffers and late gates (runs/tree_be235a5.rst); that
+  tree has been built and measured at placement estimates only.
 - The power sources in `signoff/dongting_egress.toml` assume bumps at a 50 um
   pitch over the block, written by `scripts/power_sources.py` from the
   floorplan. The chip's real bump map is not known here.
 - A TLP with a known tail error was started again after an underrun and
   nullified twice; cdab1bf fixes it in the tracker and the errors run now
-  checks it. That fix postdates every layout run: the runs of 12b7adc and
-  11212dc are on RTL without it.
+  checks it. The third full run is on that RTL; the earlier layout runs are
+  not.
+- Detailed routing of the third full run grew to 42 GB in its first pass and
+  was killed by the kernel. The router's maze log option
+  (`-output_maze`), a debugging output, is taken out of flow/detail_route.tcl
+  since; whether that alone bounds the memory is not known yet.
 - RTL freeze is not declared: core_clk still misses its placement target, so
   the RTL may still change for timing.
 - The forwarded-clock outputs are checked on one edge of their own clock
