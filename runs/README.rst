@@ -105,15 +105,15 @@ after.
 
    * - `tree_be235a5`_
      - be235a5 (placements of 11212dc and cdab1bf)
-     - clock tree and lane stage
-     - not timed
-     - not timed
-     - not timed
-     - not run
+     - global route
+     - -54.0 (global route, SS)
+     - -66,281
+     - -13.8
+     - +9.4 (met, SS and FF)
+     - 0
      - not routed
-     - not routed
-     - core_clk insertion 326.4 ps, skew 69.9 ps at SS
-     - as full_309d1f1
+     - 138,402 after global route; core_clk insertion 326.4 ps, skew 69.9 ps at SS
+     - core 36,380
 
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst

@@ -92,5 +92,48 @@ The lane stage on the new tree (cdab1bf): data minus forwarded clock -10.1 to
 +30.9 ps at SS and -6.3 to +13.9 ps at FF, forwarded clocks within 41.1 ps
 (SS) and 37.3 ps (FF).
 
-The run on the new tree (``build/flow`` of be235a5 from the placement of the
-third full run, stages 5_1 to 6_1) is recorded below as far as it went.
+Run on the new tree
+-------------------
+
+``make -f flow/flow.mk`` at be235a5 (detailed routing at 0afb10f) from the
+placement of the third full run (runs/full_309d1f1.rst, same RTL and
+placement stages), THREADS=8, beside other runs. Figures from the stage
+summaries, worst over SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - third full run (old tree)
+     - be235a5
+   * - 5_3 setup core_clk WNS / TNS (ps)
+     - -53.6 / -107,762
+     - -57.5 / -110,828
+   * - 5_3 hold core_clk WNS (ps), endpoints
+     - -63.3, 1,792
+     - -19.2, 478
+   * - 5_3 hold buffers, time
+     - 6,710, 1,019 s
+     - 9,793, 800 s
+   * - 6_1 setup core_clk WNS / TNS (ps)
+     - -68.5 / -58,042
+     - -54.0 / -66,281
+   * - 6_1 setup tx_clk WNS (ps)
+     - -16.1 (1 endpoint)
+     - -13.8 (3 endpoints)
+   * - 6_1 hold, all clocks (ps)
+     - -3.6 (1 endpoint)
+     - +9.4 (met)
+   * - 6_1 overflow, resources used
+     - 0, 35.4%
+     - 0, 35.8%
+   * - 6_1 cells, utilization
+     - 140,583, 62.5%
+     - 138,402, 62.0%
+   * - 6_1 stage time
+     - 4,261 s
+     - 1,493 s
+
+The worst core_clk endpoints after global route are the tracker's
+``older`` and ``follows`` order masks (-54.0 to -52.5 ps). Detailed routing
+of this run was started at 0afb10f; its state is given below.
