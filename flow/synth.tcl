@@ -51,8 +51,27 @@ puts $constraints "set_driving_cell $::env(ABC_DRIVER)"
 puts $constraints "set_load $::env(ABC_LOAD_FF)"
 close $constraints
 
-abc -script $::env(FLOW_DIR)/abc_delay.script {*}$liberty {*}$dont_use \
-  -constr $build/abc.constr -D $::env(ABC_PERIOD_PS)
+# Mapping. ABC's 'map' judges delay with loads, and with no buffering in the
+# script its high-fanout nets put the core logic's arrival at 24 ns. No
+# target could then be met, so area recovery slowed every cone down to that
+# one required time. '&nf' maps to the target with its own delay model;
+# on the RTL of cdab1bf this took placement from -82.3 to -25.8 ps at SS
+# (runs/place_syn_nf.rst). The ring node's logic, on the slow ring clock, is
+# selected by its source file and mapped apart without a target. ABC
+# substitutes {D} only in an inline script, so the script file is passed
+# inline.
+proc abc_script {target} {
+  set lines {}
+  foreach line [split [string trim [read [open $::env(FLOW_DIR)/abc_delay.script]]] "\n"] {
+    set line [string map [list "{D}" $target] [string trim $line]]
+    lappend lines [string map {" " ","} [string trim $line]]
+  }
+  return "+[join $lines {;}]"
+}
+select -set ring_logic a:src=*ring_node.sv*
+abc -script [abc_script "-D $::env(ABC_TARGET_PS)"] {*}$liberty {*}$dont_use \
+  -constr $build/abc.constr @ring_logic %n
+abc -script [abc_script ""] {*}$liberty {*}$dont_use -constr $build/abc.constr @ring_logic
 
 splitnets
 opt_clean -purge
