@@ -115,6 +115,18 @@ after.
      - 138,402 after global route; core_clk insertion 326.4 ps, skew 69.9 ps at SS
      - core 36,380
 
+   * - `place_syn_nf`_
+     - e7eae9a synthesis (RTL of cdab1bf), trial at 4 threads
+     - detailed placement
+     - -25.8
+     - -1,099
+     - +56.3
+     - not run
+     - not routed
+     - not routed
+     - 105,363 placed (96,627 synthesized)
+     - 16,963 synthesized, core 35,615
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -123,3 +135,4 @@ after.
 .. _place_11212dc: place_11212dc.rst
 .. _full_309d1f1: full_309d1f1.rst
 .. _tree_be235a5: tree_be235a5.rst
+.. _place_syn_nf: place_syn_nf.rst
