@@ -27,9 +27,9 @@ at placement estimates; it has not been routed yet.
 
 | target | limit | result | from |
 |---|---|---|---|
-| first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on 11212dc |
-| sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check on 11212dc |
-| bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 96.8%, 28 of 30 and 18 of 20 | sign-off on 11212dc (coverage in CI from 5cd2d8c) |
+| first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on cdab1bf |
+| sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check on cdab1bf |
+| bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass (15 of 15 runs), 99.16% and 97.98%, 28 of 30 and 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of cdab1bf (coverage in CI from 5cd2d8c) |
 | setup at SS, core_clk | no negative slack (placement target -44 ps) | -82.3 ps at placement, ideal clocks; -68.5 ps at global route | runs/full_309d1f1.rst |
 | setup at SS, tx_clk | no negative slack (placement target -50 ps) | +35.1 ps at placement (met); -16.1 ps at one endpoint at global route | runs/full_309d1f1.rst |
 | hold at SS and FF | no negative slack | -3.6 ps at one core_clk endpoint at global route; shift mode +10.0 ps after its repair | runs/full_309d1f1.rst |
@@ -116,8 +116,15 @@ KLayout stream script are read where they lie), `rumur` from Debian for
   was killed by the kernel. The router's maze log option
   (`-output_maze`), a debugging output, is taken out of flow/detail_route.tcl
   since; whether that alone bounds the memory is not known yet.
-- RTL freeze is not declared: core_clk still misses its placement target, so
-  the RTL may still change for timing.
+- RTL freeze: declared on the RTL of cdab1bf (`rtl/` has not changed since).
+  With the synthesis of e7eae9a the placement meets its target without
+  further RTL changes (runs/place_syn_nf.rst). From here on an RTL change
+  needs its reason from a report, a review row or a failing test, named in
+  its commit.
+- Synthesis maps the core logic with ABC's `&nf` to a 750 ps target and the
+  ring node apart (e7eae9a). Its netlist has passed sign-off's size check and
+  the early check, but not yet equivalence or gate simulation, which need a
+  final netlist.
 - The forwarded-clock outputs are checked on one edge of their own clock
   (multicycle 0 for setup and -1 for hold), which is the standard form for
   source-synchronous outputs against "pin" budgets; the reason is written in
