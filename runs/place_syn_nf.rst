@@ -71,6 +71,11 @@ Worst core_clk endpoints (``4_3_worst_endpoints.rpt``):
 The lane ports read -56 to -118 ps at placement with ideal clocks in both
 runs; they are balanced by hand in the lane stage and judged there.
 
+The start of a run at e7eae9a itself, at 8 threads from a clean build
+folder, gave the same synthesis and placement figures to the last digit
+(96,627 cells; -25.8 ps, -1,098.9 ps, 145 endpoints; +56.3 ps; 105,363
+placed cells).
+
 The floorplan check passed on this placement. The netlist of this synthesis
 has not yet been through sign-off's equivalence, gate simulation or size
 checks; the synthesized count is within the size limit (150,000).

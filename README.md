@@ -30,22 +30,22 @@ at placement estimates; it has not been routed yet.
 | first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on cdab1bf |
 | sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check on cdab1bf |
 | bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass (15 of 15 runs), 99.16% and 97.98%, 28 of 30 and 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of cdab1bf (coverage in CI from 5cd2d8c) |
-| setup at SS, core_clk | no negative slack (placement target -44 ps) | -82.3 ps at placement, ideal clocks; -68.5 ps at global route | runs/full_309d1f1.rst |
-| setup at SS, tx_clk | no negative slack (placement target -50 ps) | +35.1 ps at placement (met); -16.1 ps at one endpoint at global route | runs/full_309d1f1.rst |
-| hold at SS and FF | no negative slack | -3.6 ps at one core_clk endpoint at global route; shift mode +10.0 ps after its repair | runs/full_309d1f1.rst |
+| setup at SS, core_clk | no negative slack (placement target -44 ps) | -25.8 ps at placement, ideal clocks (placement target met); -54.0 ps at global route on the older synthesis | runs/place_syn_nf.rst, runs/tree_be235a5.rst |
+| setup at SS, tx_clk | no negative slack (placement target -50 ps) | +56.3 ps at placement (met); -13.8 ps at three endpoints at global route on the older synthesis | runs/place_syn_nf.rst, runs/tree_be235a5.rst |
+| hold at SS and FF | no negative slack | +9.4 ps (met) at global route on the older synthesis; shift mode +10.0 ps after its repair | runs/tree_be235a5.rst |
 | lane data against its forwarded clock | within 40 ps at SS and FF | -9.7 to +30.5 ps (SS), -6.2 to +13.7 ps (FF), every lane | lane stage of the third full run, placement parasitics |
 | forwarded clocks against each other | within 120 ps | 45.5 ps (SS), 38.5 ps (FF) | lane stage of the third full run, placement parasitics |
 | insertion delay, core_clk | at most 350 ps at SS | 404.6 ps (miss) on the third full run; 326.4 ps on the tree of be235a5 | flow/checks.mk on 5_2_lanes.odb, placement parasitics, runs/tree_be235a5.rst |
 | insertion delay, tx_clk to the lane launch registers | at most 350 ps | 236.3 ps; 208.3 ps on the tree of be235a5 | as above |
 | skew per domain | at most 80 ps | core_clk 129.2 ps (miss), tx_clk 84.1 ps (miss), ring_clk 20.8 ps on the third full run; 69.9, 49.7 and 15.8 ps on the tree of be235a5 | as above |
 | port budgets, constraints | the limits | early sign-off passes (sdc, constrained, exceptions, taps) | `signoff run --early` in CI |
-| SLVT share | at most 35% | 7.0% of cells at global route | runs/full_309d1f1.rst |
+| SLVT share | at most 35% | 0.6% of placed cells; 8.1% at global route on the older synthesis | runs/place_syn_nf.rst, runs/tree_be235a5.rst |
 | outline and utilization | 1.5:1 at 53% | 1.5:1, 53.1% at the floorplan of 12b7adc (core 35,890 um2) | floorplan check, runs/place_12b7adc.rst |
 | pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placed database of 12b7adc |
 | static IR drop | at most 2.5% per rail | not run (no routed database) | |
 | global route overflow | none | 0, 35.4% of resources | runs/full_309d1f1.rst |
 | detailed route, DRC, LVS, GDS | clean | not reached (killed for memory in the first pass) | runs/full_309d1f1.rst |
-| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 119,066 placed, 106,578 synthesized | runs/full_309d1f1.rst |
+| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 105,363 placed, 96,627 synthesized (size check passes) | runs/place_syn_nf.rst |
 
 Open items with their figures are in `signoff/pending`. The block is one
 level, so flat timing is the block's own timing. Figures that rest on the
@@ -112,10 +112,13 @@ KLayout stream script are read where they lie), `rumur` from Debian for
   nullified twice; cdab1bf fixes it in the tracker and the errors run now
   checks it. The third full run is on that RTL; the earlier layout runs are
   not.
-- Detailed routing of the third full run grew to 42 GB in its first pass and
-  was killed by the kernel. The router's maze log option
-  (`-output_maze`), a debugging output, is taken out of flow/detail_route.tcl
-  since; whether that alone bounds the memory is not known yet.
+- Detailed routing of the third full run grew to 42 GB in its first pass
+  (8 threads) and was killed by the kernel. Without the router's maze log
+  (a debugging output, taken out of flow/detail_route.tcl) a second try on
+  the tree of be235a5 still held 29 GB after 17 minutes and was stopped to
+  keep memory for other runs, so the log was not the cause. The memory of
+  detailed routing at this size is open: fewer router threads, or fill after
+  routing, are the next things to measure.
 - RTL freeze: declared on the RTL of cdab1bf (`rtl/` has not changed since).
   With the synthesis of e7eae9a the placement meets its target without
   further RTL changes (runs/place_syn_nf.rst). From here on an RTL change
