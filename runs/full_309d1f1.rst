@@ -92,3 +92,13 @@ Worst paths after global route
 
 The worst path takes 359 ps of clock insertion at its launch register and
 about 28 logic levels from the ingress front word to the tracker's row count.
+
+Detailed routing
+----------------
+
+After the fill (all three flavours) the router's pin access took about
+25 minutes; the first pass then reported 57,207 violations at 10% of its
+work and grew from 15.8 GB to 40.7 GB in 20 minutes (8 threads, with the
+maze log on). The kernel killed it at 43.9 GB resident, while a synthesis
+trial and another run's global route were also running (about 7 GB between
+them). The run ends at global route.
