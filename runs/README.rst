@@ -127,6 +127,18 @@ after.
      - 105,363 placed (96,627 synthesized)
      - 16,963 synthesized, core 35,615
 
+   * - `full_e7eae9a`_
+     - e7eae9a (RTL of cdab1bf)
+     - lane stage, then repair (see the record)
+     - -25.8 (placement, SS)
+     - -1,099
+     - +56.3
+     - see the record
+     - not routed yet
+     - not routed
+     - 105,363 placed (96,627 synthesized); core_clk insertion 312.9 ps, skew 60.3 ps
+     - 16,963 synthesized, core 35,615
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -136,3 +148,4 @@ after.
 .. _full_309d1f1: full_309d1f1.rst
 .. _tree_be235a5: tree_be235a5.rst
 .. _place_syn_nf: place_syn_nf.rst
+.. _full_e7eae9a: full_e7eae9a.rst

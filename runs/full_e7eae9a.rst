@@ -1,0 +1,54 @@
+Fourth full run: &nf synthesis and the tree of be235a5 (e7eae9a)
+================================================================
+
+``make -f flow/flow.mk build/flow/6_1_global_route.odb THREADS=8`` at
+e7eae9a on a clean build folder: the RTL of cdab1bf, the synthesis that maps
+the core logic with ``&nf`` (runs/place_syn_nf.rst) and the clock tree of
+be235a5 (runs/tree_be235a5.rst). It ran beside a CI rehearsal; detailed
+routing was not started in this run, since the router's memory at this size
+is still open (runs/full_309d1f1.rst).
+
+.. image:: place_syn_nf.png
+   :width: 300
+
+Figures
+-------
+
+Placement (SS, ideal clocks): core_clk -25.8 ps (TNS -1,098.9 ps, 145
+endpoints), tx_clk +56.3 ps; 96,627 synthesized and 105,363 placed cells,
+56.1% of a 35,615 um2 core. Scan: 14 core_clk chains of 1,530 or 1,531
+flops, one ring_clk chain of 1,065 and one tx_clk chain of 925.
+
+Clock trees after the lane stage (``make -f flow/checks.mk clock-report`` on
+5_2_lanes.odb, SS, placement estimates; the leaf balance added 12 leaf
+buffers and moved 4 of 900 gates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - limit
+   * - core_clk insertion
+     - 252.6 to 312.9 ps
+     - 350 ps
+   * - core_clk skew
+     - 60.3 ps
+     - 80 ps
+   * - tx_clk to the lane launch registers
+     - 165.6 to 183.6 ps
+     - 350 ps
+   * - tx_clk skew
+     - 42.3 ps
+     - 80 ps
+   * - ring_clk skew
+     - 51.8 ps
+     - 80 ps
+
+Lanes at the end of the lane stage, data minus forwarded clock at the pins:
+-11.0 to +27.4 ps at SS and -6.9 to +12.9 ps at FF, every lane within
+40 ps; the forwarded clocks spread 17.8 ps (SS) and 16.6 ps (FF) against
+120 ps.
+
+Stage times: synthesis 98 s, grid 67 s, global placement 472 s, detailed
+placement with repair 250 s, tree 121 s, lane stage 362 s.

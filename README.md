@@ -8,20 +8,19 @@ lanes (`tx_clk`, 1.0 GHz) as soon as host credits cover it and enough of it is
 buffered that the stream cannot run dry. It is one flat ASAP7 block,
 `dongting_egress`, in SystemVerilog with our own OpenROAD Tcl flow under make.
 
-<img src="runs/place_309d1f1.png" width="200" alt="placed dongting_egress, posted bank north, completion bank south, header pair between">
+<img src="runs/place_syn_nf.png" width="200" alt="placed dongting_egress, posted bank north, completion bank south, header pair between">
 
 The block is **not signed off**. The RTL, testbench, models, constraints and
 the whole flow from synthesis to GDS, with the hand-off views and the
-project's own clock, lane and scan checks, exist. The third full run (RTL of
-cdab1bf, flow of 309d1f1, runs/full_309d1f1.rst) went from a clean build
-through the scan stitch, the tree, the lane stage and both repairs to global
-route with no overflow (core_clk setup -68.5 ps, hold -3.6 ps at one
-endpoint, over SS and FF on the route's estimates), and was then killed by
-the kernel for memory (42 GB) in the first pass of detailed routing. GDS, the
-final views and the sign-off run of both modes have not been reached, so
-every row below names the stage that gave it. A new clock tree (be235a5,
-runs/tree_be235a5.rst) brings core_clk within its insertion and skew limits
-at placement estimates; it has not been routed yet.
+project's own clock, lane and scan checks, exist, and the RTL is frozen on
+cdab1bf. With the synthesis of e7eae9a the placement meets its target
+(core_clk -25.8 ps against -44 ps, runs/place_syn_nf.rst), and the tree of
+be235a5 meets the insertion and skew limits at placement estimates
+(runs/full_e7eae9a.rst). No run has finished detailed routing yet: the third
+full run (runs/full_309d1f1.rst) reached global route with no overflow and
+was killed for memory in the router's first pass. GDS, the final views and
+the sign-off run of both modes have not been reached, so every row below
+names the run and stage that gave it.
 
 ## Targets and results
 
@@ -33,11 +32,11 @@ at placement estimates; it has not been routed yet.
 | setup at SS, core_clk | no negative slack (placement target -44 ps) | -25.8 ps at placement, ideal clocks (placement target met); -54.0 ps at global route on the older synthesis | runs/place_syn_nf.rst, runs/tree_be235a5.rst |
 | setup at SS, tx_clk | no negative slack (placement target -50 ps) | +56.3 ps at placement (met); -13.8 ps at three endpoints at global route on the older synthesis | runs/place_syn_nf.rst, runs/tree_be235a5.rst |
 | hold at SS and FF | no negative slack | +9.4 ps (met) at global route on the older synthesis; shift mode +10.0 ps after its repair | runs/tree_be235a5.rst |
-| lane data against its forwarded clock | within 40 ps at SS and FF | -9.7 to +30.5 ps (SS), -6.2 to +13.7 ps (FF), every lane | lane stage of the third full run, placement parasitics |
-| forwarded clocks against each other | within 120 ps | 45.5 ps (SS), 38.5 ps (FF) | lane stage of the third full run, placement parasitics |
-| insertion delay, core_clk | at most 350 ps at SS | 404.6 ps (miss) on the third full run; 326.4 ps on the tree of be235a5 | flow/checks.mk on 5_2_lanes.odb, placement parasitics, runs/tree_be235a5.rst |
-| insertion delay, tx_clk to the lane launch registers | at most 350 ps | 236.3 ps; 208.3 ps on the tree of be235a5 | as above |
-| skew per domain | at most 80 ps | core_clk 129.2 ps (miss), tx_clk 84.1 ps (miss), ring_clk 20.8 ps on the third full run; 69.9, 49.7 and 15.8 ps on the tree of be235a5 | as above |
+| lane data against its forwarded clock | within 40 ps at SS and FF | -11.0 to +27.4 ps (SS), -6.9 to +12.9 ps (FF), every lane | lane stage of runs/full_e7eae9a.rst, placement parasitics |
+| forwarded clocks against each other | within 120 ps | 17.8 ps (SS), 16.6 ps (FF) | as above |
+| insertion delay, core_clk | at most 350 ps at SS | 312.9 ps (404.6 ps on the older tree of the third full run) | flow/checks.mk on 5_2_lanes.odb of runs/full_e7eae9a.rst, placement parasitics |
+| insertion delay, tx_clk to the lane launch registers | at most 350 ps | 183.6 ps | as above |
+| skew per domain | at most 80 ps | core_clk 60.3 ps, tx_clk 42.3 ps, ring_clk 51.8 ps (129.2, 84.1 and 20.8 ps on the older tree) | as above |
 | port budgets, constraints | the limits | early sign-off passes (sdc, constrained, exceptions, taps) | `signoff run --early` in CI |
 | SLVT share | at most 35% | 0.6% of placed cells; 8.1% at global route on the older synthesis | runs/place_syn_nf.rst, runs/tree_be235a5.rst |
 | outline and utilization | 1.5:1 at 53% | 1.5:1, 53.1% at the floorplan of 12b7adc (core 35,890 um2) | floorplan check, runs/place_12b7adc.rst |
