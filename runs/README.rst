@@ -129,11 +129,11 @@ after.
 
    * - `full_e7eae9a`_
      - e7eae9a (RTL of cdab1bf)
-     - lane stage, then repair (see the record)
-     - -25.8 (placement, SS)
-     - -1,099
-     - +56.3
-     - see the record
+     - repair after the tree (see the record)
+     - -25.8 (placement, SS); -0.2 after the tree and repair
+     - -1,099; -0.3 after repair
+     - +56.3; +23.3 after repair
+     - -8.0 core_clk, -11.2 tx_clk after repair (SS and FF)
      - not routed yet
      - not routed
      - 105,363 placed (96,627 synthesized); core_clk insertion 312.9 ps, skew 60.3 ps

@@ -52,3 +52,26 @@ Lanes at the end of the lane stage, data minus forwarded clock at the pins:
 
 Stage times: synthesis 98 s, grid 67 s, global placement 472 s, detailed
 placement with repair 250 s, tree 121 s, lane stage 362 s.
+
+Repair after the tree (5_3, SS and FF, placement estimates, 865 s, 1,698
+hold buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup WNS / TNS (ps), endpoints
+     - hold WNS / TNS (ps), endpoints
+   * - core_clk
+     - -0.2 / -0.3, 2
+     - -8.0 / -50.9, 39
+   * - tx_clk
+     - +23.3
+     - -11.2 / -219.6, 41
+   * - ring_clk
+     - +5,232.2
+     - +3.8
+
+122,280 cells, SLVT 1.9%, utilization 60.5% of the core. On the older
+synthesis the same stage ended at core_clk -57.5 ps with 9,793 hold buffers
+(runs/tree_be235a5.rst).
