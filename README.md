@@ -29,16 +29,16 @@ names the run and stage that gave it.
 | first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on cdab1bf |
 | sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check on cdab1bf |
 | bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass (15 of 15 runs), 99.16% and 97.98%, 28 of 30 and 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of cdab1bf (coverage in CI from 5cd2d8c) |
-| setup at SS, core_clk | no negative slack (placement target -44 ps) | -25.8 ps at placement, ideal clocks (placement target met); -54.0 ps at global route on the older synthesis | runs/place_syn_nf.rst, runs/tree_be235a5.rst |
-| setup at SS, tx_clk | no negative slack (placement target -50 ps) | +56.3 ps at placement (met); -13.8 ps at three endpoints at global route on the older synthesis | runs/place_syn_nf.rst, runs/tree_be235a5.rst |
-| hold at SS and FF | no negative slack | +9.4 ps (met) at global route on the older synthesis; shift mode +10.0 ps after its repair | runs/tree_be235a5.rst |
+| setup at SS, core_clk | no negative slack (placement target -44 ps) | -25.8 ps at placement, ideal clocks (placement target met); -0.2 ps at 2 endpoints after the tree and its repair (SS and FF, placement estimates) | runs/place_syn_nf.rst, runs/full_e7eae9a.rst |
+| setup at SS, tx_clk | no negative slack (placement target -50 ps) | +56.3 ps at placement; +23.3 ps after the tree and its repair | runs/place_syn_nf.rst, runs/full_e7eae9a.rst |
+| hold at SS and FF | no negative slack | core_clk -8.0 ps (39 endpoints), tx_clk -11.2 ps (41) after the tree and its repair, placement estimates; +9.4 ps (met) at global route of the new tree on the older synthesis | runs/full_e7eae9a.rst, runs/tree_be235a5.rst |
 | lane data against its forwarded clock | within 40 ps at SS and FF | -11.0 to +27.4 ps (SS), -6.9 to +12.9 ps (FF), every lane | lane stage of runs/full_e7eae9a.rst, placement parasitics |
 | forwarded clocks against each other | within 120 ps | 17.8 ps (SS), 16.6 ps (FF) | as above |
 | insertion delay, core_clk | at most 350 ps at SS | 312.9 ps (404.6 ps on the older tree of the third full run) | flow/checks.mk on 5_2_lanes.odb of runs/full_e7eae9a.rst, placement parasitics |
 | insertion delay, tx_clk to the lane launch registers | at most 350 ps | 183.6 ps | as above |
 | skew per domain | at most 80 ps | core_clk 60.3 ps, tx_clk 42.3 ps, ring_clk 51.8 ps (129.2, 84.1 and 20.8 ps on the older tree) | as above |
 | port budgets, constraints | the limits | early sign-off passes (sdc, constrained, exceptions, taps) | `signoff run --early` in CI |
-| SLVT share | at most 35% | 0.6% of placed cells; 8.1% at global route on the older synthesis | runs/place_syn_nf.rst, runs/tree_be235a5.rst |
+| SLVT share | at most 35% | 0.6% of placed cells, 1.9% after the tree and its repair | runs/place_syn_nf.rst, runs/full_e7eae9a.rst |
 | outline and utilization | 1.5:1 at 53% | 1.5:1, 53.1% at the floorplan of 12b7adc (core 35,890 um2) | floorplan check, runs/place_12b7adc.rst |
 | pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placed database of 12b7adc |
 | static IR drop | at most 2.5% per rail | not run (no routed database) | |
