@@ -15,29 +15,29 @@ odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
 # Static IR drop is fed at bumps, not over every top strap. The points below
-# are written by scripts/power_sources.py from build/flow/3_pdn.odb (157.572 x
-# 236.358 um die, since 11212dc): a 3 x 5
+# are written by scripts/power_sources.py from build/flow/3_pdn.odb (155.898 x
+# 233.847 um die, since e7eae9a): a 3 x 5
 # array at 50 um, power and ground alternating, each bump on the nearest M9
 # strap of its net. Rerun it when the die size changes.
 [power]
 sources.VDD = [
-  ["M9", 27.88, 18.179],
-  ["M9", 27.88, 118.179],
-  ["M9", 27.88, 218.179],
-  ["M9", 71.08, 68.179],
-  ["M9", 71.08, 168.179],
-  ["M9", 135.88, 18.179],
-  ["M9", 135.88, 118.179],
-  ["M9", 135.88, 218.179],
+  ["M9", 27.88, 16.924],
+  ["M9", 27.88, 116.924],
+  ["M9", 27.88, 216.923],
+  ["M9", 71.08, 66.924],
+  ["M9", 71.08, 166.923],
+  ["M9", 135.88, 16.924],
+  ["M9", 135.88, 116.924],
+  ["M9", 135.88, 216.923],
 ]
 sources.VSS = [
-  ["M9", 24.68, 68.179],
-  ["M9", 24.68, 168.179],
-  ["M9", 89.48, 18.179],
-  ["M9", 89.48, 118.179],
-  ["M9", 89.48, 218.179],
-  ["M9", 132.68, 68.179],
-  ["M9", 132.68, 168.179],
+  ["M9", 24.68, 66.924],
+  ["M9", 24.68, 166.923],
+  ["M9", 67.88, 16.924],
+  ["M9", 67.88, 116.924],
+  ["M9", 67.88, 216.923],
+  ["M9", 132.68, 66.924],
+  ["M9", 132.68, 166.923],
 ]
 
 # The chains are idle in functional mode, and the SDC times their ports

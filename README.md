@@ -39,8 +39,8 @@ names the run and stage that gave it.
 | skew per domain | at most 80 ps | core_clk 60.3 ps, tx_clk 42.3 ps, ring_clk 51.8 ps (129.2, 84.1 and 20.8 ps on the older tree) | as above |
 | port budgets, constraints | the limits | early sign-off passes (sdc, constrained, exceptions, taps) | `signoff run --early` in CI |
 | SLVT share | at most 35% | 0.6% of placed cells, 1.9% after the tree and its repair | runs/place_syn_nf.rst, runs/full_e7eae9a.rst |
-| outline and utilization | 1.5:1 at 53% | 1.5:1, 53.1% at the floorplan of 12b7adc (core 35,890 um2) | floorplan check, runs/place_12b7adc.rst |
-| pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placed database of 12b7adc |
+| outline and utilization | 1.5:1 at 53% | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um) | floorplan check on the placement of runs/place_syn_nf.rst |
+| pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placement of runs/place_syn_nf.rst |
 | static IR drop | at most 2.5% per rail | not run (no routed database) | |
 | global route overflow | none | 0, 35.4% of resources | runs/full_309d1f1.rst |
 | detailed route, DRC, LVS, GDS | clean | not reached (killed for memory in the first pass) | runs/full_309d1f1.rst |
