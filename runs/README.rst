@@ -129,14 +129,14 @@ after.
 
    * - `full_e7eae9a`_
      - e7eae9a (RTL of cdab1bf)
-     - repair after the tree (see the record)
-     - -25.8 (placement, SS); -0.2 after the tree and repair
-     - -1,099; -0.3 after repair
-     - +56.3; +23.3 after repair
-     - -8.0 core_clk, -11.2 tx_clk after repair (SS and FF)
-     - not routed yet
+     - global route
+     - -15.3 (global route, SS); -25.8 at placement
+     - -19.3
+     - +2.1
+     - +9.5 (met, SS and FF)
+     - 0
      - not routed
-     - 105,363 placed (96,627 synthesized); core_clk insertion 312.9 ps, skew 60.3 ps
+     - 105,363 placed (96,627 synthesized), 123,818 after global route; core_clk insertion 312.9 ps, skew 60.3 ps
      - 16,963 synthesized, core 35,615
 
 .. _place_76d8c1a: place_76d8c1a.rst

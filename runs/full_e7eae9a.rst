@@ -75,3 +75,40 @@ hold buffers):
 122,280 cells, SLVT 1.9%, utilization 60.5% of the core. On the older
 synthesis the same stage ended at core_clk -57.5 ps with 9,793 hold buffers
 (runs/tree_be235a5.rst).
+
+Shift-mode hold (5_4): scan_clk hold +10.0 ps.
+
+Global route and its repair (6_1, 844 s, 977 hold buffers), worst over SS
+and FF on the route's estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup WNS / TNS (ps), endpoints
+     - hold WNS (ps)
+   * - core_clk
+     - -15.3 / -19.3, 5
+     - +9.5 (met)
+   * - tx_clk
+     - +2.1
+     - +9.7 (met)
+   * - ring_clk
+     - +5,135.1
+     - +10.0 (met)
+
+No overflow on any layer; 34.3% of the resources used (M2 47.6%, M3 55.7%,
+M4 30.1%, M5 37.1%, M6 13.2%, M7 12.4%); 1,217,782 um of wire. 123,818
+cells, SLVT 1.9%, utilization 60.8%. Worst setup endpoints:
+
+::
+
+  ingress[2].u_ingress.malformed_reg/D                      -15.27  (from xbar_tdata[539])
+  u_tlp_tracker.older[597]_reg/D                            -1.66
+  u_buffer_manager.np_entry[3].np_gate.gate_leaf1/ENA       -1.03  (clock gating)
+  u_tlp_tracker.rows_written[2]_reg/D                       -0.74
+  u_tlp_tracker.rows_written[113]_reg/D                     -0.64
+
+The worst path starts at a crossbar data port, so it rests on the input's
+port budget. Detailed routing was not started in this session: the run
+stops here with timing nearly met, the state in which routing should begin.

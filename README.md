@@ -16,7 +16,9 @@ project's own clock, lane and scan checks, exist, and the RTL is frozen on
 cdab1bf. With the synthesis of e7eae9a the placement meets its target
 (core_clk -25.8 ps against -44 ps, runs/place_syn_nf.rst), and the tree of
 be235a5 meets the insertion and skew limits at placement estimates
-(runs/full_e7eae9a.rst). No run has finished detailed routing yet: the third
+(runs/full_e7eae9a.rst); that run reached global route with no overflow,
+core_clk -15.3 ps at five endpoints and hold met at SS and FF. No run has
+finished detailed routing yet: the third
 full run (runs/full_309d1f1.rst) reached global route with no overflow and
 was killed for memory in the router's first pass. GDS, the final views and
 the sign-off run of both modes have not been reached, so every row below
@@ -29,9 +31,9 @@ names the run and stage that gave it.
 | first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on cdab1bf |
 | sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check on cdab1bf |
 | bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass (15 of 15 runs), 99.16% and 97.98%, 28 of 30 and 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of cdab1bf (coverage in CI from 5cd2d8c) |
-| setup at SS, core_clk | no negative slack (placement target -44 ps) | -25.8 ps at placement, ideal clocks (placement target met); -0.2 ps at 2 endpoints after the tree and its repair (SS and FF, placement estimates) | runs/place_syn_nf.rst, runs/full_e7eae9a.rst |
-| setup at SS, tx_clk | no negative slack (placement target -50 ps) | +56.3 ps at placement; +23.3 ps after the tree and its repair | runs/place_syn_nf.rst, runs/full_e7eae9a.rst |
-| hold at SS and FF | no negative slack | core_clk -8.0 ps (39 endpoints), tx_clk -11.2 ps (41) after the tree and its repair, placement estimates; +9.4 ps (met) at global route of the new tree on the older synthesis | runs/full_e7eae9a.rst, runs/tree_be235a5.rst |
+| setup at SS, core_clk | no negative slack (placement target -44 ps) | -25.8 ps at placement, ideal clocks (placement target met); -15.3 ps at 5 endpoints at global route (TNS -19.3 ps) | runs/place_syn_nf.rst, runs/full_e7eae9a.rst |
+| setup at SS, tx_clk | no negative slack (placement target -50 ps) | +56.3 ps at placement; +2.1 ps at global route | runs/place_syn_nf.rst, runs/full_e7eae9a.rst |
+| hold at SS and FF | no negative slack | met at global route over SS and FF (core_clk +9.5 ps, tx_clk +9.7 ps, ring_clk +10.0 ps); shift mode +10.0 ps | runs/full_e7eae9a.rst |
 | lane data against its forwarded clock | within 40 ps at SS and FF | -11.0 to +27.4 ps (SS), -6.9 to +12.9 ps (FF), every lane | lane stage of runs/full_e7eae9a.rst, placement parasitics |
 | forwarded clocks against each other | within 120 ps | 17.8 ps (SS), 16.6 ps (FF) | as above |
 | insertion delay, core_clk | at most 350 ps at SS | 312.9 ps (404.6 ps on the older tree of the third full run) | flow/checks.mk on 5_2_lanes.odb of runs/full_e7eae9a.rst, placement parasitics |
@@ -42,7 +44,7 @@ names the run and stage that gave it.
 | outline and utilization | 1.5:1 at 53% | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um) | floorplan check on the placement of runs/place_syn_nf.rst |
 | pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placement of runs/place_syn_nf.rst |
 | static IR drop | at most 2.5% per rail | not run (no routed database) | |
-| global route overflow | none | 0, 35.4% of resources | runs/full_309d1f1.rst |
+| global route overflow | none | 0, 34.3% of resources | runs/full_e7eae9a.rst |
 | detailed route, DRC, LVS, GDS | clean | not reached (killed for memory in the first pass) | runs/full_309d1f1.rst |
 | placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 105,363 placed, 96,627 synthesized (size check passes) | runs/place_syn_nf.rst |
 
