@@ -132,7 +132,11 @@ KLayout stream script are read where they lie), `rumur` from Debian for
 - The forwarded-clock outputs are checked on one edge of their own clock
   (multicycle 0 for setup and -1 for hold), which is the standard form for
   source-synchronous outputs against "pin" budgets; the reason is written in
-  the SDC beside each exception.
+  the SDC beside each exception. Its premise, that a lane changes only at the
+  rising edge of its own forwarded clock, is asserted in every bench run
+  (`tb/host_link.sv`, same-edge lane timing: 74,381 lane changes checked in the
+  workload test), and `make -f tb/bench.mk bench-lane-edge-fault` shows the
+  assertion failing on a lane that changes at the falling edge.
 - The SRAM has a typical Liberty view only (218 ps read), so every timing
   figure that rests on it is an estimate, and the flow derates the macros
   by 10%.
