@@ -1,6 +1,6 @@
 # Final database, DEF, netlist, SPEF and reports
 set ::clock_tree_built 1
-set input_db $::env(BUILD_DIR)/6_2_detail_route.odb
+set input_db $::env(BUILD_DIR)/6_3_eco.odb
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
 set build $::env(BUILD_DIR)
@@ -34,5 +34,9 @@ file copy -force $build/4_2_scan_stitch_chains.txt $build/6_final_chains.txt
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+# The one extraction is annotated to each corner by name, so that the fast
+# corner's report reads the routed parasitics too.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/6_final.spef
+}
 stage_report 6_final

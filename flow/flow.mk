@@ -152,7 +152,7 @@ GRT_VARS := $(CTS_REPAIR_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3
 DRT_VARS := $(SETUP_VARS) FILL_CELLS DROUTE_END_ITERATION THREADS
 FLOORPLAN_CHECK = $(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(B)/3_pdn.odb
 
-.PHONY: synth floorplan pdn global_place place cts route final ci check-floorplan check-floorplan-cases clean-flow FORCE
+.PHONY: synth floorplan pdn global_place place cts route eco final ci check-floorplan check-floorplan-cases clean-flow FORCE
 FORCE:
 
 synth: $(B)/1_synth.v
@@ -162,6 +162,7 @@ global_place: $(B)/4_2_scan_stitch.odb
 place: check-floorplan
 cts: $(B)/5_4_shift_hold.odb
 route: $(B)/6_2_detail_route.odb
+eco: $(B)/6_3_eco.odb
 final: $(B)/6_final.odb
 
 # 1 synthesis
@@ -279,8 +280,15 @@ $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_2_detail_route.time $(OPENROAD) -log $(B)/6_2_detail_route.log \
 	  $(FLOW_DIR)/detail_route.tcl
 
-$(B)/6_final.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh FORCE
-	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh,$(CTS_REPAIR_VARS) GDS_CELL_FILES)
+# Engineering change on the routed database: acts only on setup or hold misses
+$(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl FORCE
+	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS SETUP_MARGIN_PS HOLD_MARGIN_PS)
+
+$(B)/6_3_eco.odb: $(B)/6_3_eco.hash
+	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco.time $(OPENROAD) -log $(B)/6_3_eco.log $(FLOW_DIR)/eco.tcl
+
+$(B)/6_final.hash: $(B)/6_3_eco.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh FORCE
+	$(call stamp,$(B)/6_3_eco.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh,$(CTS_REPAIR_VARS) GDS_CELL_FILES)
 
 $(B)/6_final.odb: $(B)/6_final.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_final.time $(OPENROAD) -log $(B)/6_final.log $(FLOW_DIR)/finish.tcl

@@ -1,0 +1,133 @@
+# Engineering change on the routed database
+#
+# Detailed routing changes the wires that global route estimated, so a few
+# setup or hold misses can appear or remain. This stage extracts the routed
+# wires, and only where some corner misses setup or hold it repairs timing,
+# legalizes the new and resized cells, removes the wires of every net whose
+# pins were added, moved or resized, and routes those nets again. With no
+# miss it writes the database unchanged.
+set ::clock_tree_built 1
+set input_db $::env(BUILD_DIR)/6_2_detail_route.odb
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/report.tcl
+set build $::env(BUILD_DIR)
+
+# The lane ports are balanced by the lane stage and judged one corner at a
+# time, as in global_route.tcl, so repair leaves them alone.
+set_false_path -to [get_ports {tx_data[*] tx_ctl[*]}]
+
+# Parasitics of the routed wires, one extraction annotated to each corner
+define_process_corner -ext_model_index 0 X
+proc annotate_routed {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+annotate_routed $build/6_3_eco_before.spef
+
+# Worst slack over every corner, in ps
+proc worst {delay} {
+  return [expr {[sta::worst_slack_cmd $delay] * 1e12}]
+}
+set setup_before [worst max]
+set hold_before [worst min]
+puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps before repair" $setup_before $hold_before]
+
+if {$setup_before < 0 || $hold_before < 0} {
+  set block [ord::get_db_block]
+  # Cells and connections before the change
+  array set before {}
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  array set pins_before {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins_before([$net getName]) [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_before < 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) \
+      -max_iterations $::env(GRT_REPAIR_ITERATIONS) -verbose
+  }
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose} message]} {
+    puts "hold repair stopped: $message"
+  }
+
+  # Only new and resized cells move in legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets whose pins changed lose their wires and are routed again.
+  set changed_insts 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || $before($name) ne
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      incr changed_insts
+      set moved($name) 1
+    }
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+    set dirty [expr {![info exists pins_before($name)] || $pins_before($name) ne $pins}]
+    if {!$dirty} {
+      foreach iterm [$net getITerms] {
+        if {[info exists moved([[$iterm getInst] getName])]} {
+          set dirty 1
+          break
+        }
+      }
+    }
+    if {$dirty} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "ECO: $changed_insts cells added, moved or resized; $rerouted nets to route again"
+
+  global_route -end_incremental -congestion_report_file $build/6_3_eco_congestion.rpt
+  detailed_route -output_drc $build/6_3_eco_drc.rpt \
+    -droute_end_iter $::env(DROUTE_END_ITERATION) -or_seed 1 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  check_antennas -report_file $build/6_3_eco_antennas.rpt
+
+  annotate_routed $build/6_3_eco_after.spef
+  puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps after repair" [worst max] [worst min]]
+} else {
+  puts "ECO: no setup or hold miss at any corner, so the database is unchanged"
+}
+
+write_db $build/6_3_eco.odb
+stage_report 6_3_eco
