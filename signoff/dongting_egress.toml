@@ -1,5 +1,8 @@
 include = "signoff/dongting_egress.limits.toml"
 design = "design.json"
+# About 124,000 placed cells and 117,000 fill cells: every tool gets three
+# times its default time.
+patience = 3
 
 [[mode]]
 name = "func"

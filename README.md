@@ -113,13 +113,18 @@ KLayout stream script are read where they lie), `rumur` from Debian for
   nullified twice; cdab1bf fixes it in the tracker and the errors run now
   checks it. The third full run is on that RTL; the earlier layout runs are
   not.
-- Detailed routing of the third full run grew to 42 GB in its first pass
-  (8 threads) and was killed by the kernel. Without the router's maze log
-  (a debugging output, taken out of flow/detail_route.tcl) a second try on
-  the tree of be235a5 still held 29 GB after 17 minutes and was stopped to
-  keep memory for other runs, so the log was not the cause. The memory of
-  detailed routing at this size is open: fewer router threads, or fill after
-  routing, are the next things to measure.
+- Detailed routing needs more memory than this machine's 47 GB. The third
+  full run's router was killed by the kernel at 44 GB (8 threads). Probes on
+  the global route of e7eae9a (2026-12-24) measured the router's memory after
+  10% of its first pass: 14.2 GB with 4 threads and the fill placed first,
+  13.3 GB with 4 threads and no fill, 13.5 GB with jemalloc in place of the
+  C library's allocator, against 15.8 GB with 8 threads; a cap of two malloc
+  arenas slowed pin access more than threefold and was stopped. The memory
+  follows the area routed so far, not the threads, the fill or the
+  allocator: the router keeps every worker of a batch (about a quarter of
+  the die) until the batch ends. Detailed routing of this block therefore
+  needs RAM and swap of about 50 GB together; the fourth run's routing had a
+  48 GB swap file beside the 47 GB of RAM. The thread count stays at 8.
 - RTL freeze: declared on the RTL of cdab1bf (`rtl/` has not changed since).
   With the synthesis of e7eae9a the placement meets its target without
   further RTL changes (runs/place_syn_nf.rst). From here on an RTL change
