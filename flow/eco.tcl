@@ -53,6 +53,18 @@ if {$setup_before < 0 || $hold_before < 0} {
   }
 
   remove_fillers
+  # The guides saved with the routed database do not give the resizer a
+  # route to every pin (RSZ-0074 on the fourth run), so global route is run
+  # again, with the settings of global_route.tcl, before the incremental
+  # session. The routed wires stay; the SPEF is read again afterwards, so
+  # unchanged nets keep their extracted parasitics.
+  set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
+  set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
+  set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+  global_route -congestion_iterations 100 -congestion_report_file $build/6_3_eco_congestion_full.rpt
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build/6_3_eco_before.spef
+  }
   global_route -start_incremental
   if {$setup_before < 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) \

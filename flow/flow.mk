@@ -282,7 +282,7 @@ $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 
 # Engineering change on the routed database: acts only on setup or hold misses
 $(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl FORCE
-	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS SETUP_MARGIN_PS HOLD_MARGIN_PS)
+	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER SETUP_MARGIN_PS HOLD_MARGIN_PS)
 
 $(B)/6_3_eco.odb: $(B)/6_3_eco.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco.time $(OPENROAD) -log $(B)/6_3_eco.log $(FLOW_DIR)/eco.tcl
