@@ -35,7 +35,10 @@ set setup_before [worst max]
 set hold_before [worst min]
 puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps before repair" $setup_before $hold_before]
 
-if {$setup_before < 0 || $hold_before < 0} {
+# ECO_REPAIR = 0 leaves the routed database as it is and only reports.
+if {!$::env(ECO_REPAIR)} {
+  puts "ECO: repair is off (ECO_REPAIR = 0), so the database is unchanged"
+} elseif {$setup_before < 0 || $hold_before < 0} {
   set block [ord::get_db_block]
   # Cells and connections before the change
   array set before {}
@@ -53,19 +56,14 @@ if {$setup_before < 0 || $hold_before < 0} {
   }
 
   remove_fillers
-  # The guides saved with the routed database do not give the resizer a
-  # route to every pin (RSZ-0074 on the fourth run), so global route is run
-  # again, with the settings of global_route.tcl, before the incremental
-  # session. The routed wires stay; the SPEF is read again afterwards, so
-  # unchanged nets keep their extracted parasitics.
-  set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
-  set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
-  set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
-  global_route -congestion_iterations 100 -congestion_report_file $build/6_3_eco_congestion_full.rpt
+  # Unchanged nets keep their extracted parasitics; the nets that repair
+  # changes are estimated from Steiner trees. (Repair on the global routes
+  # stopped on the fourth run with RSZ-0074: the routed database's guides,
+  # and a global route run again, gave the resizer no route to every pin.)
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build/6_3_eco_before.spef
   }
-  global_route -start_incremental
   if {$setup_before < 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) \
       -max_iterations $::env(GRT_REPAIR_ITERATIONS) -verbose
@@ -127,7 +125,13 @@ if {$setup_before < 0 || $hold_before < 0} {
   }
   puts "ECO: $changed_insts cells added, moved or resized; $rerouted nets to route again"
 
-  global_route -end_incremental -congestion_report_file $build/6_3_eco_congestion.rpt
+  # Guides for the nets to route again come from a global route of the
+  # whole design, with the settings of global_route.tcl; nets that keep
+  # their wires keep them.
+  set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
+  set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
+  set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+  global_route -congestion_iterations 100 -congestion_report_file $build/6_3_eco_congestion.rpt
   detailed_route -output_drc $build/6_3_eco_drc.rpt \
     -droute_end_iter $::env(DROUTE_END_ITERATION) -or_seed 1 -verbose 1
   filler_placement $::env(FILL_CELLS)

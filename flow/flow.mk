@@ -115,6 +115,11 @@ export GRT_ADJUST_UPPER := 0.2
 export FILL_CELLS := $(foreach vt,R L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export DROUTE_END_ITERATION := 64
+# Repair in the ECO stage on the routed database (flow/eco.tcl). Off until a
+# repair there has been seen to route clean: on the fourth run the resizer
+# stopped on the global routes (RSZ-0074), and the Steiner-estimate repair
+# that replaces it is on trial. With 0 the stage only extracts and reports.
+export ECO_REPAIR := 0
 export GDS_CELL_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Stamps: each stage keeps a hash of its input files and settings, and
@@ -282,7 +287,7 @@ $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 
 # Engineering change on the routed database: acts only on setup or hold misses
 $(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl FORCE
-	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER SETUP_MARGIN_PS HOLD_MARGIN_PS)
+	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER SETUP_MARGIN_PS HOLD_MARGIN_PS ECO_REPAIR)
 
 $(B)/6_3_eco.odb: $(B)/6_3_eco.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco.time $(OPENROAD) -log $(B)/6_3_eco.log $(FLOW_DIR)/eco.tcl
