@@ -24,7 +24,18 @@ puts "renamed $renamed nets that shared an instance's or another net's port name
 
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog $build/6_final.v -remove_cells [find_physical_only_masters]
+# The netlist leaves out the cells that have no logic: fill, decaps and taps.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set type [$master getType]
+    if {[$master isFiller] || $type eq "CORE_SPACER" || $type eq "CORE_WELLTAP"
+        || [string match ENDCAP* $type]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog $build/6_final.v -remove_cells $physical_only
 file copy -force $::env(SDC_FUNC) $build/6_final.sdc
 file copy -force $build/4_2_scan_stitch_chains.txt $build/6_final_chains.txt
 
