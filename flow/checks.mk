@@ -10,7 +10,11 @@ CHECK_SPEF_FF ?= $(CHECK_SPEF)
 CHECK_SPEF_TT ?= $(CHECK_SPEF)
 CHECK_DIR ?= $(BUILD_DIR)/checks
 # placement estimates the wires, for a database that has no SPEF yet
-PARASITICS ?= spef
+# (CHECK_PARASITICS=placement). The checks' own variable is kept apart from
+# PARASITICS, which flow/views.mk, read through flow/flow.mk, sets to
+# "extract" for the views.
+CHECK_PARASITICS ?= spef
+PARASITICS := $(CHECK_PARASITICS)
 export CHECK_DB CHECK_SPEF_SS CHECK_SPEF_FF CHECK_SPEF_TT CHECK_DIR PARASITICS
 
 CLOCK_CORNERS ?= ss ff tt

@@ -85,8 +85,8 @@ reason = "asynchronous reset ports, each released through its own domain's reset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_credit_sync.acknowledge_reg", "u_credit_sync.request_reg", "u_ring_node.config_acknowledge_reg", "u_ring_node.config_request_reg", "u_ring_node.snapshot_acknowledge_reg", "u_ring_node.snapshot_request_reg", "u_tx_fifo.read_gray[*]_reg", "u_tx_fifo.write_gray[*]_reg", "u_tx_fifo.write_pointer[3]_reg"]
-reason = "toggle request and acknowledge of the credit, configuration and snapshot handshakes, and the tx FIFO's Gray pointers, each into a two-stage sync_bit; synthesis merges the Gray pointer's top bit with the binary pointer's"
+from = ["u_credit_sync.acknowledge_reg", "u_credit_sync.request_reg", "u_ring_node.config_acknowledge_reg", "u_ring_node.config_request_reg", "u_ring_node.snapshot_acknowledge_reg", "u_ring_node.snapshot_request_reg", "u_tx_fifo.read_gray[*]_reg", "u_tx_fifo.write_gray[*]_reg"]
+reason = "toggle request and acknowledge of the credit, configuration and snapshot handshakes, and the tx FIFO's Gray pointers, each into a two-stage sync_bit (the &nf synthesis of e7eae9a keeps the write pointer's top Gray bit as its own flop)"
 
 [[crossing]]
 scheme = "qualified"
