@@ -110,5 +110,100 @@ cells, SLVT 1.9%, utilization 60.8%. Worst setup endpoints:
   u_tlp_tracker.rows_written[113]_reg/D                     -0.64
 
 The worst path starts at a crossbar data port, so it rests on the input's
-port budget. Detailed routing was not started in this session: the run
-stops here with timing nearly met, the state in which routing should begin.
+port budget.
+
+Detailed routing, final stage and make signoff (2026-12-24)
+-----------------------------------------------------------
+
+The same build folder was carried on by ``make -f flow/flow.mk final
+THREADS=8`` and then ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from
+the checkout of 96766f2. The stamps showed every stage up to global route
+unchanged (flow inputs as at e7eae9a), so only detailed routing, the ECO
+stage and the final stage ran; the earlier stages are those of the clean
+build above.
+
+.. image:: final_e7eae9a.png
+   :width: 300
+
+Detailed routing (6_2, 8 threads, fill and decaps placed first): 6,009 s
+wall, peak 43.6 GB resident, with a 48 GB swap file beside the machine's
+47 GB of RAM (README, notes). Violations by iteration: 51,691, 11,869,
+10,483, 695, 47, 19, 5, 3, 2, 2, 1, 1, 0. 984,713 um of wire, 1,465,546
+vias, no antenna violation (check_antennas).
+
+ECO stage (6_3, ECO_REPAIR = 0): extraction gave setup -29.3 ps at SS and
+hold +3.8 ps over SS and FF, flow analysis with both corners loaded. Its
+repair, tried first on global-route parasitics, stopped with RSZ-0074 (the
+resizer found no route to every pin of a net, with the saved guides and with
+a new global route); a Steiner-estimate repair crashed in the global
+router's callback (signal 11 in GlobalRouter::addDirtyNet). The stage runs
+with its repair off, and a sizing-only trial runs apart.
+
+Final stage (6_final, 330 s; GDS 17 s): 123,818 cells, SLVT 1.9%,
+utilization 60.8%. Worst setup paths after routing (flow report, SS):
+
+::
+
+  u_dword_aligner.waiting_beat[2].stored[110]_reg/D   -29.27  (from posted_bank[3] SRAM rdata_out[2])
+  u_dword_aligner.waiting_beat[0].stored[110]_reg/D   -27.13
+  u_tx_fifo.fifo_entry[6].data[219]_reg/D             -25.99
+  u_tx_fifo.fifo_entry[7].data[219]_reg/D             -25.75
+  u_dword_aligner.waiting_beat[3].stored[110]_reg/D   -24.89
+
+On the worst path the SRAM read takes 239.8 ps (typical view with the 10%
+derate, so an estimate) and the SRAM's clock pin arrives at 305.9 ps against
+246.1 ps at the capturing flop, 60 ps of skew against the path.
+
+Clock and lane checks on the routed database with its SPEF (``make -k -f
+flow/checks.mk clock-checks``, rerun after a variable clash in checks.mk
+stopped them inside make signoff):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - FF
+     - TT
+     - limit
+   * - core_clk insertion
+     - 238.0 to 300.3 ps
+     -
+     -
+     - 350 ps
+   * - tx_clk to the lane launch registers
+     - 162.5 to 190.2 ps
+     -
+     -
+     - 350 ps
+   * - skew core_clk / tx_clk / ring_clk
+     - 62.4 / 41.3 / 49.6 ps
+     - 43.1 / 36.1 / 31.2 ps
+     - 49.6 / 36.4 / 37.2 ps
+     - 80 ps
+   * - lane data minus forwarded clock
+     - -10.4 to +40.6 ps (lane 3 fails by 0.6 ps at tx_data[127])
+     - -7.0 to +18.9 ps
+     -
+     - +-40 ps
+   * - forwarded clock spread
+     - 28.5 ps
+     - 26.0 ps
+     -
+     - 120 ps
+   * - SLVT share
+     - 1.9% (2,375 of 123,818)
+     -
+     -
+     - 35%
+
+Scan (``make -f tb/scan/scan.mk scan-checks`` inside make signoff): the
+shift simulation through all 16 chains on the final netlist passes (flush
+and random pattern), and its bad case (two exchanged flops) fails as it
+must. The four-state reset simulation fails: scan_out[2], [3] and [5] stay
+unknown after reset in functional mode, since those chains end on flops
+without a reset; its bad case (no tx reset) fails as it must.
+
+Views (``make views``): GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF
+(one session a corner) and the SDC of both modes were written.
+

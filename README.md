@@ -8,21 +8,21 @@ lanes (`tx_clk`, 1.0 GHz) as soon as host credits cover it and enough of it is
 buffered that the stream cannot run dry. It is one flat ASAP7 block,
 `dongting_egress`, in SystemVerilog with our own OpenROAD Tcl flow under make.
 
-<img src="runs/place_syn_nf.png" width="200" alt="placed dongting_egress, posted bank north, completion bank south, header pair between">
+<img src="runs/final_e7eae9a.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
 
 The block is **not signed off**. The RTL, testbench, models, constraints and
 the whole flow from synthesis to GDS, with the hand-off views and the
 project's own clock, lane and scan checks, exist, and the RTL is frozen on
-cdab1bf. With the synthesis of e7eae9a the placement meets its target
-(core_clk -25.8 ps against -44 ps, runs/place_syn_nf.rst), and the tree of
-be235a5 meets the insertion and skew limits at placement estimates
-(runs/full_e7eae9a.rst); that run reached global route with no overflow,
-core_clk -15.3 ps at five endpoints and hold met at SS and FF. No run has
-finished detailed routing yet: the third
-full run (runs/full_309d1f1.rst) reached global route with no overflow and
-was killed for memory in the router's first pass. GDS, the final views and
-the sign-off run of both modes have not been reached, so every row below
-names the run and stage that gave it.
+cdab1bf. The fourth full run (runs/full_e7eae9a.rst, a clean build at
+e7eae9a carried on to the end by `make signoff` at 96766f2) is the first to
+finish detailed routing (no violation) and to reach GDS, the views and a
+whole `signoff run` of both modes at SS, TT and FF. That run ends in
+SIGNOFF FAIL: setup at SS misses by 29.3 ps (an estimate, on a register-file
+read), hold misses in shift mode and slightly at TT and FF, static IR drop
+is 14.1%, the DRC deck finds rules that the router does not know, 31 short
+M2 pieces are lost in the GDS stream, and the scan enable's slew is over its
+limit at the clock gates. Every miss stands in `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
@@ -31,22 +31,25 @@ names the run and stage that gave it.
 | first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on cdab1bf |
 | sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check on cdab1bf |
 | bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass (15 of 15 runs), 99.16% and 97.98%, 28 of 30 and 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of cdab1bf (coverage in CI from 5cd2d8c) |
-| setup at SS, core_clk | no negative slack (placement target -44 ps) | -25.8 ps at placement, ideal clocks (placement target met); -15.3 ps at 5 endpoints at global route (TNS -19.3 ps) | runs/place_syn_nf.rst, runs/full_e7eae9a.rst |
-| setup at SS, tx_clk | no negative slack (placement target -50 ps) | +56.3 ps at placement; +2.1 ps at global route | runs/place_syn_nf.rst, runs/full_e7eae9a.rst |
-| hold at SS and FF | no negative slack | met at global route over SS and FF (core_clk +9.5 ps, tx_clk +9.7 ps, ring_clk +10.0 ps); shift mode +10.0 ps | runs/full_e7eae9a.rst |
-| lane data against its forwarded clock | within 40 ps at SS and FF | -11.0 to +27.4 ps (SS), -6.9 to +12.9 ps (FF), every lane | lane stage of runs/full_e7eae9a.rst, placement parasitics |
-| forwarded clocks against each other | within 120 ps | 17.8 ps (SS), 16.6 ps (FF) | as above |
-| insertion delay, core_clk | at most 350 ps at SS | 312.9 ps (404.6 ps on the older tree of the third full run) | flow/checks.mk on 5_2_lanes.odb of runs/full_e7eae9a.rst, placement parasitics |
-| insertion delay, tx_clk to the lane launch registers | at most 350 ps | 183.6 ps | as above |
-| skew per domain | at most 80 ps | core_clk 60.3 ps, tx_clk 42.3 ps, ring_clk 51.8 ps (129.2, 84.1 and 20.8 ps on the older tree) | as above |
-| port budgets, constraints | the limits | early sign-off passes (sdc, constrained, exceptions, taps) | `signoff run --early` in CI |
-| SLVT share | at most 35% | 0.6% of placed cells, 1.9% after the tree and its repair | runs/place_syn_nf.rst, runs/full_e7eae9a.rst |
-| outline and utilization | 1.5:1 at 53% | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um) | floorplan check on the placement of runs/place_syn_nf.rst |
+| setup, func mode | no negative slack | SS: -29.3 ps at 151 endpoints (TNS -1.244 ns, estimate: register-file read); lane output tx_data[127] -1.6 ps; TT and FF met | `make signoff` of runs/full_e7eae9a.rst |
+| hold, func mode | no negative slack | SS met; TT -0.8 ps at 1 endpoint; FF -6.7 ps at 42 endpoints (crossbar input ports) | `make signoff` of runs/full_e7eae9a.rst |
+| hold, shift mode | no negative slack | -97.8 ps (SS), -85.9 ps (TT), -80.7 ps (FF), ring_clk into core_clk captures under scan_clk | `make signoff` of runs/full_e7eae9a.rst |
+| placement targets | core_clk -44 ps, tx_clk -50 ps | -25.8 ps, +56.3 ps | runs/place_syn_nf.rst |
+| lane data against its forwarded clock | within 40 ps at SS and FF | SS -10.4 to +40.6 ps (lane 3 over by 0.6 ps), FF -7.0 to +18.9 ps | flow/checks.mk lane-skew on the routed database and its SPEF, `make signoff` of runs/full_e7eae9a.rst |
+| forwarded clocks against each other | within 120 ps | 28.5 ps (SS), 26.0 ps (FF) | as above |
+| insertion delay, core_clk | at most 350 ps at SS | 300.3 ps | flow/checks.mk clock-report on the routed database, `make signoff` of runs/full_e7eae9a.rst |
+| insertion delay, tx_clk to the lane launch registers | at most 350 ps | 190.2 ps | as above |
+| skew per domain | at most 80 ps | SS: core_clk 62.4, tx_clk 41.3, ring_clk 49.6 ps (FF 43.1, 36.1, 31.2; TT 49.6, 36.4, 37.2) | as above |
+| SLVT share | at most 35% | 1.9% (2,375 of 123,818 cells) | flow/checks.mk slvt-share, `make signoff` of runs/full_e7eae9a.rst |
+| equivalence, gate simulation, crossings | pass | equiv 6 of 6 (40 of 72,888 compare points by 20,000 random cycles), gatesim 18 of 18; crossings 6 of 7 in the run (a stale register name), 7 of 7 after the fix in the toml | `make signoff` of runs/full_e7eae9a.rst; `signoff run --only crossings` |
+| electrical | Liberty's and the SDC's limits | scan enable slew up to 0.39 ns at 53 to 69 clock-gate SE pins (limit 0.32 ns); 89 unbuffered ports | `make signoff` of runs/full_e7eae9a.rst |
+| static IR drop | at most 2.5% per rail | VDD 14.1%, VSS 10.6% at a header-bank SRAM (1.5 mW per SRAM, bumps at 50 um; estimate) | `make signoff` of runs/full_e7eae9a.rst |
+| detailed route | no violation | 0 after 13 iterations (51,691 after the first), 6,009 s, 43.6 GB peak | runs/full_e7eae9a.rst |
+| DRC, LVS | clean | DRC: five deck rules (V1 enclosure by M2 23,588 markers, M2 and M3 corner spacing, M4 spacing, V1 corner spacing) in 77 of 384 windows; LVS and DRC: 31 M2 pieces missing from the GDS | `make signoff` of runs/full_e7eae9a.rst |
+| outline and utilization | 1.5:1 at 53% | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um); 60.8% after routing | floorplan check, runs/place_syn_nf.rst; runs/full_e7eae9a.rst |
 | pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placement of runs/place_syn_nf.rst |
-| static IR drop | at most 2.5% per rail | not run (no routed database) | |
-| global route overflow | none | 0, 34.3% of resources | runs/full_e7eae9a.rst |
-| detailed route, DRC, LVS, GDS | clean | not reached (killed for memory in the first pass) | runs/full_309d1f1.rst |
-| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 105,363 placed, 96,627 synthesized (size check passes) | runs/place_syn_nf.rst |
+| scan | 16 chains shift; no control output unknown after reset | shift passes on the final netlist; reset: scan_out[2], [3], [5] unknown | tb/scan/scan.mk in `make signoff` of runs/full_e7eae9a.rst |
+| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 105,363 placed, 96,627 synthesized (size check passes); 123,818 after routing | runs/place_syn_nf.rst, runs/full_e7eae9a.rst |
 
 Open items with their figures are in `signoff/pending`. The block is one
 level, so flat timing is the block's own timing. Figures that rest on the
