@@ -128,15 +128,15 @@ after.
      - 16,963 synthesized, core 35,615
 
    * - `full_e7eae9a`_
-     - e7eae9a (RTL of cdab1bf)
-     - global route
-     - -15.3 (global route, SS); -25.8 at placement
-     - -19.3
-     - +2.1
-     - +9.5 (met, SS and FF)
+     - e7eae9a (RTL of cdab1bf), finished by make signoff at 96766f2
+     - GDS, views and a whole sign-off run (SIGNOFF FAIL)
+     - -29.3 (routed, SS, sign-off); -15.3 at global route
+     - -1,244
+     - +30.1 (flow report)
+     - func: TT -0.8, FF -6.7; shift -97.8 (sign-off)
      - 0
-     - not routed
-     - 105,363 placed (96,627 synthesized), 123,818 after global route; core_clk insertion 312.9 ps, skew 60.3 ps
+     - router 0; sign-off deck: 5 rules and 31 pieces missing from the GDS
+     - 123,818 after routing; core_clk insertion 300.3 ps, skew 62.4 ps (routed, SS)
      - 16,963 synthesized, core 35,615
 
 .. _place_76d8c1a: place_76d8c1a.rst

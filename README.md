@@ -70,9 +70,9 @@ constraints and taps on the stitched database. Other targets:
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement in `build/flow`, with reports and pictures |
-| `make -f flow/flow.mk final` | the rest of the flow: clock trees, lanes, repair, routing, the final database and GDS |
+| `make -f flow/flow.mk final` | the rest of the flow: clock trees, lanes, repair, routing, the ECO stage (its repair off by default, `ECO_REPAIR`), the final database and GDS |
 | `make views` | hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode |
-| `make signoff` | from a clean checkout to GDS, then the views, `signoff run` and the project's own checks (clock insertion and skew, lane windows, SLVT share, scan shift and four-state reset simulations); it fails at the end if any of them failed |
+| `make signoff` | from a clean checkout to GDS, then, side by side, the views, `signoff run` and the project's own checks (clock insertion and skew, lane windows, SLVT share, scan shift and four-state reset simulations), each with its log in `build/signoff`; it fails at the end if any of them failed. Detailed routing needs about 50 GB of RAM and swap together |
 | `make bench` | the nine testbench runs in Verilator, for debugging |
 | `make test` | the reference model's unit tests |
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
@@ -128,6 +128,13 @@ KLayout stream script are read where they lie), `rumur` from Debian for
   the die) until the batch ends. Detailed routing of this block therefore
   needs RAM and swap of about 50 GB together; the fourth run's routing had a
   48 GB swap file beside the 47 GB of RAM. The thread count stays at 8.
+- The ECO stage (flow/eco.tcl, after detailed routing) extracts the routed
+  wires and reports the slack; its repair is off by default. On the fourth
+  run, repair on global-route parasitics stopped with RSZ-0074 on one net
+  (with the saved guides and with a new global route), and a repair on
+  Steiner estimates without a global route in the session crashed in the
+  global router's callback. A sizing-only repair (no buffering) after a new
+  global route is the version on trial.
 - RTL freeze: declared on the RTL of cdab1bf (`rtl/` has not changed since).
   With the synthesis of e7eae9a the placement meets its target without
   further RTL changes (runs/place_syn_nf.rst). From here on an RTL change
