@@ -16,6 +16,11 @@ set build $::env(BUILD_DIR)
 # time, as in global_route.tcl, so repair leaves them alone.
 set_false_path -to [get_ports {tx_data[*] tx_ctl[*]}]
 
+# extract_parasitics drops the router's patch wires (min-area and enclosure
+# patches) from the database in memory, so the routed database is written
+# first, as this stage's result unless repair changes it.
+write_db $build/6_3_eco.odb
+
 # Parasitics of the routed wires, one extraction annotated to each corner
 define_process_corner -ext_model_index 0 X
 proc annotate_routed {spef} {
@@ -141,9 +146,11 @@ if {!$::env(ECO_REPAIR)} {
 
   annotate_routed $build/6_3_eco_after.spef
   puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps after repair" [worst max] [worst min]]
+  # The repaired database has lost the routing patches to the extraction
+  # above; the detailed route of the changed nets does not restore them all.
+  write_db $build/6_3_eco.odb
 } else {
   puts "ECO: no setup or hold miss at any corner, so the database is unchanged"
 }
 
-write_db $build/6_3_eco.odb
 stage_report 6_3_eco

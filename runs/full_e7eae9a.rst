@@ -137,7 +137,13 @@ repair, tried first on global-route parasitics, stopped with RSZ-0074 (the
 resizer found no route to every pin of a net, with the saved guides and with
 a new global route); a Steiner-estimate repair crashed in the global
 router's callback (signal 11 in GlobalRouter::addDirtyNet). The stage runs
-with its repair off, and a sizing-only trial runs apart.
+with its repair off. A trial apart (build folder of its own, 6 threads), with
+a new global route in the session, Steiner estimates for changed nets and
+sizing only (no buffering, cloning or buffer removal), resized 27 cells (22
+to a faster Vt, 5 up) and brought setup at SS from -29.3 ps to +0.5 ps on
+those parasitics; its detailed route of the 79 changed nets then reported
+connectivity breaks on 1,899 nets and crashed (signal 11), so that trial
+gave no database.
 
 Final stage (6_final, 330 s; GDS 17 s): 123,818 cells, SLVT 1.9%,
 utilization 60.8%. Worst setup paths after routing (flow report, SS):
