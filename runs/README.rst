@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow or of sign-off that decided something. The
 records beside this file give the cause, the fix and the figures before and
-after.
+after. ``signoff.csv`` is generated: ``signoff run --record`` wrote it from
+the fourth full run's sign-off, and the ``record`` check compares later runs
+with it.
 
 .. list-table::
    :header-rows: 1

@@ -213,3 +213,45 @@ without a reset; its bad case (no tx reset) fails as it must.
 Views (``make views``): GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF
 (one session a corner) and the SDC of both modes were written.
 
+
+Sign-off (``signoff run signoff/dongting_egress.toml -j 8 --record`` inside
+make signoff, 2026-12-24, 95 minutes beside the views and checks):
+SIGNOFF FAIL, 20 checks passed; failed crossings, routing, ir, drc, lvs,
+slack, clocks, electrical; not applicable frozen, antenna, rebuilt, levels,
+faults and record (its figures were written to runs/signoff.csv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, placement, structure, grid, macros, rtl, sdc, constrained, exceptions, corners, parasitics, power, equiv, gatesim, bench, coverage, mutants, goals
+     - pass (equiv: 40 of 72,888 compare points by 20,000 random cycles; power 119.18 mW, an estimate with the register file's 1.5 mW each)
+   * - slack
+     - setup func SS -29.3 ps (151 endpoints); output setup -1.6 ps (tx_data[127]); hold func TT -0.8 ps, FF -6.7 ps (42); hold shift SS -97.8, TT -85.9, FF -80.7 ps
+   * - clocks
+     - clock-pin slew 68.3 ps at TT at 6 pins (limit 60); the rest pass
+   * - electrical
+     - slew up to 0.39 ns at the scan enable pins of clock gates (53 to 69 pins, limit 0.32 ns); 89 ports without a buffer
+   * - ir
+     - VDD 14.1%, VSS 10.6% (limit 2.5%) at u_buffer_manager.header_bank[1]
+   * - routing
+     - minimum area on M2 to M6 (21,599 on M2), corner spacing on M2 to M7, a few end-of-line and spacing markers; sign-off notes that no wire has a patch
+   * - drc
+     - V1 enclosure by M2 (23,588), M2 and M3 corner spacing, M4 spacing, V1 corner spacing, in 77 of 384 windows; 31 M2 pieces missing from the GDS
+   * - lvs
+     - the same 31 M2 pieces missing from the GDS; otherwise traced to the cell pins (no LVS deck for the kit)
+   * - crossings
+     - 6 of 7: the toml named u_tx_fifo.write_pointer[3]_reg, which the &nf netlist no longer uses for the Gray pointer; with the name removed, ``signoff run --only crossings`` passes 7 of 7
+
+Cause found after the run: the ECO stage ran extract_parasitics before
+writing 6_3_eco.odb, and extraction drops the router's patch wires (the
+router reported no violation). Most of the routing check's minimum-area
+misses, and perhaps the deck's V1 enclosure markers, come from that;
+flow/eco.tcl now writes the database first (d397da4).
+
+Project checks inside make signoff: the clock checks stopped at once on a
+variable clash (views.mk's PARASITICS = extract reached checks.mk), fixed in
+checks.mk and rerun on the same database (table above); scan shift passed
+and the four-state reset run failed (scan_out[2], [3], [5]). make signoff
+exited 2.
