@@ -143,7 +143,14 @@ sizing only (no buffering, cloning or buffer removal), resized 27 cells (22
 to a faster Vt, 5 up) and brought setup at SS from -29.3 ps to +0.5 ps on
 those parasitics; its detailed route of the 79 changed nets then reported
 connectivity breaks on 1,899 nets and crashed (signal 11), so that trial
-gave no database.
+gave no database. A second trial, Vt swap only (``repair_timing -sequence
+vt_swap``) after a new global route in the session, swapped 27 cells (RVT
+or LVT to SLVT, same footprints and pins, so no wire changes) and took setup
+at SS from -29.3 ps to +0.5 ps on the extracted wires, hold unchanged at
++3.8 ps (flow analysis with SS and FF loaded, not sign-off). Without the
+global route in the session the same swap crashed in the global router's
+callback. A Vt-swap ECO, applied by name to the routed database as saved
+before extraction, is the next version of the stage.
 
 Final stage (6_final, 330 s; GDS 17 s): 123,818 cells, SLVT 1.9%,
 utilization 60.8%. Worst setup paths after routing (flow report, SS):

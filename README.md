@@ -137,8 +137,10 @@ KLayout stream script are read where they lie), `rumur` from Debian for
   run, repair on global-route parasitics stopped with RSZ-0074 on one net
   (with the saved guides and with a new global route), and a repair on
   Steiner estimates without a global route in the session crashed in the
-  global router's callback. A sizing-only repair (no buffering) after a new
-  global route is the version on trial.
+  global router's callback. A trial that only swaps Vt (27 cells to SLVT,
+  same footprints, so no rerouting) after a new global route took setup at
+  SS from -29.3 to +0.5 ps on the extracted wires (flow analysis, not
+  sign-off; runs/full_e7eae9a.rst); it is not yet part of the stage.
 - RTL freeze: declared on the RTL of cdab1bf (`rtl/` has not changed since).
   With the synthesis of e7eae9a the placement meets its target without
   further RTL changes (runs/place_syn_nf.rst). From here on an RTL change
