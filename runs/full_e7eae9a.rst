@@ -262,3 +262,11 @@ variable clash (views.mk's PARASITICS = extract reached checks.mk), fixed in
 checks.mk and rerun on the same database (table above); scan shift passed
 and the four-state reset run failed (scan_out[2], [3], [5]). make signoff
 exited 2.
+
+Recheck after the patch fix (``signoff run signoff/dongting_egress.toml
+--only routing,drc,lvs -j 8 --out build/signoff/recheck``, 15 minutes, on
+the final database rebuilt by ``make -f flow/flow.mk final`` at d397da4):
+routing, drc (77 of 384 windows) and lvs found no miss of their own; they
+failed only on the pending rows that no longer had anything under them,
+which were then removed. The 31 M2 pieces missing from the GDS are gone as
+well, so they were patch pieces too.

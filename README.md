@@ -19,12 +19,12 @@ finish detailed routing (no violation) and to reach GDS, the views and a
 whole `signoff run` of both modes at SS, TT and FF. That run ends in
 SIGNOFF FAIL: setup at SS misses by 29.3 ps (an estimate, on a register-file
 read), hold misses in shift mode and slightly at TT and FF, static IR drop
-is 14.1%, the DRC deck finds rules that the router does not know, 31 short
-M2 pieces are lost in the GDS stream, and the scan enable's slew is over its
-limit at the clock gates. The routing check's minimum-area misses were
-traced after the run to the ECO stage, which extracted parasitics (and so
-dropped the router's patch wires) before writing its database; that is fixed
-in d397da4. Every miss stands in `signoff/pending` with its figure and
+is 14.1%, and the scan enable's slew is over its limit at the clock gates.
+Its routing, DRC and LVS misses came from the ECO stage, which extracted
+parasitics (and so dropped the router's patch wires) before writing its
+database; with that fixed (d397da4) a rerun of routing, drc and lvs on the
+rebuilt final database finds nothing beyond the then stale pending rows.
+Every miss stands in `signoff/pending` with its figure and
 cause.
 
 ## Targets and results
@@ -48,8 +48,7 @@ cause.
 | electrical | Liberty's and the SDC's limits | scan enable slew up to 0.39 ns at 53 to 69 clock-gate SE pins (limit 0.32 ns); 89 unbuffered ports | `make signoff` of runs/full_e7eae9a.rst |
 | static IR drop | at most 2.5% per rail | VDD 14.1%, VSS 10.6% at a header-bank SRAM (1.5 mW per SRAM, bumps at 50 um; estimate) | `make signoff` of runs/full_e7eae9a.rst |
 | detailed route | no violation | 0 after 13 iterations (51,691 after the first), 6,009 s, 43.6 GB peak | runs/full_e7eae9a.rst |
-| routing check | no violation | minimum area on M2 to M6 (21,599 on M2: patch wires lost in the ECO stage), corner spacing on M2 to M7, a few end-of-line markers | `make signoff` of runs/full_e7eae9a.rst |
-| DRC, LVS | clean | DRC: five deck rules (V1 enclosure by M2 23,588 markers, M2 and M3 corner spacing, M4 spacing, V1 corner spacing) in 77 of 384 windows; LVS and DRC: 31 M2 pieces missing from the GDS | `make signoff` of runs/full_e7eae9a.rst |
+| routing check, DRC, LVS | clean | clean after the patch fix: `signoff run --only routing,drc,lvs` on the rebuilt final database (DRC deck on 77 of 384 windows; LVS traces metal to the cell pins, the kit has no device deck); in the make signoff run before the fix, 21,599 M2 minimum-area misses and deck markers from the lost patches | runs/full_e7eae9a.rst |
 | outline and utilization | 1.5:1 at 53% | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um); 60.8% after routing | floorplan check, runs/place_syn_nf.rst; runs/full_e7eae9a.rst |
 | pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placement of runs/place_syn_nf.rst |
 | scan | 16 chains shift; no control output unknown after reset | shift passes on the final netlist; reset: scan_out[2], [3], [5] unknown | tb/scan/scan.mk in `make signoff` of runs/full_e7eae9a.rst |
