@@ -137,7 +137,7 @@ with it.
      - +30.1 (flow report)
      - func: TT -0.8, FF -6.7; shift -97.8 (sign-off)
      - 0
-     - router 0; sign-off deck: 5 rules and 31 pieces missing from the GDS
+     - router 0; sign-off routing, DRC and LVS clean after the patch fix (d397da4)
      - 123,818 after routing; core_clk insertion 300.3 ps, skew 62.4 ps (routed, SS)
      - 16,963 synthesized, core 35,615
 
