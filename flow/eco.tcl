@@ -1,11 +1,12 @@
 # Engineering change on the routed database
 #
 # Detailed routing changes the wires that global route estimated, so a few
-# setup or hold misses can appear or remain. This stage extracts the routed
-# wires, and only where some corner misses setup or hold it repairs timing,
-# legalizes the new and resized cells, removes the wires of every net whose
-# pins were added, moved or resized, and routes those nets again. With no
-# miss it writes the database unchanged.
+# setup misses can appear or remain. This stage extracts the routed wires,
+# and where some corner is short of the ECO setup margin it swaps cells on
+# the failing paths to a faster threshold voltage (same outline, same pins),
+# so that no wire changes. The swaps are listed in 6_3_eco_swaps.txt and
+# applied to the routed database by flow/eco_apply.tcl. With no miss the
+# list is empty and the database is unchanged.
 set ::clock_tree_built 1
 set input_db $::env(BUILD_DIR)/6_2_detail_route.odb
 source $::env(FLOW_DIR)/setup.tcl
@@ -17,9 +18,8 @@ set build $::env(BUILD_DIR)
 set_false_path -to [get_ports {tx_data[*] tx_ctl[*]}]
 
 # extract_parasitics drops the router's patch wires (min-area and enclosure
-# patches) from the database in memory, so the routed database is written
-# first, as this stage's result unless repair changes it.
-write_db $build/6_3_eco.odb
+# patches) from the database in memory, so this session writes no database:
+# flow/eco_apply.tcl reads the routed database again and applies the swaps.
 
 # Parasitics of the routed wires, one extraction annotated to each corner
 define_process_corner -ext_model_index 0 X
@@ -41,116 +41,57 @@ set hold_before [worst min]
 puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps before repair" $setup_before $hold_before]
 
 # ECO_REPAIR = 0 leaves the routed database as it is and only reports.
+# ECO_REPAIR = 1 repairs setup by threshold-voltage swaps only: a cell takes
+# its faster flavour, which has the same outline and pins, so every wire
+# stays and nothing is routed again. The resizer works on this session's
+# copy, whose extraction has dropped the patch wires; the swaps go to a list
+# that flow/eco_apply.tcl applies to the routed database.
+# (Sizing and buffering on the routed database stopped on RSZ-0074 or
+# crashed in the global router on the fourth run, and a sizing trial's
+# reroute broke 1,899 connections; see runs/full_e7eae9a.rst.)
+set swaps [open $build/6_3_eco_swaps.txt w]
 if {!$::env(ECO_REPAIR)} {
   puts "ECO: repair is off (ECO_REPAIR = 0), so the database is unchanged"
-} elseif {$setup_before < 0 || $hold_before < 0} {
+} elseif {$setup_before < $::env(ECO_SETUP_MARGIN_PS)} {
   set block [ord::get_db_block]
-  # Cells and connections before the change
   array set before {}
   foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set before([$inst getName]) [[$inst getMaster] getName]
   }
-  array set pins_before {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins_before([$net getName]) [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-  }
-
-  remove_fillers
-  # Unchanged nets keep their extracted parasitics; the nets that repair
-  # changes are estimated from Steiner trees. (Repair on the global routes
-  # stopped on the fourth run with RSZ-0074: the routed database's guides,
-  # and a global route run again, gave the resizer no route to every pin.)
+  # The resizer needs a route to every pin: a global route of the whole
+  # design in this session gives it one (without it, it crashed in the
+  # global router's net callback). Nets keep their extracted parasitics.
+  set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
+  set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
+  set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+  global_route -congestion_iterations 100
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build/6_3_eco_before.spef
   }
-  if {$setup_before < 0} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) \
-      -max_iterations $::env(GRT_REPAIR_ITERATIONS) -verbose
-  }
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose} message]} {
-    puts "hold repair stopped: $message"
-  }
-
-  # Only new and resized cells move in legalization.
-  set locked {}
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+    -max_iterations $::env(GRT_REPAIR_ITERATIONS) -sequence vt_swap -verbose
+  set count 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {![info exists before($name)]} {
+      error "ECO: the Vt swap added $name, which this stage cannot route"
+    }
+    set master [[$inst getMaster] getName]
+    if {$before($name) ne $master} {
+      puts $swaps "$name $before($name) $master"
+      incr count
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  # The swapped cells keep their wires, so the extraction stands for them.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build/6_3_eco_before.spef
   }
-
-  # Nets whose pins changed lose their wires and are routed again.
-  set changed_insts 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists before($name)] || $before($name) ne
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-      incr changed_insts
-      set moved($name) 1
-    }
-  }
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-    set dirty [expr {![info exists pins_before($name)] || $pins_before($name) ne $pins}]
-    if {!$dirty} {
-      foreach iterm [$net getITerms] {
-        if {[info exists moved([[$iterm getInst] getName])]} {
-          set dirty 1
-          break
-        }
-      }
-    }
-    if {$dirty} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
-    }
-  }
-  puts "ECO: $changed_insts cells added, moved or resized; $rerouted nets to route again"
-
-  # Guides for the nets to route again come from a global route of the
-  # whole design, with the settings of global_route.tcl; nets that keep
-  # their wires keep them.
-  set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
-  set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
-  set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
-  global_route -congestion_iterations 100 -congestion_report_file $build/6_3_eco_congestion.rpt
-  detailed_route -output_drc $build/6_3_eco_drc.rpt \
-    -droute_end_iter $::env(DROUTE_END_ITERATION) -or_seed 1 -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  check_antennas -report_file $build/6_3_eco_antennas.rpt
-
-  annotate_routed $build/6_3_eco_after.spef
-  puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps after repair" [worst max] [worst min]]
-  # The repaired database has lost the routing patches to the extraction
-  # above; the detailed route of the changed nets does not restore them all.
-  write_db $build/6_3_eco.odb
+  puts [format "ECO: %d cells swapped to a faster flavour; worst setup %.1f ps, worst hold %.1f ps after" \
+    $count [worst max] [worst min]]
 } else {
-  puts "ECO: no setup or hold miss at any corner, so the database is unchanged"
+  puts "ECO: setup meets the ECO margin at every corner, so the database is unchanged"
 }
+close $swaps
 
 stage_report 6_3_eco

@@ -94,11 +94,22 @@ export LANE_SCAN_TAP := BUFx2_ASAP7_75t_L
 export CTS_CLUSTER_SIZE := 24
 export CTS_CLUSTER_DIAMETER := 20
 export CTS_GATE_CLUSTER := 16
-export CTS_GATE_MASTER := ICGx4_ASAP7_75t_SL
+# ICGx4 left six tx FIFO registers at 68 ps of clock slew at TT on the
+# fourth run, against sign-off's 60 ps; the next size drives 25% more.
+export CTS_GATE_MASTER := ICGx5_ASAP7_75t_SL
 # A gate whose registers are clocked this much after the free-running median
 # is fed one tree level higher.
 export GATE_LATE_PS := 30
 export HOLD_MARGIN_PS := 10
+# Shift-mode balance of the ring and tx trees against the core tree
+# (flow/shift_hold.tcl): buffers of the tree's flavour on the scan_clk input
+# of their root muxes, until the mean register arrival is within the
+# tolerance of the core's.
+export SHIFT_DELAY_BUFFER := BUFx2_ASAP7_75t_SL
+# A buffer at each switching port (flow/place.tcl), sized later by repair
+export PORT_BUFFER := BUFx4_ASAP7_75t_R
+export SHIFT_BALANCE_TOLERANCE_PS := 8
+export SHIFT_DELAY_MAX_CELLS := 24
 # Placement repair has done the bulk by then, so the repair after the tree
 # gets a smaller cap.
 export CTS_REPAIR_ITERATIONS := 800
@@ -115,11 +126,13 @@ export GRT_ADJUST_UPPER := 0.2
 export FILL_CELLS := $(foreach vt,R L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export DROUTE_END_ITERATION := 64
-# Repair in the ECO stage on the routed database (flow/eco.tcl). Off until a
-# repair there has been seen to route clean: on the fourth run the resizer
-# stopped on the global routes (RSZ-0074), and the Steiner-estimate repair
-# that replaces it is on trial. With 0 the stage only extracts and reports.
-export ECO_REPAIR := 0
+# Repair in the ECO stage on the routed database (flow/eco.tcl): setup by
+# threshold-voltage swaps only, which change no wire, up to a margin over
+# the extracted wires. With 0 the stage only extracts and reports. A
+# Vt-swap trial on the fourth run's routed database took 27 swaps from
+# -29.3 to +0.5 ps at SS (runs/full_e7eae9a.rst).
+export ECO_REPAIR := 1
+export ECO_SETUP_MARGIN_PS := 5
 export GDS_CELL_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Stamps: each stage keeps a hash of its input files and settings, and
@@ -149,7 +162,7 @@ FLOORPLAN_VARS := $(SETUP_VARS) CORE_UTILIZATION ASPECT_RATIO SCAN_AREA_PER_FLOP
   PLACE_SITE TAP_CELL TAP_DISTANCE TECH_LEF CELL_LEFS MACRO_LEF
 MACRO_VARS := MACRO_HALO CHANNEL_MOUTH MIN_TAP_ROW_WIDTH
 PDN_VARS := $(SETUP_VARS) MACRO_HALO MACRO_NAME TAP_CELL TAP_DISTANCE
-PLACE_VARS := $(SETUP_VARS) PLACE_DENSITY SETUP_MARGIN_PS REPAIR_ITERATIONS THREADS
+PLACE_VARS := $(SETUP_VARS) PLACE_DENSITY SETUP_MARGIN_PS REPAIR_ITERATIONS THREADS PORT_BUFFER
 CTS_VARS := $(SETUP_VARS) CTS_CORNERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_TRUNK_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER CTS_GATE_MASTER GATE_LATE_PS \
   MACRO_NAME THREADS
 CTS_REPAIR_VARS := $(SETUP_VARS) CTS_CORNERS HOLD_MARGIN_PS SETUP_MARGIN_PS CTS_REPAIR_ITERATIONS THREADS
@@ -262,7 +275,7 @@ $(B)/5_3_cts_repair.odb: $(B)/5_3_cts_repair.hash
 	cat $(B)/5_3_cts_repair_summary.rpt
 
 $(B)/5_4_shift_hold.hash: $(B)/5_3_cts_repair.odb $(SETUP) $(SDC_SHIFT) $(FLOW_DIR)/shift_hold.tcl FORCE
-	$(call stamp,$(B)/5_3_cts_repair.odb $(SETUP) $(SDC_SHIFT) $(FLOW_DIR)/shift_hold.tcl,$(CTS_REPAIR_VARS))
+	$(call stamp,$(B)/5_3_cts_repair.odb $(SETUP) $(SDC_SHIFT) $(FLOW_DIR)/shift_hold.tcl,$(CTS_REPAIR_VARS) SHIFT_DELAY_BUFFER SHIFT_BALANCE_TOLERANCE_PS SHIFT_DELAY_MAX_CELLS)
 
 $(B)/5_4_shift_hold.odb: $(B)/5_4_shift_hold.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/5_4_shift_hold.time $(OPENROAD) -log $(B)/5_4_shift_hold.log \
@@ -286,11 +299,12 @@ $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 	  $(FLOW_DIR)/detail_route.tcl
 
 # Engineering change on the routed database: acts only on setup or hold misses
-$(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl FORCE
-	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER SETUP_MARGIN_PS HOLD_MARGIN_PS ECO_REPAIR)
+$(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl FORCE
+	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_REPAIR)
 
 $(B)/6_3_eco.odb: $(B)/6_3_eco.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco.time $(OPENROAD) -log $(B)/6_3_eco.log $(FLOW_DIR)/eco.tcl
+	$(OPENROAD) -log $(B)/6_3_eco_apply.log $(FLOW_DIR)/eco_apply.tcl
 
 $(B)/6_final.hash: $(B)/6_3_eco.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh FORCE
 	$(call stamp,$(B)/6_3_eco.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh,$(CTS_REPAIR_VARS) GDS_CELL_FILES)

@@ -23,7 +23,11 @@ set_false_path -to [get_ports {tx_data[*] tx_ctl[*]}]
 
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design
+# Routed wires came out longer than the global routes on the scan enable
+# net: the fourth run read 0.37 to 0.39 ns at the tx FIFO clock gates' SE
+# pins against 0.32 after routing, where this repair had found 3 misses.
+# It leaves 20% of the slew limit for the detailed route.
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) \
   -max_iterations $repair_iterations -verbose

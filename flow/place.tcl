@@ -3,6 +3,67 @@ set input_db $::env(BUILD_DIR)/4_2_scan_stitch.odb
 source $::env(FLOW_DIR)/setup.tcl
 set build $::env(BUILD_DIR)
 
+# Port buffers
+# Every port that switches meets a buffer first, so that the block's ports
+# see one known pin whatever repair does behind them. The fourth run left 89
+# ports on logic (scan_out ends on chain flops whose QN also feeds logic, and
+# crossbar inputs fanning straight into AND gates). The clock ports keep
+# their root muxes at the pin, and the lane outputs get their matched output
+# stages in the lane stage, so both are left out.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+if {$port_buffer eq "NULL"} {
+  error "no master $::env(PORT_BUFFER)"
+}
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[regexp {^(core_clk|tx_clk|ring_clk|scan_clk|tx_data\[|tx_ctl\[|fwd_clk\[)} $name]} {
+    continue
+  }
+  set on_logic 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set on_logic 1
+    }
+  }
+  if {!$on_logic} {
+    continue
+  }
+  set safe [string map {[ _ ] ""} $name]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$safe]
+  set new_net [odb::dbNet_create $block ${safe}_port]
+  if {[$bterm getIoType] eq "INPUT"} {
+    # The port keeps its net, which now feeds the buffer alone.
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+  } else {
+    # The port takes the new net from the buffer; the old net keeps its
+    # driver and other loads.
+    $bterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $bterm connect $new_net
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "added $port_buffers port buffers"
+global_connect
+
 estimate_parasitics -placement
 
 # Repair

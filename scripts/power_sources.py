@@ -29,6 +29,33 @@ def bump_centres(low, high, pitch):
     return [first + index * pitch for index in range(count)]
 
 
+def pad_points(block, straps, x, y, pad):
+    # A bump's pad sits above the top straps and joins every strap of its net
+    # that runs under it. Each such strap is fed along the stretch under the
+    # pad, at points one strap width apart.
+    half = pad / 2
+    points = []
+    for box in straps:
+        upright = box.getDY() > box.getDX()
+        centre = (box.xMin() + box.xMax()) // 2 if upright else (box.yMin() + box.yMax()) // 2
+        across = x if upright else y
+        if abs(centre - across) > half:
+            continue
+        width = box.getDX() if upright else box.getDY()
+        low, high = (box.yMin(), box.yMax()) if upright else (box.xMin(), box.xMax())
+        along = y if upright else x
+        start = max(low + width // 2, along - half)
+        stop = min(high - width // 2, along + half)
+        position = start
+        while position <= stop:
+            if upright:
+                points.append((micron(block, centre), micron(block, position)))
+            else:
+                points.append((micron(block, position), micron(block, centre)))
+            position += width
+    return points
+
+
 def feed_point(block, straps, x, y, pitch):
     # The bump lands on the nearest strap of its net, at the bump's own height
     # along the strap.
@@ -49,6 +76,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database")
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch in um")
+    parser.add_argument("--pad", type=float, default=0.0,
+                        help="bump pad width in um; 0 feeds each bump at one point on its nearest strap")
     args = parser.parse_args()
 
     tech = Tech()
@@ -80,14 +109,24 @@ def main():
             points["POWER" if (column + row) % 2 == 0 else "GROUND"].append((x, y))
 
     print(f"# {len(columns)} x {len(rows)} bumps at {args.pitch:g} um over the "
-          f"{micron(block, die.dx())} x {micron(block, die.dy())} um die, power and ground alternating")
+          f"{micron(block, die.dx())} x {micron(block, die.dy())} um die, power and ground alternating"
+          + (f", each a {args.pad:g} um pad over the straps of its net" if args.pad > 0 else ""))
     print("[power]")
     for kind in ("POWER", "GROUND"):
         net = supplies[kind]
         layer, straps = top_straps(net)
         if not points[kind]:
             raise SystemExit(f"no bump falls to {net.getName()}")
-        sources = [feed_point(block, straps, x, y, pitch) for x, y in points[kind]]
+        if args.pad > 0:
+            sources = []
+            for x, y in points[kind]:
+                under = pad_points(block, straps, x, y, args.pad * dbu)
+                if not under:
+                    raise SystemExit(f"no {net.getName()} strap under the pad at "
+                                     f"({micron(block, x)}, {micron(block, y)})")
+                sources.extend(under)
+        else:
+            sources = [feed_point(block, straps, x, y, pitch) for x, y in points[kind]]
         print(f"sources.{net.getName()} = [")
         for x, y in sources:
             print(f'  ["{layer.getName()}", {x:g}, {y:g}],')

@@ -14,6 +14,7 @@ from check_floorplan import clock_domain  # noqa: E402
 CHAINS = 16
 SCAN_FLOP = re.compile(r"^SDFH")
 TIE = re.compile(r"^TIE(LO|HI)")
+CLOCK_GATE = re.compile(r"^ICG")
 RTL = Path(__file__).resolve().parent.parent / "rtl"
 SYNCHRONIZER = "sync_bit"
 RESET_SYNCHRONIZER = "reset_sync"
@@ -142,7 +143,21 @@ def reset_flops(block, flops):
                 if out.isOutputSignal() and out_net is not None and out_net.getId() not in values:
                     values[out_net.getId()] = output
                     queue.append(out_net)
-    return found
+    # A flop behind a clock gate takes its forced D only if the gate is
+    # enabled in reset, which this walk does not know: the fourth run's chains
+    # 2, 3 and 5 ended on such flops (ingress decoded_end_keep) and their
+    # scan_out stayed unknown after reset in the four-state simulation. Only
+    # flops on an ungated clock count.
+    return {inst for inst in found if not behind_clock_gate(inst)}
+
+
+def behind_clock_gate(inst):
+    """True where the flop's clock pin is driven by a clock gate cell."""
+    net = inst.findITerm("CLK").getNet()
+    if net is None:
+        return False
+    return any(iterm.isOutputSignal() and CLOCK_GATE.match(iterm.getInst().getMaster().getName())
+               for iterm in net.getITerms())
 
 
 def centre(box):
@@ -187,8 +202,10 @@ def give_end_flop(members, stripes, location, can_end):
     if any(can_end(inst) for inst in members):
         return
     north = max((location[inst] for inst in members), key=lambda point: point[1])
+    # Only a stripe with a second flop that may end a chain gives one away.
     candidates = [(distance(location[inst], north), number, position)
                   for number, other in enumerate(stripes) if other is not members
+                  and sum(1 for flop in other if can_end(flop)) > 1
                   for position, inst in enumerate(other) if can_end(inst)]
     if not candidates:
         return

@@ -73,7 +73,7 @@ constraints and taps on the stitched database. Other targets:
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement in `build/flow`, with reports and pictures |
-| `make -f flow/flow.mk final` | the rest of the flow: clock trees, lanes, repair, routing, the ECO stage (its repair off by default, `ECO_REPAIR`), the final database and GDS |
+| `make -f flow/flow.mk final` | the rest of the flow: clock trees, lanes, repair, routing, the ECO stage (threshold-voltage swaps on setup misses over the extracted wires, no rerouting; `ECO_REPAIR`), the final database and GDS |
 | `make views` | hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode |
 | `make signoff` | from a clean checkout to GDS, then, side by side, the views, `signoff run` and the project's own checks (clock insertion and skew, lane windows, SLVT share, scan shift and four-state reset simulations), each with its log in `build/signoff`; it fails at the end if any of them failed. Detailed routing needs about 50 GB of RAM and swap together |
 | `make bench` | the nine testbench runs in Verilator, for debugging |
@@ -113,8 +113,9 @@ KLayout stream script are read where they lie), `rumur` from Debian for
   registers on branch buffers and late gates (runs/tree_be235a5.rst); that
   tree has been built and measured at placement estimates only.
 - The power sources in `signoff/dongting_egress.toml` assume bumps at a 50 um
-  pitch over the block, written by `scripts/power_sources.py` from the
-  floorplan. The chip's real bump map is not known here.
+  pitch over the block, each a 16 um pad joined to the M9 straps of its net
+  under it, written by `scripts/power_sources.py --pad 16` from the
+  floorplan. The chip's real bump map and pad size are not known here.
 - A TLP with a known tail error was started again after an underrun and
   nullified twice; cdab1bf fixes it in the tracker and the errors run now
   checks it. The third full run is on that RTL; the earlier layout runs are
