@@ -19,14 +19,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-# No signal routes above M7, so M8 and M9 carry supply only. A strap of M8
-# or M9 is 0.25 ohm/um (0.4 ohm a square at 1.6 um; the layers allow 2.0 um
-# at most), and at a 21.6 um pitch they gave the fourth run 14.1% of static
-# drop from point feeds at 50 um bumps. At a 6.4 um pitch each net covers a
-# quarter of both layers.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
+# M7 straps join M6 to M8 every 10.8 um: the SRAMs' current climbs the M6
+# straps over them to the nearest M7 strap.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# No signal routes above M7, so M8 and M9 carry supply only. A 1.6 um strap
+# of M8 or M9 is 0.25 ohm/um (0.4 ohm a square; the layers allow 2.0 um at
+# most and want 1.0 um between straps that wide), and at a 21.6 um pitch
+# they gave the fourth run 14.1% of static drop from point feeds at 50 um
+# bumps. At 1.8 um and a 5.6 um pitch each net covers a third of both layers.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

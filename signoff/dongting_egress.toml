@@ -25,415 +25,395 @@ gds = "build/flow/6_final.gds"
 # apart along them. Rerun it when the die size or the M9 straps change.
 [power]
 sources.VDD = [
-  ["M9", 31.88, 8.924],
-  ["M9", 31.88, 10.524],
-  ["M9", 31.88, 12.123],
-  ["M9", 31.88, 13.723],
-  ["M9", 31.88, 15.323],
-  ["M9", 31.88, 16.924],
-  ["M9", 31.88, 18.523],
-  ["M9", 31.88, 20.123],
-  ["M9", 31.88, 21.724],
-  ["M9", 31.88, 23.323],
-  ["M9", 31.88, 24.924],
-  ["M9", 25.48, 8.924],
-  ["M9", 25.48, 10.524],
-  ["M9", 25.48, 12.123],
-  ["M9", 25.48, 13.723],
-  ["M9", 25.48, 15.323],
-  ["M9", 25.48, 16.924],
-  ["M9", 25.48, 18.523],
-  ["M9", 25.48, 20.123],
-  ["M9", 25.48, 21.724],
-  ["M9", 25.48, 23.323],
-  ["M9", 25.48, 24.924],
-  ["M9", 31.88, 108.924],
-  ["M9", 31.88, 110.523],
-  ["M9", 31.88, 112.124],
-  ["M9", 31.88, 113.724],
-  ["M9", 31.88, 115.323],
-  ["M9", 31.88, 116.924],
-  ["M9", 31.88, 118.523],
-  ["M9", 31.88, 120.124],
-  ["M9", 31.88, 121.724],
-  ["M9", 31.88, 123.323],
-  ["M9", 31.88, 124.924],
-  ["M9", 25.48, 108.924],
-  ["M9", 25.48, 110.523],
-  ["M9", 25.48, 112.124],
-  ["M9", 25.48, 113.724],
-  ["M9", 25.48, 115.323],
-  ["M9", 25.48, 116.924],
-  ["M9", 25.48, 118.523],
-  ["M9", 25.48, 120.124],
-  ["M9", 25.48, 121.724],
-  ["M9", 25.48, 123.323],
-  ["M9", 25.48, 124.924],
-  ["M9", 31.88, 208.923],
-  ["M9", 31.88, 210.524],
-  ["M9", 31.88, 212.124],
-  ["M9", 31.88, 213.724],
-  ["M9", 31.88, 215.323],
-  ["M9", 31.88, 216.923],
-  ["M9", 31.88, 218.524],
-  ["M9", 31.88, 220.124],
-  ["M9", 31.88, 221.724],
-  ["M9", 31.88, 223.323],
-  ["M9", 31.88, 224.923],
-  ["M9", 25.48, 208.923],
-  ["M9", 25.48, 210.524],
-  ["M9", 25.48, 212.124],
-  ["M9", 25.48, 213.724],
-  ["M9", 25.48, 215.323],
-  ["M9", 25.48, 216.923],
-  ["M9", 25.48, 218.524],
-  ["M9", 25.48, 220.124],
-  ["M9", 25.48, 221.724],
-  ["M9", 25.48, 223.323],
-  ["M9", 25.48, 224.923],
-  ["M9", 83.08, 58.923],
-  ["M9", 83.08, 60.523],
-  ["M9", 83.08, 62.123],
-  ["M9", 83.08, 63.724],
-  ["M9", 83.08, 65.323],
-  ["M9", 83.08, 66.924],
-  ["M9", 83.08, 68.523],
-  ["M9", 83.08, 70.124],
-  ["M9", 83.08, 71.724],
-  ["M9", 83.08, 73.323],
-  ["M9", 83.08, 74.924],
-  ["M9", 76.68, 58.923],
-  ["M9", 76.68, 60.523],
-  ["M9", 76.68, 62.123],
-  ["M9", 76.68, 63.724],
-  ["M9", 76.68, 65.323],
-  ["M9", 76.68, 66.924],
-  ["M9", 76.68, 68.523],
-  ["M9", 76.68, 70.124],
-  ["M9", 76.68, 71.724],
-  ["M9", 76.68, 73.323],
-  ["M9", 76.68, 74.924],
-  ["M9", 70.28, 58.923],
-  ["M9", 70.28, 60.523],
-  ["M9", 70.28, 62.123],
-  ["M9", 70.28, 63.724],
-  ["M9", 70.28, 65.323],
-  ["M9", 70.28, 66.924],
-  ["M9", 70.28, 68.523],
-  ["M9", 70.28, 70.124],
-  ["M9", 70.28, 71.724],
-  ["M9", 70.28, 73.323],
-  ["M9", 70.28, 74.924],
-  ["M9", 83.08, 158.923],
-  ["M9", 83.08, 160.524],
-  ["M9", 83.08, 162.124],
-  ["M9", 83.08, 163.724],
-  ["M9", 83.08, 165.323],
-  ["M9", 83.08, 166.923],
-  ["M9", 83.08, 168.524],
-  ["M9", 83.08, 170.124],
-  ["M9", 83.08, 171.724],
-  ["M9", 83.08, 173.323],
-  ["M9", 83.08, 174.923],
-  ["M9", 76.68, 158.923],
-  ["M9", 76.68, 160.524],
-  ["M9", 76.68, 162.124],
-  ["M9", 76.68, 163.724],
-  ["M9", 76.68, 165.323],
-  ["M9", 76.68, 166.923],
-  ["M9", 76.68, 168.524],
-  ["M9", 76.68, 170.124],
-  ["M9", 76.68, 171.724],
-  ["M9", 76.68, 173.323],
-  ["M9", 76.68, 174.923],
-  ["M9", 70.28, 158.923],
-  ["M9", 70.28, 160.524],
-  ["M9", 70.28, 162.124],
-  ["M9", 70.28, 163.724],
-  ["M9", 70.28, 165.323],
-  ["M9", 70.28, 166.923],
-  ["M9", 70.28, 168.524],
-  ["M9", 70.28, 170.124],
-  ["M9", 70.28, 171.724],
-  ["M9", 70.28, 173.323],
-  ["M9", 70.28, 174.923],
-  ["M9", 134.28, 8.924],
-  ["M9", 134.28, 10.524],
-  ["M9", 134.28, 12.123],
-  ["M9", 134.28, 13.723],
-  ["M9", 134.28, 15.323],
-  ["M9", 134.28, 16.924],
-  ["M9", 134.28, 18.523],
-  ["M9", 134.28, 20.123],
-  ["M9", 134.28, 21.724],
-  ["M9", 134.28, 23.323],
-  ["M9", 134.28, 24.924],
-  ["M9", 127.88, 8.924],
-  ["M9", 127.88, 10.524],
-  ["M9", 127.88, 12.123],
-  ["M9", 127.88, 13.723],
-  ["M9", 127.88, 15.323],
-  ["M9", 127.88, 16.924],
-  ["M9", 127.88, 18.523],
-  ["M9", 127.88, 20.123],
-  ["M9", 127.88, 21.724],
-  ["M9", 127.88, 23.323],
-  ["M9", 127.88, 24.924],
-  ["M9", 121.48, 8.924],
-  ["M9", 121.48, 10.524],
-  ["M9", 121.48, 12.123],
-  ["M9", 121.48, 13.723],
-  ["M9", 121.48, 15.323],
-  ["M9", 121.48, 16.924],
-  ["M9", 121.48, 18.523],
-  ["M9", 121.48, 20.123],
-  ["M9", 121.48, 21.724],
-  ["M9", 121.48, 23.323],
-  ["M9", 121.48, 24.924],
-  ["M9", 134.28, 108.924],
-  ["M9", 134.28, 110.523],
-  ["M9", 134.28, 112.124],
-  ["M9", 134.28, 113.724],
-  ["M9", 134.28, 115.323],
-  ["M9", 134.28, 116.924],
-  ["M9", 134.28, 118.523],
-  ["M9", 134.28, 120.124],
-  ["M9", 134.28, 121.724],
-  ["M9", 134.28, 123.323],
-  ["M9", 134.28, 124.924],
-  ["M9", 127.88, 108.924],
-  ["M9", 127.88, 110.523],
-  ["M9", 127.88, 112.124],
-  ["M9", 127.88, 113.724],
-  ["M9", 127.88, 115.323],
-  ["M9", 127.88, 116.924],
-  ["M9", 127.88, 118.523],
-  ["M9", 127.88, 120.124],
-  ["M9", 127.88, 121.724],
-  ["M9", 127.88, 123.323],
-  ["M9", 127.88, 124.924],
-  ["M9", 121.48, 108.924],
-  ["M9", 121.48, 110.523],
-  ["M9", 121.48, 112.124],
-  ["M9", 121.48, 113.724],
-  ["M9", 121.48, 115.323],
-  ["M9", 121.48, 116.924],
-  ["M9", 121.48, 118.523],
-  ["M9", 121.48, 120.124],
-  ["M9", 121.48, 121.724],
-  ["M9", 121.48, 123.323],
-  ["M9", 121.48, 124.924],
-  ["M9", 134.28, 208.923],
-  ["M9", 134.28, 210.524],
-  ["M9", 134.28, 212.124],
-  ["M9", 134.28, 213.724],
-  ["M9", 134.28, 215.323],
-  ["M9", 134.28, 216.923],
-  ["M9", 134.28, 218.524],
-  ["M9", 134.28, 220.124],
-  ["M9", 134.28, 221.724],
-  ["M9", 134.28, 223.323],
-  ["M9", 134.28, 224.923],
-  ["M9", 127.88, 208.923],
-  ["M9", 127.88, 210.524],
-  ["M9", 127.88, 212.124],
-  ["M9", 127.88, 213.724],
-  ["M9", 127.88, 215.323],
-  ["M9", 127.88, 216.923],
-  ["M9", 127.88, 218.524],
-  ["M9", 127.88, 220.124],
-  ["M9", 127.88, 221.724],
-  ["M9", 127.88, 223.323],
-  ["M9", 127.88, 224.923],
-  ["M9", 121.48, 208.923],
-  ["M9", 121.48, 210.524],
-  ["M9", 121.48, 212.124],
-  ["M9", 121.48, 213.724],
-  ["M9", 121.48, 215.323],
-  ["M9", 121.48, 216.923],
-  ["M9", 121.48, 218.524],
-  ["M9", 121.48, 220.124],
-  ["M9", 121.48, 221.724],
-  ["M9", 121.48, 223.323],
-  ["M9", 121.48, 224.923],
+  ["M9", 33.88, 8.924],
+  ["M9", 33.88, 10.723],
+  ["M9", 33.88, 12.524],
+  ["M9", 33.88, 14.323],
+  ["M9", 33.88, 16.123],
+  ["M9", 33.88, 17.924],
+  ["M9", 33.88, 19.724],
+  ["M9", 33.88, 21.523],
+  ["M9", 33.88, 23.323],
+  ["M9", 28.28, 8.924],
+  ["M9", 28.28, 10.723],
+  ["M9", 28.28, 12.524],
+  ["M9", 28.28, 14.323],
+  ["M9", 28.28, 16.123],
+  ["M9", 28.28, 17.924],
+  ["M9", 28.28, 19.724],
+  ["M9", 28.28, 21.523],
+  ["M9", 28.28, 23.323],
+  ["M9", 22.68, 8.924],
+  ["M9", 22.68, 10.723],
+  ["M9", 22.68, 12.524],
+  ["M9", 22.68, 14.323],
+  ["M9", 22.68, 16.123],
+  ["M9", 22.68, 17.924],
+  ["M9", 22.68, 19.724],
+  ["M9", 22.68, 21.523],
+  ["M9", 22.68, 23.323],
+  ["M9", 33.88, 108.924],
+  ["M9", 33.88, 110.724],
+  ["M9", 33.88, 112.523],
+  ["M9", 33.88, 114.323],
+  ["M9", 33.88, 116.124],
+  ["M9", 33.88, 117.924],
+  ["M9", 33.88, 119.724],
+  ["M9", 33.88, 121.523],
+  ["M9", 33.88, 123.323],
+  ["M9", 28.28, 108.924],
+  ["M9", 28.28, 110.724],
+  ["M9", 28.28, 112.523],
+  ["M9", 28.28, 114.323],
+  ["M9", 28.28, 116.124],
+  ["M9", 28.28, 117.924],
+  ["M9", 28.28, 119.724],
+  ["M9", 28.28, 121.523],
+  ["M9", 28.28, 123.323],
+  ["M9", 22.68, 108.924],
+  ["M9", 22.68, 110.724],
+  ["M9", 22.68, 112.523],
+  ["M9", 22.68, 114.323],
+  ["M9", 22.68, 116.124],
+  ["M9", 22.68, 117.924],
+  ["M9", 22.68, 119.724],
+  ["M9", 22.68, 121.523],
+  ["M9", 22.68, 123.323],
+  ["M9", 33.88, 208.923],
+  ["M9", 33.88, 210.724],
+  ["M9", 33.88, 212.524],
+  ["M9", 33.88, 214.323],
+  ["M9", 33.88, 216.124],
+  ["M9", 33.88, 217.923],
+  ["M9", 33.88, 219.724],
+  ["M9", 33.88, 221.524],
+  ["M9", 33.88, 223.323],
+  ["M9", 28.28, 208.923],
+  ["M9", 28.28, 210.724],
+  ["M9", 28.28, 212.524],
+  ["M9", 28.28, 214.323],
+  ["M9", 28.28, 216.124],
+  ["M9", 28.28, 217.923],
+  ["M9", 28.28, 219.724],
+  ["M9", 28.28, 221.524],
+  ["M9", 28.28, 223.323],
+  ["M9", 22.68, 208.923],
+  ["M9", 22.68, 210.724],
+  ["M9", 22.68, 212.524],
+  ["M9", 22.68, 214.323],
+  ["M9", 22.68, 216.124],
+  ["M9", 22.68, 217.923],
+  ["M9", 22.68, 219.724],
+  ["M9", 22.68, 221.524],
+  ["M9", 22.68, 223.323],
+  ["M9", 84.28, 58.923],
+  ["M9", 84.28, 60.724],
+  ["M9", 84.28, 62.523],
+  ["M9", 84.28, 64.323],
+  ["M9", 84.28, 66.124],
+  ["M9", 84.28, 67.924],
+  ["M9", 84.28, 69.724],
+  ["M9", 84.28, 71.523],
+  ["M9", 84.28, 73.323],
+  ["M9", 78.68, 58.923],
+  ["M9", 78.68, 60.724],
+  ["M9", 78.68, 62.523],
+  ["M9", 78.68, 64.323],
+  ["M9", 78.68, 66.124],
+  ["M9", 78.68, 67.924],
+  ["M9", 78.68, 69.724],
+  ["M9", 78.68, 71.523],
+  ["M9", 78.68, 73.323],
+  ["M9", 73.08, 58.923],
+  ["M9", 73.08, 60.724],
+  ["M9", 73.08, 62.523],
+  ["M9", 73.08, 64.323],
+  ["M9", 73.08, 66.124],
+  ["M9", 73.08, 67.924],
+  ["M9", 73.08, 69.724],
+  ["M9", 73.08, 71.523],
+  ["M9", 73.08, 73.323],
+  ["M9", 84.28, 158.923],
+  ["M9", 84.28, 160.724],
+  ["M9", 84.28, 162.524],
+  ["M9", 84.28, 164.323],
+  ["M9", 84.28, 166.124],
+  ["M9", 84.28, 167.923],
+  ["M9", 84.28, 169.724],
+  ["M9", 84.28, 171.524],
+  ["M9", 84.28, 173.323],
+  ["M9", 78.68, 158.923],
+  ["M9", 78.68, 160.724],
+  ["M9", 78.68, 162.524],
+  ["M9", 78.68, 164.323],
+  ["M9", 78.68, 166.124],
+  ["M9", 78.68, 167.923],
+  ["M9", 78.68, 169.724],
+  ["M9", 78.68, 171.524],
+  ["M9", 78.68, 173.323],
+  ["M9", 73.08, 158.923],
+  ["M9", 73.08, 160.724],
+  ["M9", 73.08, 162.524],
+  ["M9", 73.08, 164.323],
+  ["M9", 73.08, 166.124],
+  ["M9", 73.08, 167.923],
+  ["M9", 73.08, 169.724],
+  ["M9", 73.08, 171.524],
+  ["M9", 73.08, 173.323],
+  ["M9", 134.68, 8.924],
+  ["M9", 134.68, 10.723],
+  ["M9", 134.68, 12.524],
+  ["M9", 134.68, 14.323],
+  ["M9", 134.68, 16.123],
+  ["M9", 134.68, 17.924],
+  ["M9", 134.68, 19.724],
+  ["M9", 134.68, 21.523],
+  ["M9", 134.68, 23.323],
+  ["M9", 129.08, 8.924],
+  ["M9", 129.08, 10.723],
+  ["M9", 129.08, 12.524],
+  ["M9", 129.08, 14.323],
+  ["M9", 129.08, 16.123],
+  ["M9", 129.08, 17.924],
+  ["M9", 129.08, 19.724],
+  ["M9", 129.08, 21.523],
+  ["M9", 129.08, 23.323],
+  ["M9", 123.48, 8.924],
+  ["M9", 123.48, 10.723],
+  ["M9", 123.48, 12.524],
+  ["M9", 123.48, 14.323],
+  ["M9", 123.48, 16.123],
+  ["M9", 123.48, 17.924],
+  ["M9", 123.48, 19.724],
+  ["M9", 123.48, 21.523],
+  ["M9", 123.48, 23.323],
+  ["M9", 134.68, 108.924],
+  ["M9", 134.68, 110.724],
+  ["M9", 134.68, 112.523],
+  ["M9", 134.68, 114.323],
+  ["M9", 134.68, 116.124],
+  ["M9", 134.68, 117.924],
+  ["M9", 134.68, 119.724],
+  ["M9", 134.68, 121.523],
+  ["M9", 134.68, 123.323],
+  ["M9", 129.08, 108.924],
+  ["M9", 129.08, 110.724],
+  ["M9", 129.08, 112.523],
+  ["M9", 129.08, 114.323],
+  ["M9", 129.08, 116.124],
+  ["M9", 129.08, 117.924],
+  ["M9", 129.08, 119.724],
+  ["M9", 129.08, 121.523],
+  ["M9", 129.08, 123.323],
+  ["M9", 123.48, 108.924],
+  ["M9", 123.48, 110.724],
+  ["M9", 123.48, 112.523],
+  ["M9", 123.48, 114.323],
+  ["M9", 123.48, 116.124],
+  ["M9", 123.48, 117.924],
+  ["M9", 123.48, 119.724],
+  ["M9", 123.48, 121.523],
+  ["M9", 123.48, 123.323],
+  ["M9", 134.68, 208.923],
+  ["M9", 134.68, 210.724],
+  ["M9", 134.68, 212.524],
+  ["M9", 134.68, 214.323],
+  ["M9", 134.68, 216.124],
+  ["M9", 134.68, 217.923],
+  ["M9", 134.68, 219.724],
+  ["M9", 134.68, 221.524],
+  ["M9", 134.68, 223.323],
+  ["M9", 129.08, 208.923],
+  ["M9", 129.08, 210.724],
+  ["M9", 129.08, 212.524],
+  ["M9", 129.08, 214.323],
+  ["M9", 129.08, 216.124],
+  ["M9", 129.08, 217.923],
+  ["M9", 129.08, 219.724],
+  ["M9", 129.08, 221.524],
+  ["M9", 129.08, 223.323],
+  ["M9", 123.48, 208.923],
+  ["M9", 123.48, 210.724],
+  ["M9", 123.48, 212.524],
+  ["M9", 123.48, 214.323],
+  ["M9", 123.48, 216.124],
+  ["M9", 123.48, 217.923],
+  ["M9", 123.48, 219.724],
+  ["M9", 123.48, 221.524],
+  ["M9", 123.48, 223.323],
 ]
 sources.VSS = [
-  ["M9", 35.08, 58.923],
-  ["M9", 35.08, 60.523],
-  ["M9", 35.08, 62.123],
-  ["M9", 35.08, 63.724],
-  ["M9", 35.08, 65.323],
-  ["M9", 35.08, 66.924],
-  ["M9", 35.08, 68.523],
-  ["M9", 35.08, 70.124],
-  ["M9", 35.08, 71.724],
-  ["M9", 35.08, 73.323],
-  ["M9", 35.08, 74.924],
-  ["M9", 28.68, 58.923],
-  ["M9", 28.68, 60.523],
-  ["M9", 28.68, 62.123],
-  ["M9", 28.68, 63.724],
-  ["M9", 28.68, 65.323],
-  ["M9", 28.68, 66.924],
-  ["M9", 28.68, 68.523],
-  ["M9", 28.68, 70.124],
-  ["M9", 28.68, 71.724],
-  ["M9", 28.68, 73.323],
-  ["M9", 28.68, 74.924],
-  ["M9", 22.28, 58.923],
-  ["M9", 22.28, 60.523],
-  ["M9", 22.28, 62.123],
-  ["M9", 22.28, 63.724],
-  ["M9", 22.28, 65.323],
-  ["M9", 22.28, 66.924],
-  ["M9", 22.28, 68.523],
-  ["M9", 22.28, 70.124],
-  ["M9", 22.28, 71.724],
-  ["M9", 22.28, 73.323],
-  ["M9", 22.28, 74.924],
-  ["M9", 35.08, 158.923],
-  ["M9", 35.08, 160.524],
-  ["M9", 35.08, 162.124],
-  ["M9", 35.08, 163.724],
-  ["M9", 35.08, 165.323],
-  ["M9", 35.08, 166.923],
-  ["M9", 35.08, 168.524],
-  ["M9", 35.08, 170.124],
-  ["M9", 35.08, 171.724],
-  ["M9", 35.08, 173.323],
-  ["M9", 35.08, 174.923],
-  ["M9", 28.68, 158.923],
-  ["M9", 28.68, 160.524],
-  ["M9", 28.68, 162.124],
-  ["M9", 28.68, 163.724],
-  ["M9", 28.68, 165.323],
-  ["M9", 28.68, 166.923],
-  ["M9", 28.68, 168.524],
-  ["M9", 28.68, 170.124],
-  ["M9", 28.68, 171.724],
-  ["M9", 28.68, 173.323],
-  ["M9", 28.68, 174.923],
-  ["M9", 22.28, 158.923],
-  ["M9", 22.28, 160.524],
-  ["M9", 22.28, 162.124],
-  ["M9", 22.28, 163.724],
-  ["M9", 22.28, 165.323],
-  ["M9", 22.28, 166.923],
-  ["M9", 22.28, 168.524],
-  ["M9", 22.28, 170.124],
-  ["M9", 22.28, 171.724],
-  ["M9", 22.28, 173.323],
-  ["M9", 22.28, 174.923],
-  ["M9", 79.88, 8.924],
-  ["M9", 79.88, 10.524],
-  ["M9", 79.88, 12.123],
-  ["M9", 79.88, 13.723],
-  ["M9", 79.88, 15.323],
-  ["M9", 79.88, 16.924],
-  ["M9", 79.88, 18.523],
-  ["M9", 79.88, 20.123],
-  ["M9", 79.88, 21.724],
-  ["M9", 79.88, 23.323],
-  ["M9", 79.88, 24.924],
-  ["M9", 73.48, 8.924],
-  ["M9", 73.48, 10.524],
-  ["M9", 73.48, 12.123],
-  ["M9", 73.48, 13.723],
-  ["M9", 73.48, 15.323],
-  ["M9", 73.48, 16.924],
-  ["M9", 73.48, 18.523],
-  ["M9", 73.48, 20.123],
-  ["M9", 73.48, 21.724],
-  ["M9", 73.48, 23.323],
-  ["M9", 73.48, 24.924],
-  ["M9", 79.88, 108.924],
-  ["M9", 79.88, 110.523],
-  ["M9", 79.88, 112.124],
-  ["M9", 79.88, 113.724],
-  ["M9", 79.88, 115.323],
-  ["M9", 79.88, 116.924],
-  ["M9", 79.88, 118.523],
-  ["M9", 79.88, 120.124],
-  ["M9", 79.88, 121.724],
-  ["M9", 79.88, 123.323],
-  ["M9", 79.88, 124.924],
-  ["M9", 73.48, 108.924],
-  ["M9", 73.48, 110.523],
-  ["M9", 73.48, 112.124],
-  ["M9", 73.48, 113.724],
-  ["M9", 73.48, 115.323],
-  ["M9", 73.48, 116.924],
-  ["M9", 73.48, 118.523],
-  ["M9", 73.48, 120.124],
-  ["M9", 73.48, 121.724],
-  ["M9", 73.48, 123.323],
-  ["M9", 73.48, 124.924],
-  ["M9", 79.88, 208.923],
-  ["M9", 79.88, 210.524],
-  ["M9", 79.88, 212.124],
-  ["M9", 79.88, 213.724],
-  ["M9", 79.88, 215.323],
-  ["M9", 79.88, 216.923],
-  ["M9", 79.88, 218.524],
-  ["M9", 79.88, 220.124],
-  ["M9", 79.88, 221.724],
-  ["M9", 79.88, 223.323],
-  ["M9", 79.88, 224.923],
-  ["M9", 73.48, 208.923],
-  ["M9", 73.48, 210.524],
-  ["M9", 73.48, 212.124],
-  ["M9", 73.48, 213.724],
-  ["M9", 73.48, 215.323],
-  ["M9", 73.48, 216.923],
-  ["M9", 73.48, 218.524],
-  ["M9", 73.48, 220.124],
-  ["M9", 73.48, 221.724],
-  ["M9", 73.48, 223.323],
-  ["M9", 73.48, 224.923],
-  ["M9", 131.08, 58.923],
-  ["M9", 131.08, 60.523],
-  ["M9", 131.08, 62.123],
-  ["M9", 131.08, 63.724],
-  ["M9", 131.08, 65.323],
-  ["M9", 131.08, 66.924],
-  ["M9", 131.08, 68.523],
-  ["M9", 131.08, 70.124],
-  ["M9", 131.08, 71.724],
-  ["M9", 131.08, 73.323],
-  ["M9", 131.08, 74.924],
-  ["M9", 124.68, 58.923],
-  ["M9", 124.68, 60.523],
-  ["M9", 124.68, 62.123],
-  ["M9", 124.68, 63.724],
-  ["M9", 124.68, 65.323],
-  ["M9", 124.68, 66.924],
-  ["M9", 124.68, 68.523],
-  ["M9", 124.68, 70.124],
-  ["M9", 124.68, 71.724],
-  ["M9", 124.68, 73.323],
-  ["M9", 124.68, 74.924],
-  ["M9", 131.08, 158.923],
-  ["M9", 131.08, 160.524],
-  ["M9", 131.08, 162.124],
-  ["M9", 131.08, 163.724],
-  ["M9", 131.08, 165.323],
-  ["M9", 131.08, 166.923],
-  ["M9", 131.08, 168.524],
-  ["M9", 131.08, 170.124],
-  ["M9", 131.08, 171.724],
-  ["M9", 131.08, 173.323],
-  ["M9", 131.08, 174.923],
-  ["M9", 124.68, 158.923],
-  ["M9", 124.68, 160.524],
-  ["M9", 124.68, 162.124],
-  ["M9", 124.68, 163.724],
-  ["M9", 124.68, 165.323],
-  ["M9", 124.68, 166.923],
-  ["M9", 124.68, 168.524],
-  ["M9", 124.68, 170.124],
-  ["M9", 124.68, 171.724],
-  ["M9", 124.68, 173.323],
-  ["M9", 124.68, 174.923],
+  ["M9", 31.08, 58.923],
+  ["M9", 31.08, 60.724],
+  ["M9", 31.08, 62.523],
+  ["M9", 31.08, 64.323],
+  ["M9", 31.08, 66.124],
+  ["M9", 31.08, 67.924],
+  ["M9", 31.08, 69.724],
+  ["M9", 31.08, 71.523],
+  ["M9", 31.08, 73.323],
+  ["M9", 25.48, 58.923],
+  ["M9", 25.48, 60.724],
+  ["M9", 25.48, 62.523],
+  ["M9", 25.48, 64.323],
+  ["M9", 25.48, 66.124],
+  ["M9", 25.48, 67.924],
+  ["M9", 25.48, 69.724],
+  ["M9", 25.48, 71.523],
+  ["M9", 25.48, 73.323],
+  ["M9", 31.08, 158.923],
+  ["M9", 31.08, 160.724],
+  ["M9", 31.08, 162.524],
+  ["M9", 31.08, 164.323],
+  ["M9", 31.08, 166.124],
+  ["M9", 31.08, 167.923],
+  ["M9", 31.08, 169.724],
+  ["M9", 31.08, 171.524],
+  ["M9", 31.08, 173.323],
+  ["M9", 25.48, 158.923],
+  ["M9", 25.48, 160.724],
+  ["M9", 25.48, 162.524],
+  ["M9", 25.48, 164.323],
+  ["M9", 25.48, 166.124],
+  ["M9", 25.48, 167.923],
+  ["M9", 25.48, 169.724],
+  ["M9", 25.48, 171.524],
+  ["M9", 25.48, 173.323],
+  ["M9", 81.48, 8.924],
+  ["M9", 81.48, 10.723],
+  ["M9", 81.48, 12.524],
+  ["M9", 81.48, 14.323],
+  ["M9", 81.48, 16.123],
+  ["M9", 81.48, 17.924],
+  ["M9", 81.48, 19.724],
+  ["M9", 81.48, 21.523],
+  ["M9", 81.48, 23.323],
+  ["M9", 75.88, 8.924],
+  ["M9", 75.88, 10.723],
+  ["M9", 75.88, 12.524],
+  ["M9", 75.88, 14.323],
+  ["M9", 75.88, 16.123],
+  ["M9", 75.88, 17.924],
+  ["M9", 75.88, 19.724],
+  ["M9", 75.88, 21.523],
+  ["M9", 75.88, 23.323],
+  ["M9", 70.28, 8.924],
+  ["M9", 70.28, 10.723],
+  ["M9", 70.28, 12.524],
+  ["M9", 70.28, 14.323],
+  ["M9", 70.28, 16.123],
+  ["M9", 70.28, 17.924],
+  ["M9", 70.28, 19.724],
+  ["M9", 70.28, 21.523],
+  ["M9", 70.28, 23.323],
+  ["M9", 81.48, 108.924],
+  ["M9", 81.48, 110.724],
+  ["M9", 81.48, 112.523],
+  ["M9", 81.48, 114.323],
+  ["M9", 81.48, 116.124],
+  ["M9", 81.48, 117.924],
+  ["M9", 81.48, 119.724],
+  ["M9", 81.48, 121.523],
+  ["M9", 81.48, 123.323],
+  ["M9", 75.88, 108.924],
+  ["M9", 75.88, 110.724],
+  ["M9", 75.88, 112.523],
+  ["M9", 75.88, 114.323],
+  ["M9", 75.88, 116.124],
+  ["M9", 75.88, 117.924],
+  ["M9", 75.88, 119.724],
+  ["M9", 75.88, 121.523],
+  ["M9", 75.88, 123.323],
+  ["M9", 70.28, 108.924],
+  ["M9", 70.28, 110.724],
+  ["M9", 70.28, 112.523],
+  ["M9", 70.28, 114.323],
+  ["M9", 70.28, 116.124],
+  ["M9", 70.28, 117.924],
+  ["M9", 70.28, 119.724],
+  ["M9", 70.28, 121.523],
+  ["M9", 70.28, 123.323],
+  ["M9", 81.48, 208.923],
+  ["M9", 81.48, 210.724],
+  ["M9", 81.48, 212.524],
+  ["M9", 81.48, 214.323],
+  ["M9", 81.48, 216.124],
+  ["M9", 81.48, 217.923],
+  ["M9", 81.48, 219.724],
+  ["M9", 81.48, 221.524],
+  ["M9", 81.48, 223.323],
+  ["M9", 75.88, 208.923],
+  ["M9", 75.88, 210.724],
+  ["M9", 75.88, 212.524],
+  ["M9", 75.88, 214.323],
+  ["M9", 75.88, 216.124],
+  ["M9", 75.88, 217.923],
+  ["M9", 75.88, 219.724],
+  ["M9", 75.88, 221.524],
+  ["M9", 75.88, 223.323],
+  ["M9", 70.28, 208.923],
+  ["M9", 70.28, 210.724],
+  ["M9", 70.28, 212.524],
+  ["M9", 70.28, 214.323],
+  ["M9", 70.28, 216.124],
+  ["M9", 70.28, 217.923],
+  ["M9", 70.28, 219.724],
+  ["M9", 70.28, 221.524],
+  ["M9", 70.28, 223.323],
+  ["M9", 131.88, 58.923],
+  ["M9", 131.88, 60.724],
+  ["M9", 131.88, 62.523],
+  ["M9", 131.88, 64.323],
+  ["M9", 131.88, 66.124],
+  ["M9", 131.88, 67.924],
+  ["M9", 131.88, 69.724],
+  ["M9", 131.88, 71.523],
+  ["M9", 131.88, 73.323],
+  ["M9", 126.28, 58.923],
+  ["M9", 126.28, 60.724],
+  ["M9", 126.28, 62.523],
+  ["M9", 126.28, 64.323],
+  ["M9", 126.28, 66.124],
+  ["M9", 126.28, 67.924],
+  ["M9", 126.28, 69.724],
+  ["M9", 126.28, 71.523],
+  ["M9", 126.28, 73.323],
+  ["M9", 120.68, 58.923],
+  ["M9", 120.68, 60.724],
+  ["M9", 120.68, 62.523],
+  ["M9", 120.68, 64.323],
+  ["M9", 120.68, 66.124],
+  ["M9", 120.68, 67.924],
+  ["M9", 120.68, 69.724],
+  ["M9", 120.68, 71.523],
+  ["M9", 120.68, 73.323],
+  ["M9", 131.88, 158.923],
+  ["M9", 131.88, 160.724],
+  ["M9", 131.88, 162.524],
+  ["M9", 131.88, 164.323],
+  ["M9", 131.88, 166.124],
+  ["M9", 131.88, 167.923],
+  ["M9", 131.88, 169.724],
+  ["M9", 131.88, 171.524],
+  ["M9", 131.88, 173.323],
+  ["M9", 126.28, 158.923],
+  ["M9", 126.28, 160.724],
+  ["M9", 126.28, 162.524],
+  ["M9", 126.28, 164.323],
+  ["M9", 126.28, 166.124],
+  ["M9", 126.28, 167.923],
+  ["M9", 126.28, 169.724],
+  ["M9", 126.28, 171.524],
+  ["M9", 126.28, 173.323],
+  ["M9", 120.68, 158.923],
+  ["M9", 120.68, 160.724],
+  ["M9", 120.68, 162.524],
+  ["M9", 120.68, 164.323],
+  ["M9", 120.68, 166.124],
+  ["M9", 120.68, 167.923],
+  ["M9", 120.68, 169.724],
+  ["M9", 120.68, 171.524],
+  ["M9", 120.68, 173.323],
 ]
 
 # The chains are idle in functional mode, and the SDC times their ports
