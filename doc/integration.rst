@@ -71,7 +71,8 @@ registers, which the controller's round-trip FIFO is sized for. Skew is at
 most 80 ps in each domain.
 
 The port budgets count from the mean clock arrival at the block's port
-registers.
+registers. Every switching port but the clock inputs meets one buffer inside
+the block; the lane outputs are driven by their matched output stages.
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +202,11 @@ domain, length, order and polarity, which the chip test program needs.
 Supply
 ------
 
-The supply pins are the ``VDD`` and ``VSS`` straps on M8 and M9, and the chip
-grid connects to them there. The block routes its signals on M1 to M7. Its
+The supply pins are the ``VDD`` and ``VSS`` straps on M8 and M9 (1.8 um wide,
+each net every 5.6 um), and the chip grid connects to them there. The block's
+drop figures assume bumps at a 50 um pitch, power and ground alternating, each
+a 16 um pad over the M9 straps of its net; a chip with another bump map must
+judge the drop again. The block routes its signals on M1 to M7. Its
 static IR drop is held within 2.5% per rail from its own supply pins, with
 1.5 mW per SRAM. The chip's grid adds its own drop on top, so the chip budget
 must leave room for the block's share.

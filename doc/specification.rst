@@ -960,16 +960,24 @@ flops, whose inputs hold repair may still buffer.
 
 ``ring_clk`` enters at the north edge and feeds only the ring node and the
 ring halves of its handshakes. In shift mode ``scan_clk`` reaches every tree
-through the root muxes.
+through the root muxes. The ring and tx trees are shorter than the core tree,
+so the shift hold stage puts BUFx2 SLVT buffers between the ``scan_clk`` net
+and the scan input of the ring and tx muxes until each tree's mean register
+arrival at SS is within 8 ps of the core tree's (on the fourth run's tree: 8
+buffers on the ring mux, 1 on the tx mux). Only the shift clock passes them.
 
 Power grid
 ----------
 
-The cells sit on M1 and M2 rails, with straps on M5 and M6 and the macros on
-an M4 to M5 grid. The block's supply pins are straps on M8 and M9. Signals
-route on M1 to M7 only. Static IR drop must stay within 2.5% per rail, taking
+The cells sit on M1 and M2 rails, with straps on M5 and M6 (5.4 um pitch)
+and the macros on an M4 to M5 grid. M7 straps every 10.8 um join M6 to M8,
+which run the same way. The block's supply pins are straps on M8 and M9,
+1.8 um wide at a 5.6 um pitch for each net, since nothing else uses those
+layers. Signals route on M1 to M7 only. Static IR drop must stay within 2.5% per rail, taking
 1.5 mW for each SRAM (15 mW for the ten), and the cells' share comes from the
-activity of the workload run. The IR run records the drop.
+activity of the workload run. The drop is judged from bumps at a 50 um pitch,
+power and ground alternating, each a 16 um pad joined to the M9 straps of its
+net under it. The IR run records the drop.
 
 Scan
 ----
