@@ -13,11 +13,12 @@ RESET_X_RING_CYCLES ?= 16
 SRAM_MODEL := sim/fakeregfile_128x64.sv
 SCAN_SWAP_CASE := tests/cases/scan_swapped_flops.txt
 RESET_X_CASE := tests/cases/reset_x_no_tx_reset.args
+RESET_X_CASE_CORE_TX := tests/cases/reset_x_no_core_tx_reset.args
 TIME := /usr/bin/time -f "%e s %M kB"
 
-.PHONY: scan-checks scan-shift scan-shift-case reset-x reset-x-case
+.PHONY: scan-checks scan-shift scan-shift-case reset-x reset-x-case reset-x-case-core-tx
 
-scan-checks: scan-shift reset-x scan-shift-case reset-x-case
+scan-checks: scan-shift reset-x scan-shift-case reset-x-case reset-x-case-core-tx
 
 # Cell models
 $(SCAN_DIR)/cells_verilator.v: $(SCAN_NETLIST) scripts/cell_models.py
@@ -85,3 +86,15 @@ reset-x-case: $(SCAN_DIR)/reset_x/reset_x.vvp
 	grep -v '\$$finish' $(SCAN_DIR)/reset_x/case.log | head -n 6
 	grep -q 'RESET X FAIL .* tx_ctl [01]*x' $(SCAN_DIR)/reset_x/case.log
 	@echo "reset x: the skipped tx reset failed as it must"
+
+# Core and tx resets both skipped. On the netlist of the fifth full run the
+# skipped tx reset alone left no control output unknown (the core reset also
+# reaches the tx domain through u_core_reset_in_tx; the cause in that netlist
+# was not traced further), so reset-x-case above failed there; it stays in.
+# With neither reset, some control output must stay unknown.
+reset-x-case-core-tx: $(SCAN_DIR)/reset_x/reset_x.vvp
+	vvp -n $< +check_ring_cycles=$(RESET_X_RING_CYCLES) $$(cat $(RESET_X_CASE_CORE_TX)) \
+	  > $(SCAN_DIR)/reset_x/case_core_tx.log 2>&1 || true
+	grep -v '\$$finish' $(SCAN_DIR)/reset_x/case_core_tx.log | head -n 6
+	grep -q 'RESET X FAIL [0-9]* samples' $(SCAN_DIR)/reset_x/case_core_tx.log
+	@echo "reset x: the skipped core and tx resets failed as they must"
