@@ -141,6 +141,30 @@ with it.
      - 123,818 after routing; core_clk insertion 300.3 ps, skew 62.4 ps (routed, SS)
      - 16,963 synthesized, core 35,615
 
+   * - `trials_c42960e`_
+     - c42960e and 2cd24a0, single stages and sign-off groups on the fourth run's databases
+     - trials (shift-mode hold with scan_en free, Vt-swap ECO, port buffers, chain ends, IR drop of two grids)
+     - SS -29.3 to +5.1 by 64 Vt swaps (flow analysis)
+     -
+     -
+     - shift: -80.7 with scan_en held against -4.7 with it free (FF probe)
+     - not routed again
+     - not run
+     - 1,327 port buffers (trial)
+     - IR VDD 14.1% to 1.48% with the 2cd24a0 grid (signoff --only ir)
+
+   * - `full_fd0bf09`_
+     - fd0bf09 (flow inputs of 2cd24a0, RTL of cdab1bf), one make signoff from a clean clone
+     - GDS, views and a whole sign-off run (SIGNOFF FAIL; every miss pending)
+     - -30.6 (routed, SS, sign-off, after 230 Vt swaps); -9.3 at global route
+     - -828
+     - +5.0 (flow report)
+     - func met (FF +1.0); shift: SS -0.9, TT -0.8, FF -7.9 (sign-off)
+     - 0
+     - router 0; sign-off routing, DRC (77 of 384 windows) and LVS pass
+     - 125,735 after routing; core_clk insertion 297.0 ps, skew 51.6 ps (routed, SS)
+     - 16,963 synthesized, core 35,615
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -151,3 +175,5 @@ with it.
 .. _tree_be235a5: tree_be235a5.rst
 .. _place_syn_nf: place_syn_nf.rst
 .. _full_e7eae9a: full_e7eae9a.rst
+.. _trials_c42960e: trials_c42960e.rst
+.. _full_fd0bf09: full_fd0bf09.rst

@@ -144,6 +144,125 @@ the typical-only SRAM view.
 Sign-off and the project's checks
 ---------------------------------
 
-The views, ``signoff run`` and the project's clock and scan checks started
-side by side at 05:07 from the final database; their results follow below
-once written.
+After the final stage, make signoff ran the views, ``signoff run
+signoff/dongting_egress.toml -j 8 --record``, the clock checks and the scan
+checks side by side (05:07 to 06:19, 72 minutes). make signoff exited 2:
+sign-off failed, and so did the lane window and one scan case.
+
+Sign-off: SIGNOFF FAIL, 23 checks passed; failed slack, clocks, electrical
+and ir; not applicable lock (the clone has no copy of the locked limits
+beside it; ``signoff lock`` in the project checkout passes), frozen,
+antenna, rebuilt, levels, faults and record (its 18 figures were written to
+runs/signoff.csv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, size, structure, grid, design, bench, coverage, crossings, lvs, macros, power, parasitics, corners, gatesim, drc, routing, mutants, rtl, exceptions, constrained, sdc, goals, equiv
+     - pass. equiv: every output, register, clock, reset and macro input proved equal to the synthesized netlist; rtl: 40 of 72,888 compare points rest on 20,000 random cycles; gatesim 18 of 18 (synthesized and final netlists, nine tests each); power 120.1 mW (TT, workload; an estimate, with the register file's 1.5 mW each); routing: no open, short or rule violation; drc: 258 rules on 77 of 384 windows, no judged marker, the GDS matches the database; lvs: traced metal to the cell pins (the kit has no device deck), no open or short; crossings 7 of 7; mutants: the same four survivors
+   * - slack
+     - setup func SS -30.6 ps (69 of 49,201 endpoints, -0.828 ns in all; TT +135.6, FF +209.0); lane output setup SS -3.3 ps at tx_data[121] (3 of 377); hold func met (SS +20.7, TT +10.4, FF +1.0 ps); hold shift SS -0.9 and TT -0.8 ps at scan_in[7] into u_ring_node.word[33]_reg/SI, FF -7.9 ps at 37 endpoints (u_credit_sync.held_delivered into credit_delivered); shift setup +4.43 ns; two stale pending rows (func hold at TT and FF)
+   * - clocks
+     - every item passes: clock-pin slew at TT 58.2 ps (limit 60), port skew within limits in both modes; one stale pending row (TT clock slew)
+   * - electrical
+     - slew over 0.32 ns at 10 pins (SS) and 2 (TT, FF) in both modes, worst u_dword_aligner.offset_source[9]_reg/D 0.358 to 0.368 ns, on a constant net that one TIELOx1 drives into 37 loads; capacitance passes; every port buffered; one stale pending row (port buffers)
+   * - ir
+     - VDD 1.97% (13.8 mV at clkbuf_3_3_0_core_clk_root), VSS 1.63% (11.4 mV), limit 2.5%; estimates with the register file's 1.5 mW each; two stale pending rows
+
+Every failure of this run is a miss listed in signoff/pending or a pending
+row with nothing left under it; those rows were removed after the run, and
+the rows of the real misses were rewritten with this run's figures (8022296).
+
+Worst hold path in shift mode at FF (sign-off's report): the launching
+register sits behind the tx_clk root mux, whose shift-mode balance buffer
+the flow chose on the latest arrival (arrival_max_rise, the SS figure with
+SS and FF loaded); at FF its clock gate output arrives at 164.5 ps, the
+capturing core_clk gate at 231.8 ps, and two hold buffers on the data path
+leave it 7.9 ps short.
+
+Project clock checks (flow/checks.mk on 6_final.odb with 6_final.spef, one
+corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - FF
+     - TT
+     - limit
+   * - core_clk insertion
+     - 245.4 to 297.0 ps
+     - 165.3 to 203.8 ps
+     - 193.2 to 236.1 ps
+     - 350 ps at SS
+   * - tx_clk to the lane launch registers
+     - 161.5 to 184.2 ps
+     - 104.7 to 126.4 ps
+     - 124.1 to 145.9 ps
+     - 350 ps at SS
+   * - skew core_clk / tx_clk / ring_clk
+     - 51.6 / 41.2 / 51.9 ps
+     - 38.5 / 35.5 / 33.0 ps
+     - 42.9 / 36.8 / 40.0 ps
+     - 80 ps
+   * - forwarded clock spread
+     - 21.6 ps
+     - 19.8 ps
+     -
+     - 120 ps
+   * - SLVT share
+     - 2.3% of 125,735 cells
+     -
+     -
+     - 35%
+
+Lane windows, data minus forwarded clock at the pins (ps):
+
+::
+
+  lane    ss_min    ss_max    ff_min    ff_max  result
+     0     -10.3      23.4      -6.7      11.5  pass
+     1     -10.5      25.0      -6.8      12.1  pass
+     2     -10.2      33.9      -5.9      15.9  pass
+     3      -5.1      42.3      -3.8      19.7  FAIL
+     4     -10.5      24.9      -7.0      11.9  pass
+     5     -10.3      24.9      -6.9      12.0  pass
+     6     -10.8      24.2      -6.9      11.5  pass
+     7     -10.5      23.8      -6.9      11.6  pass
+
+Lane 3 ends 2.3 ps outside the window at SS; at the lane stage it was
++27.6 ps, so routing added about 15 ps to that lane's latest output
+(tx_data[121]). This is the same lane as the sign-off output setup miss.
+
+Scan (tb/scan/scan.mk inside make signoff): the shift simulation through all
+16 chains of the final netlist passes (flush and random pattern), and its
+bad case (two flops exchanged in chain 3) fails as it must. The four-state
+reset run passes: every control output, scan_out[0] to [15] among them, is
+known within 16 ring_clk cycles after release (1,003 samples); the chain
+ends on reset flops (c42960e) removed the fourth run's unknown scan_out[2],
+[3] and [5]. Its bad case, the tx reset skipped, no longer fails: with the
+core reset alone, no control output stays unknown on this netlist, so the
+case fails where the check must (pending row reset_x_case). A second bad
+case, core and tx resets skipped (0e8d4a5), was run apart on this netlist
+with ``make -f tb/scan/scan.mk reset-x-case-core-tx`` and fails as it must
+(one scan_out bit unknown from release on); the scan checks of make signoff did
+not yet include it.
+
+Views (make views inside make signoff): GDS, LEF, netlists, SPEF, Liberty at
+SS, TT and FF (one session a corner) and both modes' SDC were written.
+
+Noticed and left alone
+----------------------
+
+- The repair after the tree (5_3) found 8,960 hold endpoints and inserted
+  11,704 hold buffers; the fourth run's same stage inserted 1,698. The worst were at the register files' write-data pins (-58.7 ps).
+  The cause of the rise (port buffers, the stronger clock-gate clones, or
+  the shift-mode paths) was not traced.
+- Setup at SS lost 34 ps between the global route's estimate (-9.3 ps) and
+  the extracted route (-43.1 ps before the ECO); the fourth run lost 14 ps.
+- The ECO stage ran out of Vt swaps with 67 endpoints still missing in its
+  own analysis (RSZ-0062); sizing and buffering on the routed database are
+  not part of the stage (runs/full_e7eae9a.rst).

@@ -8,24 +8,24 @@ lanes (`tx_clk`, 1.0 GHz) as soon as host credits cover it and enough of it is
 buffered that the stream cannot run dry. It is one flat ASAP7 block,
 `dongting_egress`, in SystemVerilog with our own OpenROAD Tcl flow under make.
 
-<img src="runs/final_e7eae9a.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
+<img src="runs/final_fd0bf09.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
 
 The block is **not signed off**. The RTL, testbench, models, constraints and
 the whole flow from synthesis to GDS, with the hand-off views and the
 project's own clock, lane and scan checks, exist, and the RTL is frozen on
-cdab1bf. The fourth full run (runs/full_e7eae9a.rst, a clean build at
-e7eae9a carried on to the end by `make signoff` at 96766f2) is the first to
-finish detailed routing (no violation) and to reach GDS, the views and a
-whole `signoff run` of both modes at SS, TT and FF. That run ends in
-SIGNOFF FAIL: setup at SS misses by 29.3 ps (an estimate, on a register-file
-read), hold misses in shift mode and slightly at TT and FF, static IR drop
-is 14.1%, and the scan enable's slew is over its limit at the clock gates.
-Its routing, DRC and LVS misses came from the ECO stage, which extracted
-parasitics (and so dropped the router's patch wires) before writing its
-database; with that fixed (d397da4) a rerun of routing, drc and lvs on the
-rebuilt final database finds nothing beyond the then stale pending rows.
-Every miss stands in `signoff/pending` with its figure and
-cause.
+cdab1bf. The fifth full run (runs/full_fd0bf09.rst) is one `make signoff`
+from a clean clone of fd0bf09 to GDS, the views, the project's checks and a
+whole `signoff run` of both modes at SS, TT and FF. Detailed routing ends
+with no violation, and routing, DRC, LVS, equivalence, gate simulation,
+power, static IR drop (VDD 1.97%, VSS 1.63%, estimates), crossings and the
+clock trees pass. It ends in SIGNOFF FAIL on these misses: setup at SS
+-30.6 ps at 69 endpoints (a path into the tracker's waits-for matrix, after
+the ECO stage's 230 threshold-voltage swaps), lane 3's output setup -3.3 ps
+and its lane window 2.3 ps outside 40 ps, shift-mode hold -7.9 ps at FF
+(-0.9 ps at SS), and slew on a tie cell's net of 37 loads. Sign-off also
+failed on pending rows that no longer had a miss under them; they were
+removed after the run. Every miss stands in `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
@@ -34,25 +34,25 @@ cause.
 | first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on cdab1bf |
 | sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check on cdab1bf |
 | bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass (15 of 15 runs), 99.16% and 97.98%, 28 of 30 and 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of cdab1bf (coverage in CI from 5cd2d8c) |
-| setup, func mode | no negative slack | SS: -29.3 ps at 151 endpoints (TNS -1.244 ns, estimate: register-file read); lane output tx_data[127] -1.6 ps; TT and FF met | `make signoff` of runs/full_e7eae9a.rst |
-| hold, func mode | no negative slack | SS met; TT -0.8 ps at 1 endpoint; FF -6.7 ps at 42 endpoints (crossbar input ports) | `make signoff` of runs/full_e7eae9a.rst |
-| hold, shift mode | no negative slack | -97.8 ps (SS), -85.9 ps (TT), -80.7 ps (FF), ring_clk into core_clk captures under scan_clk | `make signoff` of runs/full_e7eae9a.rst |
-| placement targets | core_clk -44 ps, tx_clk -50 ps | -25.8 ps, +56.3 ps | runs/place_syn_nf.rst |
-| lane data against its forwarded clock | within 40 ps at SS and FF | SS -10.4 to +40.6 ps (lane 3 over by 0.6 ps), FF -7.0 to +18.9 ps | flow/checks.mk lane-skew on the routed database and its SPEF, `make signoff` of runs/full_e7eae9a.rst |
-| forwarded clocks against each other | within 120 ps | 28.5 ps (SS), 26.0 ps (FF) | as above |
-| insertion delay, core_clk | at most 350 ps at SS | 300.3 ps | flow/checks.mk clock-report on the routed database, `make signoff` of runs/full_e7eae9a.rst |
-| insertion delay, tx_clk to the lane launch registers | at most 350 ps | 190.2 ps | as above |
-| skew per domain | at most 80 ps | SS: core_clk 62.4, tx_clk 41.3, ring_clk 49.6 ps (FF 43.1, 36.1, 31.2; TT 49.6, 36.4, 37.2) | as above |
-| SLVT share | at most 35% | 1.9% (2,375 of 123,818 cells) | flow/checks.mk slvt-share, `make signoff` of runs/full_e7eae9a.rst |
-| equivalence, gate simulation, crossings | pass | equiv 6 of 6 (40 of 72,888 compare points by 20,000 random cycles), gatesim 18 of 18; crossings 6 of 7 in the run (a stale register name), 7 of 7 after the fix in the toml | `make signoff` of runs/full_e7eae9a.rst; `signoff run --only crossings` |
-| electrical | Liberty's and the SDC's limits | scan enable slew up to 0.39 ns at 53 to 69 clock-gate SE pins (limit 0.32 ns); 89 unbuffered ports | `make signoff` of runs/full_e7eae9a.rst |
-| static IR drop | at most 2.5% per rail | VDD 14.1%, VSS 10.6% at a header-bank SRAM (1.5 mW per SRAM, bumps at 50 um; estimate) | `make signoff` of runs/full_e7eae9a.rst |
-| detailed route | no violation | 0 after 13 iterations (51,691 after the first), 6,009 s, 43.6 GB peak | runs/full_e7eae9a.rst |
-| routing check, DRC, LVS | clean | clean after the patch fix: `signoff run --only routing,drc,lvs` on the rebuilt final database (DRC deck on 77 of 384 windows; LVS traces metal to the cell pins, the kit has no device deck); in the make signoff run before the fix, 21,599 M2 minimum-area misses and deck markers from the lost patches | runs/full_e7eae9a.rst |
-| outline and utilization | 1.5:1 at 53% | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um); 60.8% after routing | floorplan check, runs/place_syn_nf.rst; runs/full_e7eae9a.rst |
+| setup, func mode | no negative slack | SS: -30.6 ps at 69 endpoints (TNS -0.828 ns), ingress front TLP into the tracker's waits-for matrix, after the ECO's 230 Vt swaps; lane output tx_data[121] -3.3 ps (3 endpoints); TT and FF met | `make signoff` of runs/full_fd0bf09.rst |
+| hold, func mode | no negative slack | met at SS, TT (+10.5 ps) and FF (+1.0 ps) | `make signoff` of runs/full_fd0bf09.rst |
+| hold, shift mode | no negative slack | SS -0.9 ps and TT -0.8 ps at one endpoint (scan_in[7], port budget); FF -7.9 ps at 37 endpoints (tx_clk branch into core_clk branch under scan_clk) | `make signoff` of runs/full_fd0bf09.rst |
+| placement targets | core_clk -44 ps, tx_clk -50 ps | -14.6 ps, +61.3 ps (8 threads; -25.8 ps and +56.3 ps at 4 threads in runs/place_syn_nf.rst) | placement stage of runs/full_fd0bf09.rst |
+| lane data against its forwarded clock | within 40 ps at SS and FF | SS -10.8 to +42.3 ps (lane 3 over by 2.3 ps at its latest output), FF -7.0 to +19.7 ps | flow/checks.mk lane-skew on the routed database and its SPEF, `make signoff` of runs/full_fd0bf09.rst |
+| forwarded clocks against each other | within 120 ps | 21.6 ps (SS), 19.8 ps (FF) | as above |
+| insertion delay, core_clk | at most 350 ps at SS | 297.0 ps | flow/checks.mk clock-report on the routed database, `make signoff` of runs/full_fd0bf09.rst |
+| insertion delay, tx_clk to the lane launch registers | at most 350 ps | 184.2 ps | as above |
+| skew per domain | at most 80 ps | SS: core_clk 51.6, tx_clk 41.2, ring_clk 51.9 ps (FF 38.5, 35.5, 33.0; TT 42.9, 36.8, 40.0) | as above |
+| SLVT share | at most 35% | 2.3% (2,893 of 125,735 cells) | flow/checks.mk slvt-share, `make signoff` of runs/full_fd0bf09.rst |
+| equivalence, gate simulation, crossings | pass | equiv 6 of 6 (every output, register, clock, reset and macro input proved against the synthesized netlist; the rtl check leaves 40 of 72,888 compare points to 20,000 random cycles), gatesim 18 of 18, crossings 7 of 7 | `make signoff` of runs/full_fd0bf09.rst |
+| electrical | Liberty's and the SDC's limits | slew: 10 pins over 0.32 ns at SS, 2 at TT and FF, in both modes; worst 0.358 to 0.368 ns on a constant net that one tie cell drives into 37 loads; every port buffered | `make signoff` of runs/full_fd0bf09.rst |
+| static IR drop | at most 2.5% per rail | VDD 1.97% (13.8 mV), VSS 1.63% (11.4 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate) | `make signoff` of runs/full_fd0bf09.rst |
+| detailed route | no violation | 0 after 9 iterations (53,452 after the first), 6,191 s for the stage, 45.95 GB peak | runs/full_fd0bf09.rst |
+| routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck (258 rules) on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | `make signoff` of runs/full_fd0bf09.rst |
+| outline and utilization | 1.5:1 at 53% | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um); 61.1% after routing | floorplan check, runs/place_syn_nf.rst; runs/full_fd0bf09.rst |
 | pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placement of runs/place_syn_nf.rst |
-| scan | 16 chains shift; no control output unknown after reset | shift passes on the final netlist; reset: scan_out[2], [3], [5] unknown | tb/scan/scan.mk in `make signoff` of runs/full_e7eae9a.rst |
-| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 105,363 placed, 96,627 synthesized (size check passes); 123,818 after routing | runs/place_syn_nf.rst, runs/full_e7eae9a.rst |
+| scan | 16 chains shift; no control output unknown after reset | shift passes on the final netlist (flush and random); reset: every control output known; the skipped-tx-reset bad case no longer fails (row reset_x_case), a skipped core and tx reset does | tb/scan/scan.mk in `make signoff` of runs/full_fd0bf09.rst; the second bad case run apart on the same netlist |
+| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 106,280 placed, 96,627 synthesized (size check passes); 125,735 after routing | runs/full_fd0bf09.rst |
 
 Open items with their figures are in `signoff/pending`. The block is one
 level, so flat timing is the block's own timing. Figures that rest on the
@@ -91,7 +91,8 @@ with `read_slang`, Verilator, Icarus Verilog (the four-state reset run),
 KLayout (the GDS), Python 3, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME` (its cell and tech LEFs, Liberty, GDS, extraction rules and the
 KLayout stream script are read where they lie), `rumur` from Debian for
-`make model`, and `xvfb-run` for the placement pictures.
+`make model`, and `xvfb-run` (Debian's `xvfb`) for the placement and layout
+pictures, which the flow draws in `make place` and `make signoff`.
 
 ## Notes
 
@@ -110,8 +111,10 @@ KLayout stream script are read where they lie), `rumur` from Debian for
   one buffer each from the register tree (doc/specification.rst, runs/
   cts_trials_4d68010.rst). Since be235a5 the tree cells are SLVT, the gate
   clusters come from recursive bisection, and a leaf-balance step evens out
-  registers on branch buffers and late gates (runs/tree_be235a5.rst); that
-  tree has been built and measured at placement estimates only.
+  registers on branch buffers and late gates (runs/tree_be235a5.rst). Its
+  insertion delay, skew and lane windows are measured on the routed
+  database with its SPEF by `flow/checks.mk` inside `make signoff`
+  (runs/full_e7eae9a.rst, runs/full_fd0bf09.rst).
 - The power sources in `signoff/dongting_egress.toml` assume bumps at a 50 um
   pitch over the block, each a 16 um pad joined to the M9 straps of its net
   under it, written by `scripts/power_sources.py --pad 16` from the
@@ -130,26 +133,30 @@ KLayout stream script are read where they lie), `rumur` from Debian for
   follows the area routed so far, not the threads, the fill or the
   allocator: the router keeps every worker of a batch (about a quarter of
   the die) until the batch ends. Detailed routing of this block therefore
-  needs RAM and swap of about 50 GB together; the fourth run's routing had a
-  48 GB swap file beside the 47 GB of RAM. The thread count stays at 8.
-- The ECO stage (flow/eco.tcl, after detailed routing) extracts the routed
-  wires and reports the slack; its repair is off by default. On the fourth
-  run, repair on global-route parasitics stopped with RSZ-0074 on one net
-  (with the saved guides and with a new global route), and a repair on
-  Steiner estimates without a global route in the session crashed in the
-  global router's callback. A trial that only swaps Vt (27 cells to SLVT,
-  same footprints, so no rerouting) after a new global route took setup at
-  SS from -29.3 to +0.5 ps on the extracted wires (flow analysis, not
-  sign-off; runs/full_e7eae9a.rst); it is not yet part of the stage.
+  needs RAM and swap of about 50 GB together; the fourth and fifth runs'
+  routing had a 48 GB swap file beside the 47 GB of RAM (the fifth run's
+  router peaked at 45.95 GB and left the swap unused). The thread count
+  stays at 8.
+- The ECO stage (flow/eco.tcl and flow/eco_apply.tcl, after detailed
+  routing) runs a global route in the session, extracts the routed wires,
+  and swaps threshold voltage (`repair_timing -sequence vt_swap`, 5 ps
+  margin) on setup misses; the swaps are then applied by name to the routed
+  database as saved, so no wire changes and the router's patches stay.
+  Resizing and buffering on the routed database stopped with RSZ-0074 or
+  crashed in the global router's callback in the fourth run's trials
+  (runs/full_e7eae9a.rst), so the stage does not use them. In the fifth
+  run it swapped 230 cells to SLVT and took setup at SS from -43.1 to
+  -30.6 ps on its own analysis (sign-off read -30.6 ps), then ran out of
+  swaps (runs/full_fd0bf09.rst).
 - RTL freeze: declared on the RTL of cdab1bf (`rtl/` has not changed since).
   With the synthesis of e7eae9a the placement meets its target without
   further RTL changes (runs/place_syn_nf.rst). From here on an RTL change
   needs its reason from a report, a review row or a failing test, named in
   its commit.
 - Synthesis maps the core logic with ABC's `&nf` to a 750 ps target and the
-  ring node apart (e7eae9a). Its netlist has passed sign-off's size check and
-  the early check, but not yet equivalence or gate simulation, which need a
-  final netlist.
+  ring node apart (e7eae9a). Its final netlist passed sign-off's size,
+  equivalence and gate-simulation checks in the fourth and fifth full runs
+  (runs/full_e7eae9a.rst, runs/full_fd0bf09.rst).
 - The forwarded-clock outputs are checked on one edge of their own clock
   (multicycle 0 for setup and -1 for hold), which is the standard form for
   source-synchronous outputs against "pin" budgets; the reason is written in
