@@ -62,6 +62,22 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "added $port_buffers port buffers"
+
+# Tie cells
+# Synthesis maps every constant to one tie cell of each kind (hilomap
+# -singleton). In the fifth full run one TIELOx1 drove 37 register D pins,
+# and sign-off read 0.358 to 0.368 ns of slew on them against 0.32 ns;
+# repair_design does not buffer a tie net. Each tie load now gets a tie
+# cell of its own beside it, legalized with the rest below.
+foreach {kind cell_port} [list lo $::env(TIELO_CELL) hi $::env(TIEHI_CELL)] {
+  lassign $cell_port cell port
+  set lib_cells [get_lib_cells $cell]
+  if {[llength $lib_cells] == 0} {
+    error "no tie cell $cell"
+  }
+  set library [get_name [get_property [lindex $lib_cells 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
 global_connect
 
 estimate_parasitics -placement

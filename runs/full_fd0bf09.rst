@@ -266,3 +266,16 @@ Noticed and left alone
 - The ECO stage ran out of Vt swaps with 67 endpoints still missing in its
   own analysis (RSZ-0062); sizing and buffering on the routed database are
   not part of the stage (runs/full_e7eae9a.rst).
+
+Trial after the run: one tie cell a load
+----------------------------------------
+
+flow/place.tcl now runs ``repair_tie_fanout`` for the TIELO and TIEHI cells
+before the electrical repair (the electrical slew miss above). A trial of the
+placement stage alone, in a build folder of its own holding this run's
+stages 1 to 4_2 (their stamps unchanged, so only 4_3 ran, 8 threads),
+inserted 37 TIELOx1 and 29 TIEHIx1 cells, one for each tie load. Placement
+timing was unchanged: core_clk -14.6 ps (TNS -394.6 ps, 120 endpoints),
+tx_clk +61.3 ps; 106,337 cells against 106,280. The stages after placement
+and sign-off have not run with it; the slew miss stays pending until a full
+run shows it gone.
