@@ -174,6 +174,11 @@ runs/signoff.csv).
 Every failure of this run is a miss listed in signoff/pending or a pending
 row with nothing left under it; those rows were removed after the run, and
 the rows of the real misses were rewritten with this run's figures (8022296).
+A recheck on the same final database with that pending list (``signoff run
+signoff/dongting_egress.toml --only slack,electrical,ir -j 8 --out
+build/signoff/pending_check``, 14 minutes) gave SIGNOFF PARTIAL: slack and
+electrical OPEN (every failure pending), ir PASS. The clocks group, whose
+only failure was the removed row, was not rerun (65 minutes).
 
 Worst hold path in shift mode at FF (sign-off's report): the launching
 register sits behind the tx_clk root mux, whose shift-mode balance buffer
