@@ -24,7 +24,8 @@ the ECO stage's 230 threshold-voltage swaps), lane 3's output setup -3.3 ps
 and its lane window 2.3 ps outside 40 ps, shift-mode hold -7.9 ps at FF
 (-0.9 ps at SS), and slew on a tie cell's net of 37 loads. Sign-off also
 failed on pending rows that no longer had a miss under them; they were
-removed after the run. Every miss stands in `signoff/pending` with its
+removed after the run, and a recheck of slack, electrical and IR drop on the
+same database then read OPEN, OPEN and PASS. Every miss stands in `signoff/pending` with its
 figure and cause.
 
 ## Targets and results
