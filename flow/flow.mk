@@ -110,6 +110,11 @@ export SHIFT_DELAY_BUFFER := BUFx2_ASAP7_75t_SL
 export PORT_BUFFER := BUFx4_ASAP7_75t_R
 export SHIFT_BALANCE_TOLERANCE_PS := 8
 export SHIFT_DELAY_MAX_CELLS := 24
+# Hold margin of the shift-mode repair (flow/shift_hold.tcl). That repair
+# is the last one in shift mode and runs on placement estimates: on the
+# fifth run it left +9.9 ps, and sign-off read -7.9 ps at FF on the routed
+# wires (runs/full_fd0bf09.rst), a drift of 17.8 ps, so it keeps 30 ps.
+export SHIFT_HOLD_MARGIN_PS := 30
 # Placement repair has done the bulk by then, so the repair after the tree
 # gets a smaller cap.
 export CTS_REPAIR_ITERATIONS := 800
@@ -118,6 +123,11 @@ export CTS_REPAIR_ITERATIONS := 800
 # Repair at global route only trims what the route moved, so it gets a
 # smaller iteration cap than placement.
 export GRT_REPAIR_ITERATIONS := 600
+# Setup margin of the repair at global route. On the fifth run the global
+# route estimated -9.3 ps at SS and the extracted routed wires gave -43.1 ps
+# at 688 endpoints (runs/full_fd0bf09.rst), so this repair aims 30 ps above
+# the estimate and leaves the ECO stage's Vt swaps the remainder.
+export GRT_SETUP_MARGIN_PS := 30
 export GRT_ADJUST_M2 := 0.4
 export GRT_ADJUST_M3 := 0.3
 export GRT_ADJUST_UPPER := 0.2
@@ -166,7 +176,7 @@ PLACE_VARS := $(SETUP_VARS) PLACE_DENSITY SETUP_MARGIN_PS REPAIR_ITERATIONS THRE
 CTS_VARS := $(SETUP_VARS) CTS_CORNERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_TRUNK_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER CTS_GATE_MASTER GATE_LATE_PS \
   MACRO_NAME THREADS
 CTS_REPAIR_VARS := $(SETUP_VARS) CTS_CORNERS HOLD_MARGIN_PS SETUP_MARGIN_PS CTS_REPAIR_ITERATIONS THREADS
-GRT_VARS := $(CTS_REPAIR_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
+GRT_VARS := $(CTS_REPAIR_VARS) GRT_SETUP_MARGIN_PS GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
 DRT_VARS := $(SETUP_VARS) FILL_CELLS DROUTE_END_ITERATION THREADS
 FLOORPLAN_CHECK = $(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(B)/3_pdn.odb
 
@@ -275,7 +285,7 @@ $(B)/5_3_cts_repair.odb: $(B)/5_3_cts_repair.hash
 	cat $(B)/5_3_cts_repair_summary.rpt
 
 $(B)/5_4_shift_hold.hash: $(B)/5_3_cts_repair.odb $(SETUP) $(SDC_SHIFT) $(FLOW_DIR)/shift_hold.tcl FORCE
-	$(call stamp,$(B)/5_3_cts_repair.odb $(SETUP) $(SDC_SHIFT) $(FLOW_DIR)/shift_hold.tcl,$(CTS_REPAIR_VARS) SHIFT_DELAY_BUFFER SHIFT_BALANCE_TOLERANCE_PS SHIFT_DELAY_MAX_CELLS)
+	$(call stamp,$(B)/5_3_cts_repair.odb $(SETUP) $(SDC_SHIFT) $(FLOW_DIR)/shift_hold.tcl,$(CTS_REPAIR_VARS) SHIFT_DELAY_BUFFER SHIFT_BALANCE_TOLERANCE_PS SHIFT_DELAY_MAX_CELLS SHIFT_HOLD_MARGIN_PS)
 
 $(B)/5_4_shift_hold.odb: $(B)/5_4_shift_hold.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/5_4_shift_hold.time $(OPENROAD) -log $(B)/5_4_shift_hold.log \

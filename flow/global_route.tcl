@@ -29,7 +29,7 @@ unset_case_analysis [get_ports scan_en]
 # It leaves 20% of the slew limit for the detailed route.
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) \
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) \
   -max_iterations $repair_iterations -verbose
 # A hold repair that stops on one net leaves the rest for the next stage
 # and for the report, rather than ending the flow.

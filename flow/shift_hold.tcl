@@ -112,7 +112,7 @@ estimate_parasitics -placement
 
 # A hold repair that stops on one net leaves the rest for the next stage
 # and for the report, rather than ending the flow.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -verbose} message]} {
   puts "hold repair stopped: $message"
 }
 detailed_placement
