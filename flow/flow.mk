@@ -110,11 +110,6 @@ export SHIFT_DELAY_BUFFER := BUFx2_ASAP7_75t_SL
 export PORT_BUFFER := BUFx4_ASAP7_75t_R
 export SHIFT_BALANCE_TOLERANCE_PS := 8
 export SHIFT_DELAY_MAX_CELLS := 24
-# Hold margin of the shift-mode repair (flow/shift_hold.tcl). That repair
-# is the last one in shift mode and runs on placement estimates: on the
-# fifth run it left +9.9 ps, and sign-off read -7.9 ps at FF on the routed
-# wires (runs/full_fd0bf09.rst), a drift of 17.8 ps, so it keeps 30 ps.
-export SHIFT_HOLD_MARGIN_PS := 30
 # Placement repair has done the bulk by then, so the repair after the tree
 # gets a smaller cap.
 export CTS_REPAIR_ITERATIONS := 800
@@ -285,7 +280,7 @@ $(B)/5_3_cts_repair.odb: $(B)/5_3_cts_repair.hash
 	cat $(B)/5_3_cts_repair_summary.rpt
 
 $(B)/5_4_shift_hold.hash: $(B)/5_3_cts_repair.odb $(SETUP) $(SDC_SHIFT) $(FLOW_DIR)/shift_hold.tcl FORCE
-	$(call stamp,$(B)/5_3_cts_repair.odb $(SETUP) $(SDC_SHIFT) $(FLOW_DIR)/shift_hold.tcl,$(CTS_REPAIR_VARS) SHIFT_DELAY_BUFFER SHIFT_BALANCE_TOLERANCE_PS SHIFT_DELAY_MAX_CELLS SHIFT_HOLD_MARGIN_PS)
+	$(call stamp,$(B)/5_3_cts_repair.odb $(SETUP) $(SDC_SHIFT) $(FLOW_DIR)/shift_hold.tcl,$(CTS_REPAIR_VARS) SHIFT_DELAY_BUFFER SHIFT_BALANCE_TOLERANCE_PS SHIFT_DELAY_MAX_CELLS)
 
 $(B)/5_4_shift_hold.odb: $(B)/5_4_shift_hold.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/5_4_shift_hold.time $(OPENROAD) -log $(B)/5_4_shift_hold.log \

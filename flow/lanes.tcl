@@ -7,7 +7,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set lanes 8
-set ::scan_taps {}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -68,7 +67,7 @@ proc output_stage {port_name buffer_master} {
   # Everything but the inverter (the next chain flop's SI, a buffer that
   # repair put in front of it, or a scan_out port) moves behind a small
   # buffer beside the flop, so every launch flop drives the same load
-  # whatever the chain order.
+  # whatever the chain order. The tap takes the lane row west of its flop.
   set qn_net [[$flop findITerm QN] getNet]
   set side_nets [list $qn_net]
   foreach buffer $inner_buffers {
@@ -76,6 +75,7 @@ proc output_stage {port_name buffer_master} {
   }
   set scan_loads {}
   set scan_ports {}
+  set tap ""
   foreach net $side_nets {
     foreach load [loads_of $net] {
       if {[$load getInst] eq $inverter || [lsearch -exact $inner_buffers [$load getInst]] >= 0} {
@@ -115,7 +115,8 @@ proc output_stage {port_name buffer_master} {
     if {[$block findBTerm [$qn_net getName]] ne "NULL"} {
       $qn_net rename ${flop_name}_qn
     }
-    lappend ::scan_taps [list $tap $flop]
+  } else {
+    set tap ""
   }
 
   foreach buffer $buffers {
@@ -138,7 +139,7 @@ proc output_stage {port_name buffer_master} {
   [$inverter findITerm Y] connect $inner_net
   [$port_buffer findITerm A] connect $inner_net
   [$port_buffer findITerm Y] connect $port_net
-  return [list $flop $inverter $port_buffer]
+  return [list $flop $inverter $port_buffer $tap]
 }
 
 # Lane ports
@@ -335,8 +336,16 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set high ""
   set column_west $core_east
   foreach {port stage} $stages {
-    lassign $stage flop inverter port_buffer
-    lassign [place_row [pin_y $port] [list $port_buffer $inverter $flop]] x y
+    lassign $stage flop inverter port_buffer tap
+    # The scan tap sits west of its flop in the same row. Placed at the
+    # flop and left to legalization, taps landed up to 7 um away on the
+    # fifth run, and the longer QN wire made tx_data[121] the lane's latest
+    # bit (+42.3 ps against +27.6 for the lane stage's estimate).
+    set row_cells [list $port_buffer $inverter $flop]
+    if {$tap ne ""} {
+      lappend row_cells $tap
+    }
+    lassign [place_row [pin_y $port] $row_cells] x y
     set column_west [expr {min($column_west, $x)}]
     if {$low eq "" || $y < $low} {
       set low $y
@@ -371,13 +380,6 @@ dict for {name leaf} $old_leaves {
   }
 }
 puts "removed $removed emptied tree leaves"
-
-# Scan taps beside their flops
-foreach pair $::scan_taps {
-  lassign $pair tap flop
-  $tap setLocation {*}[$flop getLocation]
-  $tap setPlacementStatus PLACED
-}
 
 global_connect
 

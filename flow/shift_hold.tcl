@@ -112,7 +112,12 @@ estimate_parasitics -placement
 
 # A hold repair that stops on one net leaves the rest for the next stage
 # and for the report, rather than ending the flow.
-if {[catch {repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -verbose} message]} {
+# The margin is the func repair's. A trial of 30 ps on the fifth run's
+# tree (to cover the 17.8 ps by which its FF shift hold fell from this
+# stage's estimate to sign-off) found 26,943 endpoints short of it against
+# 526 at 10 ps: nearly every register-to-register path, func paths too,
+# whose buffers would cost func setup. It was stopped before repairing.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose} message]} {
   puts "hold repair stopped: $message"
 }
 detailed_placement
