@@ -165,6 +165,18 @@ with it.
      - 125,735 after routing; core_clk insertion 297.0 ps, skew 51.6 ps (routed, SS)
      - 16,963 synthesized, core 35,615
 
+   * - `trials_5254a81`_
+     - 48afeb1 and 5254a81, single stages on the fifth run's databases
+     - trials (lane scan taps in the lane rows, shift hold margin 30 ps stopped, setup margin 30 ps at global route)
+     - -9.3 to +2.0 at global route with the 30 ps margin (flow analysis)
+     -
+     - +0.4 to +28.3 (global route)
+     - +9.7 (global route, SS and FF)
+     - not read
+     - not routed
+     - 125,795 (trial); lanes -9.8 to +23.9 ps at SS (placement estimates)
+     -
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -177,3 +189,4 @@ with it.
 .. _full_e7eae9a: full_e7eae9a.rst
 .. _trials_c42960e: trials_c42960e.rst
 .. _full_fd0bf09: full_fd0bf09.rst
+.. _trials_5254a81: trials_5254a81.rst
