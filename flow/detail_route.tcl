@@ -1,6 +1,6 @@
 # Fill with decaps, then detailed route
 set ::clock_tree_built 1
-set input_db $::env(BUILD_DIR)/6_1_global_route.odb
+set input_db $::env(BUILD_DIR)/6_1_shift_hold.odb
 source $::env(FLOW_DIR)/setup.tcl
 set build $::env(BUILD_DIR)
 

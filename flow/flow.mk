@@ -296,8 +296,17 @@ $(B)/6_1_global_route.odb: $(B)/6_1_global_route.hash
 	  $(FLOW_DIR)/global_route.tcl
 	cat $(B)/6_1_global_route_summary.rpt
 
-$(B)/6_2_detail_route.hash: $(B)/6_1_global_route.odb $(SETUP) $(FLOW_DIR)/detail_route.tcl FORCE
-	$(call stamp,$(B)/6_1_global_route.odb $(SETUP) $(FLOW_DIR)/detail_route.tcl,$(DRT_VARS))
+# Shift-mode hold once more, on the global routes
+$(B)/6_1_shift_hold.hash: $(B)/6_1_global_route.odb $(SETUP) $(SDC_SHIFT) $(FLOW_DIR)/route_shift_hold.tcl FORCE
+	$(call stamp,$(B)/6_1_global_route.odb $(SETUP) $(SDC_SHIFT) $(FLOW_DIR)/route_shift_hold.tcl,$(GRT_VARS))
+
+$(B)/6_1_shift_hold.odb: $(B)/6_1_shift_hold.hash
+	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_1_shift_hold.time $(OPENROAD) -log $(B)/6_1_shift_hold.log \
+	  $(FLOW_DIR)/route_shift_hold.tcl
+	cat $(B)/6_1_shift_hold_summary.rpt
+
+$(B)/6_2_detail_route.hash: $(B)/6_1_shift_hold.odb $(SETUP) $(FLOW_DIR)/detail_route.tcl FORCE
+	$(call stamp,$(B)/6_1_shift_hold.odb $(SETUP) $(FLOW_DIR)/detail_route.tcl,$(DRT_VARS))
 
 $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_2_detail_route.time $(OPENROAD) -log $(B)/6_2_detail_route.log \

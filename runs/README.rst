@@ -167,7 +167,7 @@ with it.
 
    * - `trials_5254a81`_
      - 48afeb1 and 5254a81, single stages on the fifth run's databases
-     - trials (lane scan taps in the lane rows, shift hold margin 30 ps stopped, setup margin 30 ps at global route)
+     - trials (lane scan taps in the lane rows, shift hold margin 30 ps stopped, setup margin 30 ps at global route, shift-mode hold at global route: -13.7 to +9.7 ps)
      - -9.3 to +2.0 at global route with the 30 ps margin (flow analysis)
      -
      - +0.4 to +28.3 (global route)

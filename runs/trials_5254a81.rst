@@ -108,3 +108,46 @@ of 33.8 ps. The repair after global route now aims 30 ps above the estimate
 
 Overflow was not compared: the trial's global route is the same as the fifth
 run's until the repair (1,242,412 um), and its incremental route was not read.
+
+Shift-mode hold at global route (new stage 6_1 shift hold, after 5254a81)
+-------------------------------------------------------------------------
+
+Cause. On the trial's global-route database above (setup margin 30 ps), the
+shift mode read +4.3 ps of hold with placement estimates and -17.9 ps at 113
+endpoints with the global-route parasitics (``u_credit_sync.credit_delivered``
+D pins, the fifth run's sign-off miss at FF). The shift-mode hold stage 5_4
+repairs on placement estimates only, so routing shows what it could not see.
+
+Fix. A stage after global route (``flow/route_shift_hold.tcl``) reads the
+shift SDC, routes globally in its own session with the settings of 6_1,
+repairs shift-mode hold on those parasitics with the func margin (10 ps) and
+routes the changed nets incrementally; detailed routing starts from its
+database. On the trial's 6_1 database at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the stage
+     - after
+   * - shift hold, SS and FF (global route)
+     - -13.7 ps (314 endpoints under the margin)
+     - +9.7 ps
+   * - func setup, SS (global route, a probe with the func SDC)
+     - +2.0 ps
+     - +0.6 ps
+   * - func hold, SS and FF
+     - +9.7 ps
+     - +8.9 ps
+   * - hold buffers, cells
+     - 125,795
+     - 415 buffers, 126,210 cells, SLVT 2.5%
+   * - overflow after the incremental route
+     - 0
+     - 0 (35.47%, 1,247,164 um)
+   * - stage time
+     -
+     - 343 s
+
+The sixth full run (5254a81) was started before this stage existed and does
+not contain it.
