@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of sign-off that decided something. The
 records beside this file give the cause, the fix and the figures before and
 after. ``signoff.csv`` is generated: ``signoff run --record`` wrote it from
-the fourth full run's sign-off, and the ``record`` check compares later runs
+the sixth full run's sign-off, and the ``record`` check compares later runs
 with it.
 
 .. list-table::
@@ -177,6 +177,18 @@ with it.
      - 125,795 (trial); lanes -9.8 to +23.9 ps at SS (placement estimates)
      -
 
+   * - `full_5254a81`_
+     - 5254a81 (RTL of cdab1bf), one make signoff from a clean clone, no restart
+     - GDS, views and a whole sign-off run (SIGNOFF FAIL; every miss pending)
+     - -0.4 (routed, SS, sign-off, one input port path); +2.5 at global route; +6.7 after 5 Vt swaps (flow)
+     - -0.4
+     - +44.1 (flow report)
+     - func met (FF +3.4); shift: SS -1.4, TT -2.3, FF -3.8 at one port path (sign-off)
+     - 0
+     - router 0; sign-off routing, DRC (77 of 384 windows) and LVS pass
+     - 125,887 after routing; core_clk insertion 290.8 ps, skew 46.9 ps (routed, SS); lanes within -10.1 to +27.9 ps
+     - 16,963 synthesized, core 35,615
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -190,3 +202,4 @@ with it.
 .. _trials_c42960e: trials_c42960e.rst
 .. _full_fd0bf09: full_fd0bf09.rst
 .. _trials_5254a81: trials_5254a81.rst
+.. _full_5254a81: full_5254a81.rst

@@ -8,25 +8,28 @@ lanes (`tx_clk`, 1.0 GHz) as soon as host credits cover it and enough of it is
 buffered that the stream cannot run dry. It is one flat ASAP7 block,
 `dongting_egress`, in SystemVerilog with our own OpenROAD Tcl flow under make.
 
-<img src="runs/final_fd0bf09.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
+<img src="runs/final_5254a81.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
 
 The block is **not signed off**. The RTL, testbench, models, constraints and
 the whole flow from synthesis to GDS, with the hand-off views and the
 project's own clock, lane and scan checks, exist, and the RTL is frozen on
-cdab1bf. The fifth full run (runs/full_fd0bf09.rst) is one `make signoff`
-from a clean clone of fd0bf09 to GDS, the views, the project's checks and a
-whole `signoff run` of both modes at SS, TT and FF. Detailed routing ends
-with no violation, and routing, DRC, LVS, equivalence, gate simulation,
-power, static IR drop (VDD 1.97%, VSS 1.63%, estimates), crossings and the
-clock trees pass. It ends in SIGNOFF FAIL on these misses: setup at SS
--30.6 ps at 69 endpoints (a path into the tracker's waits-for matrix, after
-the ECO stage's 230 threshold-voltage swaps), lane 3's output setup -3.3 ps
-and its lane window 2.3 ps outside 40 ps, shift-mode hold -7.9 ps at FF
-(-0.9 ps at SS), and slew on a tie cell's net of 37 loads. Sign-off also
-failed on pending rows that no longer had a miss under them; they were
-removed after the run, and a recheck of slack, electrical and IR drop on the
-same database then read OPEN, OPEN and PASS. Every miss stands in `signoff/pending` with its
-figure and cause.
+cdab1bf. The sixth full run (runs/full_5254a81.rst) is one `make signoff`
+from a clean clone of 5254a81, run once without a restart, to GDS, the
+views, the project's checks and a whole `signoff run` of both modes at SS,
+TT and FF. Detailed routing ends with no violation, and routing, DRC, LVS,
+equivalence, gate simulation, power, static IR drop (VDD 1.94%, VSS 1.63%,
+estimates), crossings, the clock trees and every lane window pass. It ends
+in SIGNOFF FAIL on these misses: setup at SS -0.4 ps at one endpoint (the
+input port xbar_tdata[27], through three hold buffers), shift-mode hold -1.4
+to -3.8 ps at one endpoint (the input port scan_in[7] into the ring chain),
+and slew at FF only, up to 3.5 ps over the limit at 19 loads of one net.
+One bad case of the project's four-state reset check does not fail where it
+should (pending row reset_x_case).
+Sign-off also failed on one pending row that no longer had a miss under it
+(lane output setup); it was removed after the run. Every miss stands in
+`signoff/pending` with its figure and cause. The shift-mode hold repair at
+global route (b419eab) came after that run and has not been through a full
+run.
 
 ## Targets and results
 
@@ -35,25 +38,25 @@ figure and cause.
 | first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on cdab1bf |
 | sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check on cdab1bf |
 | bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass (15 of 15 runs), 99.16% and 97.98%, 28 of 30 and 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of cdab1bf (coverage in CI from 5cd2d8c) |
-| setup, func mode | no negative slack | SS: -30.6 ps at 69 endpoints (TNS -0.828 ns), ingress front TLP into the tracker's waits-for matrix, after the ECO's 230 Vt swaps; lane output tx_data[121] -3.3 ps (3 endpoints); TT and FF met | `make signoff` of runs/full_fd0bf09.rst |
-| hold, func mode | no negative slack | met at SS, TT (+10.5 ps) and FF (+1.0 ps) | `make signoff` of runs/full_fd0bf09.rst |
-| hold, shift mode | no negative slack | SS -0.9 ps and TT -0.8 ps at one endpoint (scan_in[7], port budget); FF -7.9 ps at 37 endpoints (tx_clk branch into core_clk branch under scan_clk) | `make signoff` of runs/full_fd0bf09.rst |
-| placement targets | core_clk -44 ps, tx_clk -50 ps | -14.6 ps, +61.3 ps (8 threads; -25.8 ps and +56.3 ps at 4 threads in runs/place_syn_nf.rst) | placement stage of runs/full_fd0bf09.rst |
-| lane data against its forwarded clock | within 40 ps at SS and FF | SS -10.8 to +42.3 ps (lane 3 over by 2.3 ps at its latest output), FF -7.0 to +19.7 ps | flow/checks.mk lane-skew on the routed database and its SPEF, `make signoff` of runs/full_fd0bf09.rst |
-| forwarded clocks against each other | within 120 ps | 21.6 ps (SS), 19.8 ps (FF) | as above |
-| insertion delay, core_clk | at most 350 ps at SS | 297.0 ps | flow/checks.mk clock-report on the routed database, `make signoff` of runs/full_fd0bf09.rst |
-| insertion delay, tx_clk to the lane launch registers | at most 350 ps | 184.2 ps | as above |
-| skew per domain | at most 80 ps | SS: core_clk 51.6, tx_clk 41.2, ring_clk 51.9 ps (FF 38.5, 35.5, 33.0; TT 42.9, 36.8, 40.0) | as above |
-| SLVT share | at most 35% | 2.3% (2,893 of 125,735 cells) | flow/checks.mk slvt-share, `make signoff` of runs/full_fd0bf09.rst |
-| equivalence, gate simulation, crossings | pass | equiv 6 of 6 (every output, register, clock, reset and macro input proved against the synthesized netlist; the rtl check leaves 40 of 72,888 compare points to 20,000 random cycles), gatesim 18 of 18, crossings 7 of 7 | `make signoff` of runs/full_fd0bf09.rst |
-| electrical | Liberty's and the SDC's limits | slew: 10 pins over 0.32 ns at SS, 2 at TT and FF, in both modes; worst 0.358 to 0.368 ns on a constant net that one tie cell drives into 37 loads; every port buffered | `make signoff` of runs/full_fd0bf09.rst |
-| static IR drop | at most 2.5% per rail | VDD 1.97% (13.8 mV), VSS 1.63% (11.4 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate) | `make signoff` of runs/full_fd0bf09.rst |
-| detailed route | no violation | 0 after 9 iterations (53,452 after the first), 6,191 s for the stage, 45.95 GB peak | runs/full_fd0bf09.rst |
-| routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck (258 rules) on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | `make signoff` of runs/full_fd0bf09.rst |
-| outline and utilization | 1.5:1 at 53% | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um); 61.1% after routing | floorplan check, runs/place_syn_nf.rst; runs/full_fd0bf09.rst |
+| setup, func mode | no negative slack | SS: -0.4 ps at one endpoint (the input port xbar_tdata[27] into an ingress register, through three hold buffers); every register-to-register path and every lane output met; TT +20.4 ps, FF +24.7 ps | `make signoff` of runs/full_5254a81.rst |
+| hold, func mode | no negative slack | met at SS (+21.9 ps), TT (+13.6 ps) and FF (+3.4 ps) | `make signoff` of runs/full_5254a81.rst |
+| hold, shift mode | no negative slack | SS -1.4, TT -2.3, FF -3.8 ps, each at one endpoint (the input port scan_in[7] into the ring chain's first flop); every register-to-register path met | `make signoff` of runs/full_5254a81.rst |
+| placement targets | core_clk -44 ps, tx_clk -50 ps | -14.6 ps, +61.3 ps (8 threads; -25.8 ps and +56.3 ps at 4 threads in runs/place_syn_nf.rst) | placement stage of runs/full_5254a81.rst |
+| lane data against its forwarded clock | within 40 ps at SS and FF | SS -10.1 to +27.9 ps, FF -6.6 to +14.3 ps, every lane | flow/checks.mk lane-skew on the routed database and its SPEF, `make signoff` of runs/full_5254a81.rst |
+| forwarded clocks against each other | within 120 ps | 23.0 ps (SS), 21.3 ps (FF) | as above |
+| insertion delay, core_clk | at most 350 ps at SS | 290.8 ps | flow/checks.mk clock-report on the routed database, `make signoff` of runs/full_5254a81.rst |
+| insertion delay, tx_clk to the lane launch registers | at most 350 ps | 183.9 ps | as above |
+| skew per domain | at most 80 ps | SS: core_clk 46.9, tx_clk 42.2, ring_clk 51.6 ps (FF 36.0, 36.0, 32.9; TT 38.1, 37.0, 39.8) | as above |
+| SLVT share | at most 35% | 2.4% (3,064 of 125,887 cells) | flow/checks.mk slvt-share, `make signoff` of runs/full_5254a81.rst |
+| equivalence, gate simulation, crossings | pass | equiv 6 of 6 (every output, register, clock, reset and macro input proved against the synthesized netlist; the rtl check leaves 40 of 72,888 compare points to 20,000 random cycles), gatesim 18 of 18, crossings 7 of 7 | `make signoff` of runs/full_5254a81.rst |
+| electrical | Liberty's and the SDC's limits | slew at FF only: 19 pins over 0.32 ns in both modes, worst 0.3235 ns, all on one 92-load net; SS and TT pass; every port buffered | `make signoff` of runs/full_5254a81.rst |
+| static IR drop | at most 2.5% per rail | VDD 1.94% (13.6 mV), VSS 1.63% (11.4 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate) | `make signoff` of runs/full_5254a81.rst |
+| detailed route | no violation | 0 after 9 iterations (52,758 after the first), 5,853 s for the stage, 46.2 GB peak | runs/full_5254a81.rst |
+| routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck (258 rules) on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | `make signoff` of runs/full_5254a81.rst |
+| outline and utilization | 1.5:1 at 53% | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um); 61.2% after routing | floorplan check, runs/place_syn_nf.rst; runs/full_5254a81.rst |
 | pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placement of runs/place_syn_nf.rst |
-| scan | 16 chains shift; no control output unknown after reset | shift passes on the final netlist (flush and random); reset: every control output known; the skipped-tx-reset bad case no longer fails (row reset_x_case), a skipped core and tx reset does | tb/scan/scan.mk in `make signoff` of runs/full_fd0bf09.rst; the second bad case run apart on the same netlist |
-| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 106,280 placed, 96,627 synthesized (size check passes); 125,735 after routing | runs/full_fd0bf09.rst |
+| scan | 16 chains shift; no control output unknown after reset | shift passes on the final netlist (flush and random); reset: every control output known; the skipped-tx-reset bad case no longer fails (row reset_x_case), a skipped core and tx reset does | tb/scan/scan.mk in `make signoff` of runs/full_5254a81.rst |
+| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 106,337 placed, 96,627 synthesized (size check passes); 125,887 after routing | runs/full_5254a81.rst |
 
 Open items with their figures are in `signoff/pending`. The block is one
 level, so flat timing is the block's own timing. Figures that rest on the
@@ -115,7 +118,7 @@ pictures, which the flow draws in `make place` and `make signoff`.
   registers on branch buffers and late gates (runs/tree_be235a5.rst). Its
   insertion delay, skew and lane windows are measured on the routed
   database with its SPEF by `flow/checks.mk` inside `make signoff`
-  (runs/full_e7eae9a.rst, runs/full_fd0bf09.rst).
+  (runs/full_e7eae9a.rst, runs/full_fd0bf09.rst, runs/full_5254a81.rst).
 - The power sources in `signoff/dongting_egress.toml` assume bumps at a 50 um
   pitch over the block, each a 16 um pad joined to the M9 straps of its net
   under it, written by `scripts/power_sources.py --pad 16` from the
@@ -148,7 +151,10 @@ pictures, which the flow draws in `make place` and `make signoff`.
   (runs/full_e7eae9a.rst), so the stage does not use them. In the fifth
   run it swapped 230 cells to SLVT and took setup at SS from -43.1 to
   -30.6 ps on its own analysis (sign-off read -30.6 ps), then ran out of
-  swaps (runs/full_fd0bf09.rst).
+  swaps (runs/full_fd0bf09.rst). Since 48afeb1 the repair at global route
+  works to a 30 ps setup margin; in the sixth run the routed wires then read
+  -3.4 ps before the ECO stage and +6.7 ps after its five swaps
+  (runs/full_5254a81.rst).
 - RTL freeze: declared on the RTL of cdab1bf (`rtl/` has not changed since).
   With the synthesis of e7eae9a the placement meets its target without
   further RTL changes (runs/place_syn_nf.rst). From here on an RTL change
@@ -156,8 +162,8 @@ pictures, which the flow draws in `make place` and `make signoff`.
   its commit.
 - Synthesis maps the core logic with ABC's `&nf` to a 750 ps target and the
   ring node apart (e7eae9a). Its final netlist passed sign-off's size,
-  equivalence and gate-simulation checks in the fourth and fifth full runs
-  (runs/full_e7eae9a.rst, runs/full_fd0bf09.rst).
+  equivalence and gate-simulation checks in the fourth, fifth and sixth full
+  runs (runs/full_e7eae9a.rst, runs/full_fd0bf09.rst, runs/full_5254a81.rst).
 - The forwarded-clock outputs are checked on one edge of their own clock
   (multicycle 0 for setup and -1 for hold), which is the standard form for
   source-synchronous outputs against "pin" budgets; the reason is written in
