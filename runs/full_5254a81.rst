@@ -156,7 +156,11 @@ short. The fifth run's miss between the tx and core branches of
 ``u_credit_sync`` now has +2.9 ps.
 
 After the run the pending rows were rewritten with this run's figures, and
-the stale lane output row and the lane window row were removed.
+the stale lane output row and the lane window row were removed. A recheck on
+the same final database with that pending list (``signoff run
+signoff/dongting_egress.toml --only slack,electrical -j 8 --out
+build/signoff/pending_check``, 11:24 to 11:43 UTC) gave SIGNOFF PARTIAL with
+slack and electrical OPEN: every failure is on the pending list.
 
 Project clock checks (flow/checks.mk on 6_final.odb with 6_final.spef, one
 corner a session):
@@ -235,4 +239,8 @@ Noticed and left alone
   one port path that misses setup; input ports are timed against the mean
   clock arrival, which each tool finds on its own.
 - The electrical repair at global route leaves a 92-load net whose slew is
-  0.3 ps to 3.5 ps over the limit at FF only after routing.
+  0.3 ps to 3.5 ps over the limit at FF only after routing. A probe after
+  the run swapped its driver (place13146) to BUFx10_ASAP7_75t_SL on the
+  final database (FF, with the SPEF, a session of its own): the worst pin
+  then read 0.3213 ns, still over, so a Vt swap in the ECO stage would not
+  clear it.

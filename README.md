@@ -26,7 +26,8 @@ and slew at FF only, up to 3.5 ps over the limit at 19 loads of one net.
 One bad case of the project's four-state reset check does not fail where it
 should (pending row reset_x_case).
 Sign-off also failed on one pending row that no longer had a miss under it
-(lane output setup); it was removed after the run. Every miss stands in
+(lane output setup); it was removed after the run, and a recheck of slack
+and electrical on the same database then read OPEN for both. Every miss stands in
 `signoff/pending` with its figure and cause. The shift-mode hold repair at
 global route (b419eab) came after that run and has not been through a full
 run.
