@@ -123,6 +123,11 @@ export GRT_REPAIR_ITERATIONS := 600
 # at 688 endpoints (runs/full_fd0bf09.rst), so this repair aims 30 ps above
 # the estimate and leaves the ECO stage's Vt swaps the remainder.
 export GRT_SETUP_MARGIN_PS := 30
+# Slew margin of the electrical repair at global route, in percent of the
+# limit. On the sixth run a 92-load net read 234 ps at FF on the global
+# route's estimate (limit 320 ps, so inside the old 20% margin) and 323.5 ps
+# on the routed wires (runs/full_5254a81.rst); 30% catches it.
+export GRT_SLEW_MARGIN_PCT := 30
 export GRT_ADJUST_M2 := 0.4
 export GRT_ADJUST_M3 := 0.3
 export GRT_ADJUST_UPPER := 0.2
@@ -171,7 +176,7 @@ PLACE_VARS := $(SETUP_VARS) PLACE_DENSITY SETUP_MARGIN_PS REPAIR_ITERATIONS THRE
 CTS_VARS := $(SETUP_VARS) CTS_CORNERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_TRUNK_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER CTS_GATE_MASTER GATE_LATE_PS \
   MACRO_NAME THREADS
 CTS_REPAIR_VARS := $(SETUP_VARS) CTS_CORNERS HOLD_MARGIN_PS SETUP_MARGIN_PS CTS_REPAIR_ITERATIONS THREADS
-GRT_VARS := $(CTS_REPAIR_VARS) GRT_SETUP_MARGIN_PS GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
+GRT_VARS := $(CTS_REPAIR_VARS) GRT_SETUP_MARGIN_PS GRT_SLEW_MARGIN_PCT GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
 DRT_VARS := $(SETUP_VARS) FILL_CELLS DROUTE_END_ITERATION THREADS
 FLOORPLAN_CHECK = $(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(B)/3_pdn.odb
 

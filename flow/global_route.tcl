@@ -26,8 +26,8 @@ unset_case_analysis [get_ports scan_en]
 # Routed wires came out longer than the global routes on the scan enable
 # net: the fourth run read 0.37 to 0.39 ns at the tx FIFO clock gates' SE
 # pins against 0.32 after routing, where this repair had found 3 misses.
-# It leaves 20% of the slew limit for the detailed route.
-repair_design -slew_margin 20
+# It leaves GRT_SLEW_MARGIN_PCT of the slew limit for the detailed route.
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PCT)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) \
   -max_iterations $repair_iterations -verbose

@@ -244,3 +244,41 @@ Noticed and left alone
   final database (FF, with the SPEF, a session of its own): the worst pin
   then read 0.3213 ns, still over, so a Vt swap in the ECO stage would not
   clear it.
+
+Trial after the run: slew margin of 30% at global route
+-------------------------------------------------------
+
+The FF slew miss sits on a net that the global route's estimate put at
+234 ps at FF (limit 320 ps, inside the repair's 20% margin) and the routed
+wires at 323.5 ps. flow/global_route.tcl now takes its slew margin from
+``GRT_SLEW_MARGIN_PCT`` = 30. A trial of the global-route stage alone on
+this run's 5_4 database (a build folder of its own, 8 threads, the other
+settings unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this run (20%)
+     - trial (30%)
+   * - slew misses found, buffers inserted
+     - 29, 41 in 29 nets
+     - 85, 128 in 82 nets
+   * - the net of _099265_/A2 (FF, global-route estimate)
+     - 92 loads on one BUFx10, 234 ps
+     - 76 loads on a BUFx16f, 172 ps
+   * - setup core_clk / tx_clk (SS), hold
+     - +2.5 / +32.3 ps, +10.0 ps
+     - +2.5 / +33.4 ps, +9.9 ps
+   * - hold buffers, cells
+     - 463, 125,887
+     - 468, 125,977
+   * - overflow
+     - 0 (35.30%)
+     - 0 (35.30%)
+   * - stage time
+     - 671 s
+     - 1,081 s
+
+The routed slew of that net with the change has not been measured; the miss
+stays pending until a full run shows it gone.
