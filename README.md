@@ -28,9 +28,10 @@ should (pending row reset_x_case).
 Sign-off also failed on one pending row that no longer had a miss under it
 (lane output setup); it was removed after the run, and a recheck of slack
 and electrical on the same database then read OPEN for both. Every miss stands in
-`signoff/pending` with its figure and cause. The shift-mode hold repair at
-global route (b419eab) came after that run and has not been through a full
-run.
+`signoff/pending` with its figure and cause. Two flow changes came after
+that run and have been through single-stage trials only, not a full run:
+a shift-mode hold repair at global route (b419eab) and a 30% slew margin in
+the electrical repair at global route (0f93949).
 
 ## Targets and results
 
