@@ -13,6 +13,7 @@ set repair_iterations $::env(CTS_REPAIR_ITERATIONS)
 set_false_path -to [get_ports {tx_data[*] tx_ctl[*]}]
 
 estimate_parasitics -placement
+reread_sdc
 
 # Electrical
 unset_case_analysis [get_ports scan_en]
@@ -30,5 +31,6 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose} me
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+reread_sdc
 write_db $build/5_3_cts_repair.odb
 stage_report 5_3_cts_repair

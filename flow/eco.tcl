@@ -31,6 +31,7 @@ proc annotate_routed {spef} {
   }
 }
 annotate_routed $build/6_3_eco_before.spef
+reread_sdc
 
 # Worst slack over every corner, in ps
 proc worst {delay} {
@@ -69,6 +70,7 @@ if {!$::env(ECO_REPAIR)} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build/6_3_eco_before.spef
   }
+  reread_sdc
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
     -max_iterations $::env(GRT_REPAIR_ITERATIONS) -sequence vt_swap -verbose
   set count 0
@@ -87,6 +89,7 @@ if {!$::env(ECO_REPAIR)} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build/6_3_eco_before.spef
   }
+  reread_sdc
   puts [format "ECO: %d cells swapped to a faster flavour; worst setup %.1f ps, worst hold %.1f ps after" \
     $count [worst max] [worst min]]
 } else {

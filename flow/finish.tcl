@@ -50,4 +50,5 @@ write_spef $build/6_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $build/6_final.spef
 }
+reread_sdc
 stage_report 6_final

@@ -22,6 +22,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build/6_1_conge
 set_false_path -to [get_ports {tx_data[*] tx_ctl[*]}]
 
 estimate_parasitics -global_routing
+reread_sdc
 unset_case_analysis [get_ports scan_en]
 # Routed wires came out longer than the global routes on the scan enable
 # net: the fourth run read 0.37 to 0.39 ns at the tx FIFO clock gates' SE
@@ -44,5 +45,6 @@ global_route -end_incremental -congestion_report_file $build/6_1_congestion_incr
 check_placement -verbose
 
 estimate_parasitics -global_routing
+reread_sdc
 write_db $build/6_1_global_route.odb
 stage_report 6_1_global_route

@@ -30,6 +30,7 @@ set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
 global_route -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
+reread_sdc {unset_case_analysis [get_ports scan_en]}
 puts [format "shift hold at global route: worst hold %.1f ps before repair" \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
@@ -45,5 +46,6 @@ global_route -end_incremental -congestion_report_file $build/6_1_shift_hold_cong
 check_placement -verbose
 
 estimate_parasitics -global_routing
+reread_sdc {unset_case_analysis [get_ports scan_en]}
 write_db $build/6_1_shift_hold.odb
 stage_report 6_1_shift_hold

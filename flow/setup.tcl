@@ -30,6 +30,19 @@ if {![info exists sdc_file]} {
 }
 read_sdc $sdc_file
 
+# The SDC sets the port budgets from the mean clock arrival at the
+# registers, which it reads from the timing graph as it is sourced. Read
+# before any parasitics, that reference lacks the tree's wires: on the sixth
+# run's final database the port path from xbar_tdata[27] read +12.5 ps at SS
+# with the SDC read before the SPEF and -0.1 ps with it read again after, as
+# sign-off reads it (runs/trials_18bca25.rst). Every stage after the tree
+# therefore reads the SDC again once its parasitics are set, and then
+# applies its own session-only settings (extra) again.
+proc reread_sdc {{extra {}}} {
+  read_sdc $::sdc_file
+  uplevel #0 $extra
+}
+
 # Parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform estimates clock wires at M1-like resistance. The tree runs on

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/report.tcl
 set build $::env(BUILD_DIR)
 
 estimate_parasitics -placement
+reread_sdc
 
 # The flow's SDC holds scan_en at 1 in shift, and OpenSTA then passes no edge
 # through a clock gate whose SE is held, so every gated register would be
@@ -109,6 +110,7 @@ foreach mux {u_ring_clock_mux u_tx_clock_mux} {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+reread_sdc {unset_case_analysis [get_ports scan_en]}
 
 # A hold repair that stops on one net leaves the rest for the next stage
 # and for the report, rather than ending the flow.
@@ -123,5 +125,6 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose} me
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+reread_sdc {unset_case_analysis [get_ports scan_en]}
 write_db $build/5_4_shift_hold.odb
 stage_report 5_4_shift_hold
