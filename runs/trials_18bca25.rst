@@ -42,3 +42,29 @@ Read again after the SPEF, the flow sees the port path as sign-off saw it
 hold stages (5_4, 6_1 shift hold), global route (6_1), the ECO stage (6_3)
 and the final report (6_final) once their parasitics are set. Stages that
 free ``scan_en`` for their own session pass that setting to apply again.
+
+Trial of the ECO stage with the re-read (970109c): ``make -f flow/flow.mk
+build/flow/6_3_eco.odb THREADS=4`` on the sixth run's routed database
+(``6_2_detail_route.odb``), 954 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage
+     - before repair (ps)
+     - swaps
+     - after repair (ps)
+     - ``xbar_tdata[27]`` path after (ps)
+   * - sixth run (5254a81, SDC before the SPEF)
+     - -3.4
+     - 5
+     - +6.7
+     - not among the worst endpoints
+   * - trial (970109c)
+     - -3.4
+     - 7
+     - +5.5
+     - +5.48, the worst endpoint
+
+The two added swaps are ``hold25788`` (a hold buffer, BUFx2 RVT to SLVT) and
+``place15547`` on the port path. Worst hold over SS and FF stays +3.4 ps.
