@@ -71,8 +71,27 @@ if {!$::env(ECO_REPAIR)} {
     read_spef -corner $corner $build/6_3_eco_before.spef
   }
   reread_sdc
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
-    -max_iterations $::env(GRT_REPAIR_ITERATIONS) -sequence vt_swap -verbose
+  # The resizer estimates the nets of each cell that it swaps as placed
+  # wires, so its own figure after a pass is better than the extraction's:
+  # the seventh run's pass ended at +5.3 ps on the resizer's view and -1.8 ps
+  # with the extraction annotated again (runs/full_970109c.rst). A swap
+  # changes no wire, so the extraction stands for the swapped cells; each
+  # pass therefore starts from it, and another pass follows while the
+  # extraction reads short of the margin, up to ECO_PASSES passes.
+  for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+      -max_iterations $::env(GRT_REPAIR_ITERATIONS) -sequence vt_swap -verbose
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $build/6_3_eco_before.spef
+    }
+    reread_sdc
+    set setup_now [worst max]
+    puts [format "ECO: pass %d: worst setup %.1f ps, worst hold %.1f ps on the extraction" \
+      $pass $setup_now [worst min]]
+    if {$setup_now >= $::env(ECO_SETUP_MARGIN_PS)} {
+      break
+    }
+  }
   set count 0
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -143,6 +143,8 @@ export DROUTE_END_ITERATION := 64
 # -29.3 to +0.5 ps at SS (runs/full_e7eae9a.rst).
 export ECO_REPAIR := 1
 export ECO_SETUP_MARGIN_PS := 5
+# Passes of the swap, each judged on the extraction (flow/eco.tcl)
+export ECO_PASSES := 4
 export GDS_CELL_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Stamps: each stage keeps a hash of its input files and settings, and
@@ -319,7 +321,7 @@ $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 
 # Engineering change on the routed database: acts only on setup or hold misses
 $(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl FORCE
-	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_REPAIR)
+	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_PASSES ECO_REPAIR)
 
 $(B)/6_3_eco.odb: $(B)/6_3_eco.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco.time $(OPENROAD) -log $(B)/6_3_eco.log $(FLOW_DIR)/eco.tcl
