@@ -71,16 +71,19 @@ if {!$::env(ECO_REPAIR)} {
     read_spef -corner $corner $build/6_3_eco_before.spef
   }
   reread_sdc
-  # The resizer estimates the nets of each cell that it swaps as placed
-  # wires, so its own figure after a pass is better than the extraction's:
-  # the seventh run's pass ended at +5.3 ps on the resizer's view and -1.8 ps
-  # with the extraction annotated again (runs/full_970109c.rst). A swap
-  # changes no wire, so the extraction stands for the swapped cells; each
-  # pass therefore starts from it, and another pass follows while the
-  # extraction reads short of the margin, up to ECO_PASSES passes.
+  # In the seventh run the one pass ended at +5.3 ps on the resizer's own
+  # view and -1.8 ps with the extraction annotated again
+  # (runs/full_970109c.rst). Two causes are known: the resizer swapped the
+  # input pins of 6 cells besides its Vt swaps, which the routed database
+  # never receives (eco_apply.tcl applies masters only), so pin swaps are
+  # now skipped; and it estimates the nets of the cells it touches as
+  # placed wires. A Vt swap changes no wire, so the extraction stands for
+  # the swapped cells: each pass starts from it, and another pass follows
+  # while the extraction reads short of the margin, up to ECO_PASSES.
   for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
-      -max_iterations $::env(GRT_REPAIR_ITERATIONS) -sequence vt_swap -verbose
+      -max_iterations $::env(GRT_REPAIR_ITERATIONS) -sequence vt_swap \
+      -skip_pin_swap -verbose
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $build/6_3_eco_before.spef
     }
@@ -99,6 +102,10 @@ if {!$::env(ECO_REPAIR)} {
       error "ECO: the Vt swap added $name, which this stage cannot route"
     }
     set master [[$inst getMaster] getName]
+    # Only a threshold-voltage flavour of the same cell keeps every wire.
+    if {[regsub {_(R|L|SL)$} $before($name) {}] ne [regsub {_(R|L|SL)$} $master {}]} {
+      error "ECO: $name changed from $before($name) to $master, which is not a Vt swap"
+    }
     if {$before($name) ne $master} {
       puts $swaps "$name $before($name) $master"
       incr count
