@@ -55,6 +55,7 @@ if {!$::env(ECO_REPAIR)} {
   puts "ECO: repair is off (ECO_REPAIR = 0), so the database is unchanged"
 } elseif {$setup_before < $::env(ECO_SETUP_MARGIN_PS)} {
   set block [ord::get_db_block]
+  set db [ord::get_db]
   array set before {}
   foreach inst [$block getInsts] {
     set before([$inst getName]) [[$inst getMaster] getName]
@@ -80,20 +81,47 @@ if {!$::env(ECO_REPAIR)} {
   # placed wires. A Vt swap changes no wire, so the extraction stands for
   # the swapped cells: each pass starts from it, and another pass follows
   # while the extraction reads short of the margin, up to ECO_PASSES.
+  # With pin swaps skipped, a later pass of the seventh run's continuation
+  # sized 4 cells up (NOR2x1 to NOR2x2) besides the sequence's Vt swaps,
+  # which would change the outline under the routed wires; last-gasp moves
+  # are skipped, and any change that is not a Vt flavour of the same cell is
+  # put back before the pass is judged.
+  set swapped_before 0
   for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
       -max_iterations $::env(GRT_REPAIR_ITERATIONS) -sequence vt_swap \
-      -skip_pin_swap -verbose
+      -skip_pin_swap -skip_last_gasp -verbose
+    set put_back 0
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![info exists before($name)]} continue
+      set master [[$inst getMaster] getName]
+      if {$master eq $before($name)} continue
+      if {[regsub {_(R|L|SL)$} $before($name) {}] ne [regsub {_(R|L|SL)$} $master {}]} {
+        # The same cell in the Vt flavour that the pass chose, else as before
+        set flavour [regsub {^.*_(R|L|SL)$} $master {\1}]
+        set target [regsub {_(R|L|SL)$} $before($name) "_$flavour"]
+        if {[$db findMaster $target] eq "NULL"} {
+          set target $before($name)
+        }
+        replace_cell $name $target
+        incr put_back
+        if {$target eq $before($name)} continue
+      }
+      incr swapped
+    }
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $build/6_3_eco_before.spef
     }
     reread_sdc
     set setup_now [worst max]
-    puts [format "ECO: pass %d: worst setup %.1f ps, worst hold %.1f ps on the extraction" \
-      $pass $setup_now [worst min]]
-    if {$setup_now >= $::env(ECO_SETUP_MARGIN_PS)} {
+    puts [format "ECO: pass %d: %d cells in a faster flavour, %d other changes put back; worst setup %.1f ps, worst hold %.1f ps on the extraction" \
+      $pass $swapped $put_back $setup_now [worst min]]
+    if {$setup_now >= $::env(ECO_SETUP_MARGIN_PS) || $swapped == $swapped_before} {
       break
     }
+    set swapped_before $swapped
   }
   set count 0
   foreach inst [$block getInsts] {
