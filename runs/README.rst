@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow or of sign-off that decided something. The
 records beside this file give the cause, the fix and the figures before and
 after. ``signoff.csv`` is generated: ``signoff run --record`` wrote it from
-the sixth full run's sign-off, and the ``record`` check compares later runs
-with it.
+the seventh full run's sign-off (runs/full_970109c.rst), and the ``record``
+check compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +189,30 @@ with it.
      - 125,887 after routing; core_clk insertion 290.8 ps, skew 46.9 ps (routed, SS); lanes within -10.1 to +27.9 ps
      - 16,963 synthesized, core 35,615
 
+   * - `trials_18bca25`_
+     - 970109c, a probe and the ECO stage on the sixth run's databases
+     - trials (SDC read again after the parasitics: xbar_tdata[27] +12.5 ps before, -0.1 ps after; ECO stage with it: 7 swaps, -3.4 to +5.5 ps)
+     - +5.5 after the ECO stage (flow analysis, extracted)
+     -
+     -
+     - +3.4 (ECO stage, SS and FF)
+     - not read
+     - not rerouted
+     -
+     -
+
+   * - `full_970109c`_
+     - 970109c (RTL of cdab1bf), one make signoff from a clean clone, no restart
+     - GDS, views and a whole sign-off run (SIGNOFF FAIL; every miss pending)
+     - -4.1 (routed, SS, sign-off and flow, 6 endpoints); +8.4 at global route; -17.4 before the ECO stage
+     - -11.6
+     - +43.9 (flow report)
+     - func met (FF +2.4); shift met (SS +2.8, TT +3.7, FF +2.4) (sign-off)
+     - 0
+     - router 0; sign-off routing, DRC (77 of 384 windows) and LVS pass
+     - 125,833 after routing; core_clk insertion 294.4 ps, skew 53.5 ps (routed, SS); lanes within -10.0 to +28.6 ps
+     - 16,963 synthesized, core 35,615
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -203,3 +227,5 @@ with it.
 .. _full_fd0bf09: full_fd0bf09.rst
 .. _trials_5254a81: trials_5254a81.rst
 .. _full_5254a81: full_5254a81.rst
+.. _trials_18bca25: trials_18bca25.rst
+.. _full_970109c: full_970109c.rst

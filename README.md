@@ -8,30 +8,29 @@ lanes (`tx_clk`, 1.0 GHz) as soon as host credits cover it and enough of it is
 buffered that the stream cannot run dry. It is one flat ASAP7 block,
 `dongting_egress`, in SystemVerilog with our own OpenROAD Tcl flow under make.
 
-<img src="runs/final_5254a81.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
+<img src="runs/final_970109c.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
 
 The block is **not signed off**. The RTL, testbench, models, constraints and
 the whole flow from synthesis to GDS, with the hand-off views and the
 project's own clock, lane and scan checks, exist, and the RTL is frozen on
-cdab1bf. The sixth full run (runs/full_5254a81.rst) is one `make signoff`
-from a clean clone of 5254a81, run once without a restart, to GDS, the
+cdab1bf. The seventh full run (runs/full_970109c.rst) is one `make signoff`
+from a clean clone of 970109c, run once without a restart, to GDS, the
 views, the project's checks and a whole `signoff run` of both modes at SS,
 TT and FF. Detailed routing ends with no violation, and routing, DRC, LVS,
-equivalence, gate simulation, power, static IR drop (VDD 1.94%, VSS 1.63%,
-estimates), crossings, the clock trees and every lane window pass. It ends
-in SIGNOFF FAIL on these misses: setup at SS -0.4 ps at one endpoint (the
-input port xbar_tdata[27], through three hold buffers), shift-mode hold -1.4
-to -3.8 ps at one endpoint (the input port scan_in[7] into the ring chain),
-and slew at FF only, up to 3.5 ps over the limit at 19 loads of one net.
-One bad case of the project's four-state reset check does not fail where it
-should (pending row reset_x_case).
-Sign-off also failed on one pending row that no longer had a miss under it
-(lane output setup); it was removed after the run, and a recheck of slack
-and electrical on the same database then read OPEN for both. Every miss stands in
-`signoff/pending` with its figure and cause. Two flow changes came after
-that run and have been through single-stage trials only, not a full run:
-a shift-mode hold repair at global route (b419eab) and a 30% slew margin in
-the electrical repair at global route (0f93949).
+equivalence, gate simulation, power, static IR drop (1.95%, an estimate),
+crossings, the clock trees, every lane window and hold in both modes at
+every corner pass. It ends in SIGNOFF FAIL on these misses: setup at SS
+-4.1 ps at 6 register-to-register endpoints into the TLP tracker, which the
+ECO stage left (its resizer counted pin swaps that never reached the routed
+database), and slew on two high-fanout nets, up to 0.381 ns against 0.32 ns
+(one scan-enable net at every corner, one logic net at FF). One bad case of
+the project's four-state reset check does not fail where it should (pending
+row reset_x_case). Sign-off also failed on one pending row that no longer
+had a miss under it (shift-mode hold), removed after the run. Every miss
+stands in `signoff/pending` with its figure and cause. The ECO stage was
+changed after that run (65f62ac, 10a865e: no pin swaps or size changes,
+passes judged on the extraction); its effect is recorded in
+runs/full_970109c.rst.
 
 ## Targets and results
 
@@ -40,25 +39,25 @@ the electrical repair at global route (0f93949).
 | first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on cdab1bf |
 | sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check on cdab1bf |
 | bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass (15 of 15 runs), 99.16% and 97.98%, 28 of 30 and 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of cdab1bf (coverage in CI from 5cd2d8c) |
-| setup, func mode | no negative slack | SS: -0.4 ps at one endpoint (the input port xbar_tdata[27] into an ingress register, through three hold buffers); every register-to-register path and every lane output met; TT +20.4 ps, FF +24.7 ps | `make signoff` of runs/full_5254a81.rst |
-| hold, func mode | no negative slack | met at SS (+21.9 ps), TT (+13.6 ps) and FF (+3.4 ps) | `make signoff` of runs/full_5254a81.rst |
-| hold, shift mode | no negative slack | SS -1.4, TT -2.3, FF -3.8 ps, each at one endpoint (the input port scan_in[7] into the ring chain's first flop); every register-to-register path met | `make signoff` of runs/full_5254a81.rst |
-| placement targets | core_clk -44 ps, tx_clk -50 ps | -14.6 ps, +61.3 ps (8 threads; -25.8 ps and +56.3 ps at 4 threads in runs/place_syn_nf.rst) | placement stage of runs/full_5254a81.rst |
-| lane data against its forwarded clock | within 40 ps at SS and FF | SS -10.1 to +27.9 ps, FF -6.6 to +14.3 ps, every lane | flow/checks.mk lane-skew on the routed database and its SPEF, `make signoff` of runs/full_5254a81.rst |
-| forwarded clocks against each other | within 120 ps | 23.0 ps (SS), 21.3 ps (FF) | as above |
-| insertion delay, core_clk | at most 350 ps at SS | 290.8 ps | flow/checks.mk clock-report on the routed database, `make signoff` of runs/full_5254a81.rst |
-| insertion delay, tx_clk to the lane launch registers | at most 350 ps | 183.9 ps | as above |
-| skew per domain | at most 80 ps | SS: core_clk 46.9, tx_clk 42.2, ring_clk 51.6 ps (FF 36.0, 36.0, 32.9; TT 38.1, 37.0, 39.8) | as above |
-| SLVT share | at most 35% | 2.4% (3,064 of 125,887 cells) | flow/checks.mk slvt-share, `make signoff` of runs/full_5254a81.rst |
-| equivalence, gate simulation, crossings | pass | equiv 6 of 6 (every output, register, clock, reset and macro input proved against the synthesized netlist; the rtl check leaves 40 of 72,888 compare points to 20,000 random cycles), gatesim 18 of 18, crossings 7 of 7 | `make signoff` of runs/full_5254a81.rst |
-| electrical | Liberty's and the SDC's limits | slew at FF only: 19 pins over 0.32 ns in both modes, worst 0.3235 ns, all on one 92-load net; SS and TT pass; every port buffered | `make signoff` of runs/full_5254a81.rst |
-| static IR drop | at most 2.5% per rail | VDD 1.94% (13.6 mV), VSS 1.63% (11.4 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate) | `make signoff` of runs/full_5254a81.rst |
-| detailed route | no violation | 0 after 9 iterations (52,758 after the first), 5,853 s for the stage, 46.2 GB peak | runs/full_5254a81.rst |
-| routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck (258 rules) on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | `make signoff` of runs/full_5254a81.rst |
-| outline and utilization | 1.5:1 at 53% | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um); 61.2% after routing | floorplan check, runs/place_syn_nf.rst; runs/full_5254a81.rst |
+| setup, func mode | no negative slack | SS: -4.1 ps at 6 endpoints (into u_tlp_tracker.follows and older, -11.6 ps in all); every lane output and port path met; TT +146.7 ps, FF +205.4 ps | `make signoff` of runs/full_970109c.rst |
+| hold, func mode | no negative slack | met at SS (+22.6 ps), TT (+12.3 ps) and FF (+2.4 ps) | `make signoff` of runs/full_970109c.rst |
+| hold, shift mode | no negative slack | met at SS (+2.8 ps), TT (+3.7 ps) and FF (+2.4 ps) | `make signoff` of runs/full_970109c.rst |
+| placement targets | core_clk -44 ps, tx_clk -50 ps | -14.6 ps, +61.3 ps (8 threads; -25.8 ps and +56.3 ps at 4 threads in runs/place_syn_nf.rst) | placement stage of runs/full_970109c.rst (the same in runs/full_5254a81.rst) |
+| lane data against its forwarded clock | within 40 ps at SS and FF | SS -10.0 to +28.6 ps, FF -6.6 to +15.3 ps, every lane | flow/checks.mk lane-skew on the routed database and its SPEF, `make signoff` of runs/full_970109c.rst |
+| forwarded clocks against each other | within 120 ps | 23.9 ps (SS), 22.2 ps (FF) | as above |
+| insertion delay, core_clk | at most 350 ps at SS | 294.4 ps | flow/checks.mk clock-report on the routed database, `make signoff` of runs/full_970109c.rst |
+| insertion delay, tx_clk to the lane launch registers | at most 350 ps | 187.4 ps | as above |
+| skew per domain | at most 80 ps | SS: core_clk 53.5, tx_clk 37.4, ring_clk 51.8 ps (FF 40.2, 32.1, 33.4; TT 45.0, 33.4, 40.1) | as above |
+| SLVT share | at most 35% | 2.6% (3,248 of 125,833 cells) | flow/checks.mk slvt-share, `make signoff` of runs/full_970109c.rst |
+| equivalence, gate simulation, crossings | pass | equiv 6 of 6 (every output, register, clock, reset and macro input proved against the synthesized netlist; the rtl check leaves 40 of 72,888 compare points to 20,000 random cycles), gatesim 18 of 18, crossings 7 of 7 | `make signoff` of runs/full_970109c.rst |
+| electrical | Liberty's and the SDC's limits | slew in both modes: SS 27, TT 26, FF 40 pins over 0.32 ns, worst 0.3727 / 0.3698 / 0.3809 ns, on a 102-load scan-enable net and (FF) a 70-load logic net; capacitance passes; every port buffered | `make signoff` of runs/full_970109c.rst |
+| static IR drop | at most 2.5% per rail | worst rail 1.95% (13.6 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate); power 120.0 mW (estimate) | `make signoff` of runs/full_970109c.rst |
+| detailed route | no violation | 0 after 8 iterations (52,378 after the first), 6,077 s for the stage, 46.3 GB peak | runs/full_970109c.rst |
+| routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | `make signoff` of runs/full_970109c.rst |
+| outline and utilization | 1.5:1 at 53% | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um); 61.2% after routing | floorplan check, runs/place_syn_nf.rst; runs/full_970109c.rst |
 | pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placement of runs/place_syn_nf.rst |
-| scan | 16 chains shift; no control output unknown after reset | shift passes on the final netlist (flush and random); reset: every control output known; the skipped-tx-reset bad case no longer fails (row reset_x_case), a skipped core and tx reset does | tb/scan/scan.mk in `make signoff` of runs/full_5254a81.rst |
-| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 106,337 placed, 96,627 synthesized (size check passes); 125,887 after routing | runs/full_5254a81.rst |
+| scan | 16 chains shift; no control output unknown after reset | shift passes on the final netlist (flush and random); reset: every control output known; the skipped-tx-reset bad case no longer fails (row reset_x_case), a skipped core and tx reset does | tb/scan/scan.mk in `make signoff` of runs/full_970109c.rst |
+| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 106,337 placed, 96,627 synthesized (size check passes); 125,833 after routing | runs/full_970109c.rst |
 
 Open items with their figures are in `signoff/pending`. The block is one
 level, so flat timing is the block's own timing. Figures that rest on the
@@ -156,7 +155,19 @@ pictures, which the flow draws in `make place` and `make signoff`.
   swaps (runs/full_fd0bf09.rst). Since 48afeb1 the repair at global route
   works to a 30 ps setup margin; in the sixth run the routed wires then read
   -3.4 ps before the ECO stage and +6.7 ps after its five swaps
-  (runs/full_5254a81.rst).
+  (runs/full_5254a81.rst). In the seventh run (runs/full_970109c.rst) the
+  routed wires read -17.4 ps before the stage; its one pass read +5.3 ps on
+  the resizer's own view, -1.8 ps on the extraction and -4.1 ps on the
+  routed database, because the resizer had also swapped input pins, which
+  the routed database never receives. Since 10a865e the stage skips pin
+  swaps and last-gasp moves, puts back any change that is not a Vt flavour
+  of the same cell, and repeats its pass from the extraction (up to
+  `ECO_PASSES`, 4) while setup is short of the margin.
+- Every stage after the tree reads the SDC again once its parasitics are
+  set (`reread_sdc` in flow/setup.tcl, 970109c): the port budgets count
+  from the mean clock arrival at the registers, which the SDC reads from
+  the timing graph, and read before the parasitics that reference lacked
+  the tree's wires (runs/trials_18bca25.rst).
 - RTL freeze: declared on the RTL of cdab1bf (`rtl/` has not changed since).
   With the synthesis of e7eae9a the placement meets its target without
   further RTL changes (runs/place_syn_nf.rst). From here on an RTL change
