@@ -151,7 +151,13 @@ of a chain of seven repair buffers (``wire`` and ``load_slew``) each driving
 over 14 by 30 um on one BUFx10 (a fanout of ingress[2]'s data_select). The
 30% slew margin at global route buffered these nets differently from the
 sixth run; its repair judges the global route's estimate, and the routed
-wires came out longer. Not fixed in the flow yet (signoff/pending).
+wires came out longer. Not fixed in the flow yet (signoff/pending). A probe
+of the 6_1 shift-hold database (its own global route, global-route
+parasitics, the SDC read again, scan_en free) read the worst SE pin at
+0.242 to 0.271 ns at SS and 0.238 to 0.264 ns at FF, already above the 30%
+margin's 0.224 ns that the repair at global route keeps, and _096841_/C2
+at 0.167 to 0.193 ns; why the repair left the SE net above its margin
+(or which later step raised it) was not traced.
 
 Project clock checks (flow/checks.mk on 6_final.odb with 6_final.spef, one
 corner a session):
@@ -230,6 +236,17 @@ its own guard, which refuses any change that is not a Vt flavour of the
 same cell (``_135228_`` NOR2x1 to NOR2x2). The stage now skips last-gasp
 moves, puts any such change back before a pass is judged, and stops when a
 pass adds no swap (10a865e).
+
+A second continuation at 10a865e (same way, only the ECO stage rerun, 8
+threads): worst setup -17.4 ps before repair; the first pass swapped 34
+cells to a faster flavour with nothing to put back and read -4.1 ps on the
+extraction; the second pass added no swap, so the stage stopped there. Vt
+swaps alone therefore do not close the six tracker endpoints on this
+route: the +3.0 ps of the first continuation came from the 4 size changes,
+which the routed database cannot take without rerouting, and the sixth
+run's +6.7 ps rested on pin swaps as well. The make signoff of this
+continuation was still in its sign-off run when the session's results were
+committed, and is not recorded.
 
 Noticed and left alone
 ----------------------

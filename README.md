@@ -29,8 +29,9 @@ row reset_x_case). Sign-off also failed on one pending row that no longer
 had a miss under it (shift-mode hold), removed after the run. Every miss
 stands in `signoff/pending` with its figure and cause. The ECO stage was
 changed after that run (65f62ac, 10a865e: no pin swaps or size changes,
-passes judged on the extraction); its effect is recorded in
-runs/full_970109c.rst.
+passes judged on the extraction); on the same routed database it reads
+-4.1 ps after 34 Vt swaps, so Vt swaps alone do not close those endpoints
+(runs/full_970109c.rst).
 
 ## Targets and results
 
@@ -162,7 +163,9 @@ pictures, which the flow draws in `make place` and `make signoff`.
   the routed database never receives. Since 10a865e the stage skips pin
   swaps and last-gasp moves, puts back any change that is not a Vt flavour
   of the same cell, and repeats its pass from the extraction (up to
-  `ECO_PASSES`, 4) while setup is short of the margin.
+  `ECO_PASSES`, 4) while setup is short of the margin. On the seventh
+  run's routed database that version read -4.1 ps after 34 Vt swaps and
+  found no more in a second pass.
 - Every stage after the tree reads the SDC again once its parasitics are
   set (`reread_sdc` in flow/setup.tcl, 970109c): the port budgets count
   from the mean clock arrival at the registers, which the SDC reads from
