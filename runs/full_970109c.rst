@@ -245,8 +245,8 @@ swaps alone therefore do not close the six tracker endpoints on this
 route: the +3.0 ps of the first continuation came from the 4 size changes,
 which the routed database cannot take without rerouting, and the sixth
 run's +6.7 ps rested on pin swaps as well. The make signoff of this
-continuation was still in its sign-off run when the session's results were
-committed, and is not recorded.
+continuation was stopped in its final stage to free the cores for a recheck
+of this run's sign-off; it has no sign-off result.
 
 Noticed and left alone
 ----------------------
