@@ -159,6 +159,14 @@ margin's 0.224 ns that the repair at global route keeps, and _096841_/C2
 at 0.167 to 0.193 ns; why the repair left the SE net above its margin
 (or which later step raised it) was not traced.
 
+After the run the pending rows were rewritten with this run's figures and
+the stale shift-mode hold row was removed. A recheck on the same final
+database with that pending list (``signoff run
+signoff/dongting_egress.toml --only slack,electrical -j 4 --out
+build/signoff/pending_check`` at b0817af, 18:09 to 18:17 UTC) gave SIGNOFF
+PARTIAL with slack and electrical OPEN: every failure is on the pending
+list.
+
 Project clock checks (flow/checks.mk on 6_final.odb with 6_final.spef, one
 corner a session):
 
