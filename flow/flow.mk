@@ -136,15 +136,19 @@ export GRT_ADJUST_UPPER := 0.2
 export FILL_CELLS := $(foreach vt,R L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export DROUTE_END_ITERATION := 64
-# Repair in the ECO stage on the routed database (flow/eco.tcl): setup by
-# threshold-voltage swaps only, which change no wire, up to a margin over
-# the extracted wires. With 0 the stage only extracts and reports. A
-# Vt-swap trial on the fourth run's routed database took 27 swaps from
-# -29.3 to +0.5 ps at SS (runs/full_e7eae9a.rst).
+# Repair in the ECO stage on the routed database (flow/eco.tcl extracts,
+# flow/eco_route.tcl repairs on that extraction and routes the changed nets
+# again). With 0 the stage only extracts and reports. The Vt-swap-only
+# stage of the seventh run left setup at -4.1 ps at SS and two nets over the
+# slew limit (runs/full_970109c.rst), so the repair now sizes and buffers.
 export ECO_REPAIR := 1
 export ECO_SETUP_MARGIN_PS := 5
-# Passes of the swap, each judged on the extraction (flow/eco.tcl)
-export ECO_PASSES := 4
+# Hold margin of the ECO's hold repair: it only mends what its setup moves
+# broke; sign-off read func hold at FF +2.4 ps on the seventh run.
+export ECO_HOLD_MARGIN_PS := 2
+# Slew margin on the routed wires, in percent of the limit: the extraction
+# is what sign-off reads, so a small margin covers only the rerouted nets.
+export ECO_SLEW_MARGIN_PCT := 10
 export GDS_CELL_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Stamps: each stage keeps a hash of its input files and settings, and
@@ -319,13 +323,15 @@ $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_2_detail_route.time $(OPENROAD) -log $(B)/6_2_detail_route.log \
 	  $(FLOW_DIR)/detail_route.tcl
 
-# Engineering change on the routed database: acts only on setup or hold misses
-$(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl FORCE
-	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_PASSES ECO_REPAIR)
+# Engineering change on the routed database: repair on the extraction and
+# incremental route of the changed nets (a database with no miss stays as it is)
+$(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl FORCE
+	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_REPAIR)
 
 $(B)/6_3_eco.odb: $(B)/6_3_eco.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco.time $(OPENROAD) -log $(B)/6_3_eco.log $(FLOW_DIR)/eco.tcl
-	$(OPENROAD) -log $(B)/6_3_eco_apply.log $(FLOW_DIR)/eco_apply.tcl
+	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco_route.time $(OPENROAD) -log $(B)/6_3_eco_route.log \
+	  $(FLOW_DIR)/eco_route.tcl
 
 $(B)/6_final.hash: $(B)/6_3_eco.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh FORCE
 	$(call stamp,$(B)/6_3_eco.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh,$(CTS_REPAIR_VARS) GDS_CELL_FILES)
