@@ -12,7 +12,8 @@
 # parasitics by read_spef -corner, remove_fillers, global_route
 # -start_incremental, the repair, detailed_placement with unchanged cells
 # locked, odb::dbWire_destroy on each touched net, global_route
-# -end_incremental, detailed_route, fill, global_connect. The Vt-swap-only
+# -end_incremental, detailed_route, fill, global_connect, except that the
+# incremental global route opens after the repair (see below). The Vt-swap-only
 # stage that this replaces could not close the seventh run: 34 swaps left
 # -4.1 ps at SS, and the slew misses on two high-fanout nets need buffers
 # (runs/full_970109c.rst).
@@ -82,12 +83,16 @@ puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps before repair" [worst
 if {!$::env(ECO_REPAIR)} {
   puts "ECO: repair is off (ECO_REPAIR = 0), so the database is unchanged"
 } else {
+  # Fill comes out first, so that the legalizer finds the gaps. The repair
+  # keeps the global routes of the nets it changes up to date itself (its
+  # own incremental global route); with global_route -start_incremental
+  # already open it stopped on EST-0104 (inconsistent parasitics state), so
+  # the incremental route of this stage opens after the repair, as in
+  # flow/global_route.tcl, and catches the legalizer's moves.
   remove_fillers
-  global_route -start_incremental
 
-  # Slew: in the functional mode scan_en is held at 0, and a constant net
-  # carries no slew in OpenSTA, yet sign-off limits slew on it in the shift
-  # mode; it is left free for this repair, as in flow/global_route.tcl.
+  # Slew: sign-off limits slew on the scan-enable net in both modes, so
+  # scan_en is left free for this repair, as in flow/global_route.tcl.
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
   reread_sdc
@@ -105,6 +110,7 @@ if {!$::env(ECO_REPAIR)} {
     [worst max] [worst min]]
 
   # Legalize new and resized cells around the locked unchanged ones
+  global_route -start_incremental
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
