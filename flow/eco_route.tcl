@@ -62,6 +62,13 @@ foreach net [$block getNets] {
   }
 }
 
+# Fill comes out first, so that the legalizer finds the gaps. Removed after
+# the parasitics were estimated, it left edits pending in the estimator, and
+# the repair stopped on EST-0104 (inconsistent parasitics state).
+if {$::env(ECO_REPAIR)} {
+  remove_fillers
+}
+
 # The resizer needs a route to every pin: a global route of the whole design
 # in this session gives it one (without it, it crashed in the global
 # router's net callback on the fourth run). Nets keep their extracted
@@ -83,14 +90,10 @@ puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps before repair" [worst
 if {!$::env(ECO_REPAIR)} {
   puts "ECO: repair is off (ECO_REPAIR = 0), so the database is unchanged"
 } else {
-  # Fill comes out first, so that the legalizer finds the gaps. The repair
-  # keeps the global routes of the nets it changes up to date itself (its
-  # own incremental global route); with global_route -start_incremental
-  # already open it stopped on EST-0104 (inconsistent parasitics state), so
-  # the incremental route of this stage opens after the repair, as in
-  # flow/global_route.tcl, and catches the legalizer's moves.
-  remove_fillers
-
+  # The repair keeps the global routes of the nets it changes up to date
+  # itself (its own incremental global route), so the incremental route of
+  # this stage opens after the repair, as in flow/global_route.tcl, and
+  # catches the legalizer's moves.
   # Slew: sign-off limits slew on the scan-enable net in both modes, so
   # scan_en is left free for this repair, as in flow/global_route.tcl.
   unset_case_analysis [get_ports scan_en]
