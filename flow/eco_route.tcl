@@ -12,8 +12,7 @@
 # parasitics by read_spef -corner, remove_fillers, global_route
 # -start_incremental, the repair, detailed_placement with unchanged cells
 # locked, odb::dbWire_destroy on each touched net, global_route
-# -end_incremental, detailed_route, fill, global_connect, except that the
-# incremental global route opens after the repair (see below). The Vt-swap-only
+# -end_incremental, detailed_route, fill, global_connect. The Vt-swap-only
 # stage that this replaces could not close the seventh run: 34 swaps left
 # -4.1 ps at SS, and the slew misses on two high-fanout nets need buffers
 # (runs/full_970109c.rst).
@@ -72,12 +71,16 @@ if {$::env(ECO_REPAIR)} {
 # The resizer needs a route to every pin: a global route of the whole design
 # in this session gives it one (without it, it crashed in the global
 # router's net callback on the fourth run). Nets keep their extracted
-# parasitics; only nets that the repair changes take the global route's.
+# parasitics; nets that the repair changes are estimated from placement.
+# Estimated from this session's global routes instead, the repair stopped
+# on RSZ-0074 (a global route that reached 7 of a net's 8 pins): the global
+# router, run over the detailed wires, leaves some pins without a route
+# (EST-0026 on the scan-enable nets).
 set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
 set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
 global_route -congestion_iterations 100
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $build/6_3_eco_before.spef
 }
@@ -90,10 +93,10 @@ puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps before repair" [worst
 if {!$::env(ECO_REPAIR)} {
   puts "ECO: repair is off (ECO_REPAIR = 0), so the database is unchanged"
 } else {
-  # The repair keeps the global routes of the nets it changes up to date
-  # itself (its own incremental global route), so the incremental route of
-  # this stage opens after the repair, as in flow/global_route.tcl, and
-  # catches the legalizer's moves.
+  # The incremental global route opens before the repair, so that it
+  # catches every net that the repair and the legalizer change.
+  global_route -start_incremental
+
   # Slew: sign-off limits slew on the scan-enable net in both modes, so
   # scan_en is left free for this repair, as in flow/global_route.tcl.
   unset_case_analysis [get_ports scan_en]
@@ -109,11 +112,10 @@ if {!$::env(ECO_REPAIR)} {
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose} message]} {
     puts "hold repair stopped: $message"
   }
-  puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps after repair (changed nets on global-route estimates)" \
+  puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps after repair (changed nets on placement estimates)" \
     [worst max] [worst min]]
 
   # Legalize new and resized cells around the locked unchanged ones
-  global_route -start_incremental
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
