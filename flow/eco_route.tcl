@@ -97,23 +97,126 @@ if {!$::env(ECO_REPAIR)} {
   # catches every net that the repair and the legalizer change.
   global_route -start_incremental
 
-  # Slew: sign-off limits slew on the scan-enable net in both modes, so
-  # scan_en is left free for this repair, as in flow/global_route.tcl.
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
-  reread_sdc
   # Setup, with every move but pin swaps (which the check below would not
   # see as a change of connection), gate cloning and buffer removal (which
-  # would delete cells whose wires the check must find)
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
-    -max_iterations $::env(GRT_REPAIR_ITERATIONS) \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-  # Hold that the setup moves may have taken below the margin
+  # would delete cells whose wires the check must find), in passes.
+  # The resizer estimates every net at a cell that it changes from
+  # placement, and those estimates read better than the routed wires: on
+  # the seventh run's routed database one pass ended at +5.3 ps on its own
+  # view and -15.0 ps on the extraction after the reroute
+  # (runs/trials_53561cf.rst). Each pass is therefore judged with the
+  # extraction read again for every net that it holds: exact for the nets
+  # of a Vt swap, close for a resized cell, and for a net split by a new
+  # buffer it keeps the whole routed tree of the net before, which
+  # overstates the load. Nets that the extraction lacks keep their
+  # estimates. Passes stop at the margin, when a pass changes nothing, or
+  # after ECO_PASSES.
+  proc cell_masters {block} {
+    set masters {}
+    foreach inst [$block getInsts] {
+      lappend masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+  }
+  set masters_before [cell_masters $block]
+  for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+      -max_iterations $::env(GRT_REPAIR_ITERATIONS) -sequence $::env(ECO_SEQUENCE) \
+      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+    # Hold that the setup moves may have taken below the margin
+    if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose} message]} {
+      puts "hold repair stopped: $message"
+    }
+    set view [worst max]
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $build/6_3_eco_before.spef
+    }
+    reread_sdc
+    set masters_now [cell_masters $block]
+    set changed [expr {$masters_now ne $masters_before}]
+    set masters_before $masters_now
+    set setup_now [worst max]
+    puts [format "ECO: pass %d: worst setup %.1f ps on the resizer's view, %.1f ps with the extraction read again; worst hold %.1f ps" \
+      $pass $view $setup_now [worst min]]
+    if {$setup_now >= $::env(ECO_SETUP_MARGIN_PS) || !$changed} {
+      break
+    }
+  }
+  # Slew, after setup: a buffer that splits a net leaves the extraction of
+  # the net before, so the passes above could not judge setup through it.
+  # With repair_design first, the Vt-swap pass read -14.8 ps on the
+  # extraction, against -4.1 ps without it (runs/trials_53561cf.rst). Sign-off limits slew on the
+  # scan-enable net in both modes, so scan_en is left free for this repair,
+  # as in flow/global_route.tcl.
+  # The buffering of repair_design builds its trees from this session's
+  # global routes. After the setup passes it stopped on RSZ-0074 (a net's
+  # global route reached 1 of its 2 pins) on a net next to a sized cell, so
+  # the incremental route is closed and the whole design routed globally
+  # again first. Should it still stop, the stage goes on without it, says
+  # so, and the driver sizing below is the only slew repair.
+  global_route -end_incremental
+  global_route -congestion_iterations 100
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose} message]} {
+    puts "ECO: repair_design stopped, so no slew buffer was added: $message"
+  }
+  # repair_design left a 70-load net whose loads read 0.3283 ns at FF on
+  # the extraction (limit 0.32 ns) as it was (runs/trials_53561cf.rst). Any
+  # net with a load still within the margin of the limit at some corner has
+  # its buffer driver sized up, two drive strengths at most.
+  set limit_ps [expr {$::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
+  set_max_transition $limit_ps [current_design]
+  set report $build/6_3_eco_slew_left.rpt
+  report_check_types -max_slew -violators -digits 4 > $report
+  set drivers {}
+  set report_in [open $report]
+  while {[gets $report_in line] >= 0} {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    # Instance names hold brackets, which get_pins reads as a pattern.
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} {
+      # Sign-off's electrical check judges every pin; this one is only
+      # left without a repair here, and the log says so.
+      puts "ECO: WARNING: the slew violator $pin_name was not found, so its driver is not sized"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  close $report_in
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set db [ord::get_db]
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+      puts "ECO: slew driver $name is $master, not a buffer, and is left"
+      continue
+    }
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0} {
+      puts "ECO: slew driver $name is $master, outside the size list, and is left"
+      continue
+    }
+    set target [lindex $sizes [expr {min($index + 2, [llength $sizes] - 1)}]]_ASAP7_75t_$vt
+    if {$target ne $master && [$db findMaster $target] ne "NULL"} {
+      replace_cell $name $target
+      puts "ECO: slew driver $name sized from $master to $target"
+    }
+  }
+  # read_sdc adds to the constraints, so the limit is set back first.
+  set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
+  reread_sdc
+  # The last hold repair
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose} message]} {
     puts "hold repair stopped: $message"
   }
-  puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps after repair (changed nets on placement estimates)" \
-    [worst max] [worst min]]
+  puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps after repair" [worst max] [worst min]]
 
   # Legalize new and resized cells around the locked unchanged ones
   set locked {}

@@ -143,12 +143,21 @@ export DROUTE_END_ITERATION := 64
 # slew limit (runs/full_970109c.rst), so the repair now sizes and buffers.
 export ECO_REPAIR := 1
 export ECO_SETUP_MARGIN_PS := 5
+# Passes of the setup repair, each judged with the extraction read again
+# (flow/eco_route.tcl)
+export ECO_PASSES := 4
 # Hold margin of the ECO's hold repair: it only mends what its setup moves
 # broke; sign-off read func hold at FF +2.4 ps on the seventh run.
 export ECO_HOLD_MARGIN_PS := 2
 # Slew margin on the routed wires, in percent of the limit: the extraction
 # is what sign-off reads, so a small margin covers only the rerouted nets.
 export ECO_SLEW_MARGIN_PCT := 10
+# The cells' max_transition (0.32 ns in the Liberty views, as sign-off reads
+# it), in ps, for the ECO's check of the loads
+export ECO_SLEW_LIMIT_PS := 320
+# Moves of the ECO's setup passes: threshold-voltage swaps, with the
+# resizer's last-gasp sizing (repair_timing -sequence)
+export ECO_SEQUENCE := vt_swap
 export GDS_CELL_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Stamps: each stage keeps a hash of its input files and settings, and
@@ -326,7 +335,7 @@ $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 # Engineering change on the routed database: repair on the extraction and
 # incremental route of the changed nets (a database with no miss stays as it is)
 $(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl FORCE
-	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_REPAIR)
+	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_PASSES ECO_SEQUENCE ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SLEW_LIMIT_PS ECO_REPAIR)
 
 $(B)/6_3_eco.odb: $(B)/6_3_eco.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco.time $(OPENROAD) -log $(B)/6_3_eco.log $(FLOW_DIR)/eco.tcl
