@@ -145,50 +145,77 @@ if {!$::env(ECO_REPAIR)} {
   # Slew, after setup: a buffer that splits a net leaves the extraction of
   # the net before, so the passes above could not judge setup through it.
   # With repair_design first, the Vt-swap pass read -14.8 ps on the
-  # extraction, against -4.1 ps without it (runs/trials_53561cf.rst). Sign-off limits slew on the
-  # scan-enable net in both modes, so scan_en is left free for this repair,
-  # as in flow/global_route.tcl.
+  # extraction, against -4.1 ps without it (runs/trials_53561cf.rst).
+  # Sign-off limits slew on the scan-enable net in both modes, so scan_en
+  # is left free for this repair, as in flow/global_route.tcl.
   # The buffering of repair_design builds its trees from this session's
-  # global routes. After the setup passes it stopped on RSZ-0074 (a net's
-  # global route reached 1 of its 2 pins) on a net next to a sized cell, so
-  # the incremental route is closed and the whole design routed globally
-  # again first. Should it still stop, the stage goes on without it, says
-  # so, and the driver sizing below is the only slew repair.
+  # global routes, which miss some pins (see above). After the setup passes
+  # it stopped on RSZ-0074 (a net's global route reached 1 of its 2 pins,
+  # _159432_/Y), also on a fresh global route of the whole design (kept
+  # here, as in the probe below), so no slew buffer went in
+  # (runs/eco_6309b40.rst). It now works only on the
+  # nets that have a load within the margin of the slew limit at some
+  # corner: every other signal net is dont_touch for the call. A probe of
+  # the repair on the seventh run's routed database opened 5 nets, and
+  # repair_design inserted 3 buffers in them without an error
+  # (runs/eco_6309b40.rst). Should it stop all the same, the stage goes on
+  # without it, says so, and the driver sizing below is the only slew
+  # repair.
+  proc slew_violator_nets {limit_ps report} {
+    set_max_transition $limit_ps [current_design]
+    report_check_types -max_slew -violators -digits 4 > $report
+    # read_sdc adds to the constraints, so the limit is set back here.
+    set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
+    set nets {}
+    set report_in [open $report]
+    while {[gets $report_in line] >= 0} {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      # Instance names hold brackets, which get_pins reads as a pattern.
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+      if {$pin eq ""} {
+        # Sign-off's electrical check judges every pin; this one is only
+        # left without a repair here, and the log says so.
+        puts "ECO: WARNING: the slew violator $pin_name was not found, so it is not repaired"
+        continue
+      }
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    close $report_in
+    return [dict keys $nets]
+  }
   global_route -end_incremental
   global_route -congestion_iterations 100
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
+  set limit_ps [expr {$::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
+  set open_nets [slew_violator_nets $limit_ps $build/6_3_eco_slew_before.rpt]
+  puts "ECO: [llength $open_nets] nets with a load over [format %.0f $limit_ps] ps: $open_nets"
+  set closed {}
+  foreach net [$block getNets] {
+    if {[signal_net $net] && ![$net isDoNotTouch] && [lsearch -exact $open_nets [$net getName]] < 0} {
+      $net setDoNotTouch 1
+      lappend closed $net
+    }
+  }
   if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose} message]} {
     puts "ECO: repair_design stopped, so no slew buffer was added: $message"
+  }
+  foreach net $closed {
+    $net setDoNotTouch 0
   }
   # repair_design left a 70-load net whose loads read 0.3283 ns at FF on
   # the extraction (limit 0.32 ns) as it was (runs/trials_53561cf.rst). Any
   # net with a load still within the margin of the limit at some corner has
   # its buffer driver sized up, two drive strengths at most.
-  set limit_ps [expr {$::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
-  set_max_transition $limit_ps [current_design]
-  set report $build/6_3_eco_slew_left.rpt
-  report_check_types -max_slew -violators -digits 4 > $report
   set drivers {}
-  set report_in [open $report]
-  while {[gets $report_in line] >= 0} {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-      continue
-    }
-    # Instance names hold brackets, which get_pins reads as a pattern.
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-    if {$pin eq ""} {
-      # Sign-off's electrical check judges every pin; this one is only
-      # left without a repair here, and the log says so.
-      puts "ECO: WARNING: the slew violator $pin_name was not found, so its driver is not sized"
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+  foreach name [slew_violator_nets $limit_ps $build/6_3_eco_slew_left.rpt] {
+    foreach driver [get_pins -quiet -of_objects [get_nets [string map {[ \\[ ] \\]} $name]] \
+      -filter "direction == output"] {
       dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
     }
   }
-  close $report_in
   set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   set db [ord::get_db]
   foreach name [dict keys $drivers] {
@@ -207,10 +234,10 @@ if {!$::env(ECO_REPAIR)} {
     if {$target ne $master && [$db findMaster $target] ne "NULL"} {
       replace_cell $name $target
       puts "ECO: slew driver $name sized from $master to $target"
+    } else {
+      puts "ECO: slew driver $name is $master, the largest buffer, and is left"
     }
   }
-  # read_sdc adds to the constraints, so the limit is set back first.
-  set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
   reread_sdc
   # The last hold repair
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose} message]} {

@@ -213,6 +213,18 @@ check compares later runs with it.
      - 125,833 after routing; core_clk insertion 294.4 ps, skew 53.5 ps (routed, SS); lanes within -10.0 to +28.6 ps
      - 16,963 synthesized, core 35,615
 
+   * - `trials_53561cf`_
+     - 004cc01 to 6309b40, on the seventh run's routed database
+     - ECO stage with reroute, sign-off of trial 1; probes of the repair
+     - -15.0 (trial 1, routed, SS, sign-off and flow, 36 endpoints); probes: +3.0 on the extraction with setup first
+     - -160.6 (trial 1)
+     - +43.9 (flow report)
+     - func met (FF +2.4); shift met (SS +2.2, TT +3.1, FF +2.4) (sign-off, trial 1)
+     - 0
+     - router 0 after 4 iterations; sign-off routing, DRC and LVS pass (trial 1)
+     - 125,839 after the ECO (trial 1); slew passes at SS and TT, 13 pins over at FF
+     - 16,963 synthesized, core 35,615
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -229,3 +241,4 @@ check compares later runs with it.
 .. _full_5254a81: full_5254a81.rst
 .. _trials_18bca25: trials_18bca25.rst
 .. _full_970109c: full_970109c.rst
+.. _trials_53561cf: trials_53561cf.rst

@@ -79,7 +79,7 @@ constraints and taps on the stitched database. Other targets:
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement in `build/flow`, with reports and pictures |
-| `make -f flow/flow.mk final` | the rest of the flow: clock trees, lanes, repair, routing, the ECO stage (threshold-voltage swaps on setup misses over the extracted wires, no rerouting; `ECO_REPAIR`), the final database and GDS |
+| `make -f flow/flow.mk final` | the rest of the flow: clock trees, lanes, repair, routing, the ECO stage (setup, slew and hold repair on the extracted wires and an incremental reroute of the changed nets; `ECO_REPAIR`), the final database and GDS |
 | `make views` | hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode |
 | `make signoff` | from a clean checkout to GDS, then, side by side, the views, `signoff run` and the project's own checks (clock insertion and skew, lane windows, SLVT share, scan shift and four-state reset simulations), each with its log in `build/signoff`; it fails at the end if any of them failed. Detailed routing needs about 50 GB of RAM and swap together |
 | `make bench` | the nine testbench runs in Verilator, for debugging |
@@ -143,29 +143,31 @@ pictures, which the flow draws in `make place` and `make signoff`.
   routing had a 48 GB swap file beside the 47 GB of RAM (the fifth run's
   router peaked at 45.95 GB and left the swap unused). The thread count
   stays at 8.
-- The ECO stage (flow/eco.tcl and flow/eco_apply.tcl, after detailed
-  routing) runs a global route in the session, extracts the routed wires,
-  and swaps threshold voltage (`repair_timing -sequence vt_swap`, 5 ps
-  margin) on setup misses; the swaps are then applied by name to the routed
-  database as saved, so no wire changes and the router's patches stay.
-  Resizing and buffering on the routed database stopped with RSZ-0074 or
-  crashed in the global router's callback in the fourth run's trials
-  (runs/full_e7eae9a.rst), so the stage does not use them. In the fifth
-  run it swapped 230 cells to SLVT and took setup at SS from -43.1 to
-  -30.6 ps on its own analysis (sign-off read -30.6 ps), then ran out of
-  swaps (runs/full_fd0bf09.rst). Since 48afeb1 the repair at global route
-  works to a 30 ps setup margin; in the sixth run the routed wires then read
-  -3.4 ps before the ECO stage and +6.7 ps after its five swaps
-  (runs/full_5254a81.rst). In the seventh run (runs/full_970109c.rst) the
-  routed wires read -17.4 ps before the stage; its one pass read +5.3 ps on
-  the resizer's own view, -1.8 ps on the extraction and -4.1 ps on the
-  routed database, because the resizer had also swapped input pins, which
-  the routed database never receives. Since 10a865e the stage skips pin
-  swaps and last-gasp moves, puts back any change that is not a Vt flavour
-  of the same cell, and repeats its pass from the extraction (up to
-  `ECO_PASSES`, 4) while setup is short of the margin. On the seventh
-  run's routed database that version read -4.1 ps after 34 Vt swaps and
-  found no more in a second pass.
+- The ECO stage (after detailed routing) has two sessions. flow/eco.tcl
+  extracts the routed wires and reports timing and the electrical checks on
+  them (6_3_eco_before_*.rpt); flow/eco_route.tcl repairs on that
+  extraction and routes the changed nets again, in the sequence of the
+  routed-block ECO of `signoff help closing`: fill out, the session's
+  global route and parasitics (placement estimates for the nets that the
+  repair changes), then setup in passes of `repair_timing -sequence vt_swap`
+  with the resizer's last-gasp sizing (5 ps margin, `ECO_PASSES` 4), each
+  judged with the extraction read again; then slew, with `repair_design`
+  (10% margin) on a fresh global route and the buffer drivers of loads
+  still within the margin sized up; then hold (2 ps margin). The unchanged
+  cells are locked around `detailed_placement`, the wires of every net
+  whose pins changed or whose cells are new, moved or resized are
+  destroyed, and `global_route -end_incremental`, `detailed_route`, fill
+  and `global_connect` follow. A Vt flavour of the same cell keeps its
+  wires. Why the setup passes come first and are judged on the extraction,
+  and the errors met on the way (EST-0104, RSZ-0074), are in
+  runs/trials_53561cf.rst: the resizer's own view read about 20 ps better
+  than the routed wires on the paths it touched.
+  Earlier versions swapped threshold voltage only, applied by name to the
+  routed database: in the fifth run 230 swaps took SS setup from -43.1 to
+  -30.6 ps and ran out (runs/full_fd0bf09.rst); in the sixth, five swaps
+  took -3.4 to +6.7 ps (runs/full_5254a81.rst); in the seventh, 34 swaps
+  left -4.1 ps, and slew misses on two high-fanout nets remained
+  (runs/full_970109c.rst).
 - Every stage after the tree reads the SDC again once its parasitics are
   set (`reread_sdc` in flow/setup.tcl, 970109c): the port budgets count
   from the mean clock arrival at the registers, which the SDC reads from
