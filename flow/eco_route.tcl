@@ -159,8 +159,7 @@ if {!$::env(ECO_REPAIR)} {
   # the repair on the seventh run's routed database opened 5 nets, and
   # repair_design inserted 3 buffers in them without an error
   # (runs/eco_6309b40.rst). Should it stop all the same, the stage goes on
-  # without it, says so, and the driver sizing below is the only slew
-  # repair.
+  # without it and says so, and the slew misses stay for sign-off to report.
   proc slew_violator_nets {limit_ps report} {
     set_max_transition $limit_ps [current_design]
     report_check_types -max_slew -violators -digits 4 > $report
@@ -205,39 +204,13 @@ if {!$::env(ECO_REPAIR)} {
   foreach net $closed {
     $net setDoNotTouch 0
   }
-  # repair_design left a 70-load net whose loads read 0.3283 ns at FF on
-  # the extraction (limit 0.32 ns) as it was (runs/trials_53561cf.rst). Any
-  # net with a load still within the margin of the limit at some corner has
-  # its buffer driver sized up, two drive strengths at most.
-  set drivers {}
-  foreach name [slew_violator_nets $limit_ps $build/6_3_eco_slew_left.rpt] {
-    foreach driver [get_pins -quiet -of_objects [get_nets [string map {[ \\[ ] \\]} $name]] \
-      -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-  }
-  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-  set db [ord::get_db]
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
-      puts "ECO: slew driver $name is $master, not a buffer, and is left"
-      continue
-    }
-    set index [lsearch -exact $sizes $size]
-    if {$index < 0} {
-      puts "ECO: slew driver $name is $master, outside the size list, and is left"
-      continue
-    }
-    set target [lindex $sizes [expr {min($index + 2, [llength $sizes] - 1)}]]_ASAP7_75t_$vt
-    if {$target ne $master && [$db findMaster $target] ne "NULL"} {
-      replace_cell $name $target
-      puts "ECO: slew driver $name sized from $master to $target"
-    } else {
-      puts "ECO: slew driver $name is $master, the largest buffer, and is left"
-    }
-  }
+  # The 6309b40 version went on to size up the buffer driver of every net
+  # with a load still over the margin. On the 70-load net17341 that made
+  # the loads' slew worse, not better: 0.3121 to 0.3213 ns at SS and 0.3283
+  # to 0.3429 ns at FF in sign-off (trial 1 of runs/trials_53561cf.rst
+  # against runs/eco_6309b40.rst), so that step is gone; the loads left over
+  # the margin are listed for the record.
+  slew_violator_nets $limit_ps $build/6_3_eco_slew_left.rpt
   reread_sdc
   # The last hold repair
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose} message]} {

@@ -153,7 +153,8 @@ export ECO_HOLD_MARGIN_PS := 2
 # is what sign-off reads, so a small margin covers only the rerouted nets.
 export ECO_SLEW_MARGIN_PCT := 10
 # The cells' max_transition (0.32 ns in the Liberty views, as sign-off reads
-# it), in ps, for the ECO's check of the loads
+# it), in ps: the ECO's slew repair opens the nets with a load within
+# ECO_SLEW_MARGIN_PCT of it
 export ECO_SLEW_LIMIT_PS := 320
 # Moves of the ECO's setup passes: threshold-voltage swaps, with the
 # resizer's last-gasp sizing (repair_timing -sequence)
