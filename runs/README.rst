@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of sign-off that decided something. The
 records beside this file give the cause, the fix and the figures before and
 after. ``signoff.csv`` is generated: ``signoff run --record`` wrote it from
-the seventh full run's sign-off (runs/full_970109c.rst), and the ``record``
+the sign-off of the ECO run of 6309b40 (runs/eco_6309b40.rst), and the ``record``
 check compares later runs with it.
 
 .. list-table::
@@ -225,6 +225,18 @@ check compares later runs with it.
      - 125,839 after the ECO (trial 1); slew passes at SS and TT, 13 pins over at FF
      - 16,963 synthesized, core 35,615
 
+   * - `eco_6309b40`_
+     - 6309b40 (RTL of cdab1bf); make signoff with the stages to detailed routing reused from full_970109c by their stamps
+     - ECO with reroute, GDS, views and a whole sign-off run (SIGNOFF FAIL on a stale pending row; slew open)
+     - +1.8 (routed, SS, sign-off and flow); -17.4 before the ECO stage
+     - 0
+     - +43.9 (flow report)
+     - func met (FF +2.4); shift met (SS +2.2, TT +3.1, FF +2.4) (sign-off)
+     - 0
+     - router 0 after 4 iterations of the ECO's reroute; sign-off routing, DRC (77 of 384 windows) and LVS pass
+     - 125,833 after the ECO; core_clk insertion 294.3 ps, skew 53.5 ps (routed, SS); lanes within -10.0 to +28.6 ps
+     - 16,963 synthesized, core 35,615
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -242,3 +254,4 @@ check compares later runs with it.
 .. _trials_18bca25: trials_18bca25.rst
 .. _full_970109c: full_970109c.rst
 .. _trials_53561cf: trials_53561cf.rst
+.. _eco_6309b40: eco_6309b40.rst

@@ -8,30 +8,34 @@ lanes (`tx_clk`, 1.0 GHz) as soon as host credits cover it and enough of it is
 buffered that the stream cannot run dry. It is one flat ASAP7 block,
 `dongting_egress`, in SystemVerilog with our own OpenROAD Tcl flow under make.
 
-<img src="runs/final_970109c.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
+<img src="runs/final_6309b40.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
 
 The block is **not signed off**. The RTL, testbench, models, constraints and
 the whole flow from synthesis to GDS, with the hand-off views and the
 project's own clock, lane and scan checks, exist, and the RTL is frozen on
 cdab1bf. The seventh full run (runs/full_970109c.rst) is one `make signoff`
-from a clean clone of 970109c, run once without a restart, to GDS, the
-views, the project's checks and a whole `signoff run` of both modes at SS,
-TT and FF. Detailed routing ends with no violation, and routing, DRC, LVS,
+from a clean clone of 970109c with an empty build folder, run once without
+a restart, to GDS, the views, the project's checks and a whole `signoff
+run` of both modes at SS, TT and FF. The ECO stage was then rewritten to
+repair on the extracted wires with sizing and buffering and route the
+changed nets again (runs/trials_53561cf.rst). Its run (runs/eco_6309b40.rst)
+is `make signoff` at 6309b40 in a build folder whose stages up to detailed
+routing are the seventh run's, reused because their inputs did not change.
+In that run setup and hold are met at every corner of both modes (setup
+SS +1.8 ps, hold FF +2.4 ps), and detailed routing, routing, DRC, LVS,
 equivalence, gate simulation, power, static IR drop (1.95%, an estimate),
-crossings, the clock trees, every lane window and hold in both modes at
-every corner pass. It ends in SIGNOFF FAIL on these misses: setup at SS
--4.1 ps at 6 register-to-register endpoints into the TLP tracker, which the
-ECO stage left (its resizer counted pin swaps that never reached the routed
-database), and slew on two high-fanout nets, up to 0.381 ns against 0.32 ns
-(one scan-enable net at every corner, one logic net at FF). One bad case of
+crossings, the clock trees and every lane window pass. It ends in SIGNOFF
+FAIL: slack failed only on a pending row with no miss left under it (since
+removed), and slew stays open, up to 0.381 ns against 0.32 ns on the
+scan-enable net at every corner and up to 0.343 ns at FF on one 70-load
+logic net, because the ECO's `repair_design` stopped (RSZ-0074) and its
+driver sizing made the logic net worse. The ECO stage now opens
+`repair_design` only to the nets over its margin and sizes no drivers
+(568ad1a, 13a6e3f); a probe of that repair inserted its buffers without an
+error, and no routed run or sign-off has that version yet. One bad case of
 the project's four-state reset check does not fail where it should (pending
-row reset_x_case). Sign-off also failed on one pending row that no longer
-had a miss under it (shift-mode hold), removed after the run. Every miss
-stands in `signoff/pending` with its figure and cause. The ECO stage was
-changed after that run (65f62ac, 10a865e: no pin swaps or size changes,
-passes judged on the extraction); on the same routed database it reads
--4.1 ps after 34 Vt swaps, so Vt swaps alone do not close those endpoints
-(runs/full_970109c.rst).
+row reset_x_case). Every miss stands in `signoff/pending` with its figure
+and cause.
 
 ## Targets and results
 
@@ -40,9 +44,9 @@ passes judged on the extraction); on the same routed database it reads
 | first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on cdab1bf |
 | sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check on cdab1bf |
 | bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass (15 of 15 runs), 99.16% and 97.98%, 28 of 30 and 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of cdab1bf (coverage in CI from 5cd2d8c) |
-| setup, func mode | no negative slack | SS: -4.1 ps at 6 endpoints (into u_tlp_tracker.follows and older, -11.6 ps in all); every lane output and port path met; TT +146.7 ps, FF +205.4 ps | `make signoff` of runs/full_970109c.rst |
-| hold, func mode | no negative slack | met at SS (+22.6 ps), TT (+12.3 ps) and FF (+2.4 ps) | `make signoff` of runs/full_970109c.rst |
-| hold, shift mode | no negative slack | met at SS (+2.8 ps), TT (+3.7 ps) and FF (+2.4 ps) | `make signoff` of runs/full_970109c.rst |
+| setup, func mode | no negative slack | met: SS +1.8 ps (into u_tlp_tracker.follows[815]), TT +146.7 ps, FF +205.5 ps; every lane output and port path met | `make signoff` of runs/eco_6309b40.rst |
+| hold, func mode | no negative slack | met at SS (+22.6 ps), TT (+12.3 ps) and FF (+2.4 ps) | `make signoff` of runs/eco_6309b40.rst |
+| hold, shift mode | no negative slack | met at SS (+2.2 ps), TT (+3.1 ps) and FF (+2.4 ps) | `make signoff` of runs/eco_6309b40.rst |
 | placement targets | core_clk -44 ps, tx_clk -50 ps | -14.6 ps, +61.3 ps (8 threads; -25.8 ps and +56.3 ps at 4 threads in runs/place_syn_nf.rst) | placement stage of runs/full_970109c.rst (the same in runs/full_5254a81.rst) |
 | lane data against its forwarded clock | within 40 ps at SS and FF | SS -10.0 to +28.6 ps, FF -6.6 to +15.3 ps, every lane | flow/checks.mk lane-skew on the routed database and its SPEF, `make signoff` of runs/full_970109c.rst |
 | forwarded clocks against each other | within 120 ps | 23.9 ps (SS), 22.2 ps (FF) | as above |
@@ -51,10 +55,10 @@ passes judged on the extraction); on the same routed database it reads
 | skew per domain | at most 80 ps | SS: core_clk 53.5, tx_clk 37.4, ring_clk 51.8 ps (FF 40.2, 32.1, 33.4; TT 45.0, 33.4, 40.1) | as above |
 | SLVT share | at most 35% | 2.6% (3,248 of 125,833 cells) | flow/checks.mk slvt-share, `make signoff` of runs/full_970109c.rst |
 | equivalence, gate simulation, crossings | pass | equiv 6 of 6 (every output, register, clock, reset and macro input proved against the synthesized netlist; the rtl check leaves 40 of 72,888 compare points to 20,000 random cycles), gatesim 18 of 18, crossings 7 of 7 | `make signoff` of runs/full_970109c.rst |
-| electrical | Liberty's and the SDC's limits | slew in both modes: SS 27, TT 26, FF 40 pins over 0.32 ns, worst 0.3727 / 0.3698 / 0.3809 ns, on a 102-load scan-enable net and (FF) a 70-load logic net; capacitance passes; every port buffered | `make signoff` of runs/full_970109c.rst |
-| static IR drop | at most 2.5% per rail | worst rail 1.95% (13.6 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate); power 120.0 mW (estimate) | `make signoff` of runs/full_970109c.rst |
+| electrical | Liberty's and the SDC's limits | slew in both modes: SS 36, TT 38, FF 45 pins over 0.32 ns, worst 0.3727 / 0.3698 / 0.3809 ns on a 102-load scan-enable net, and up to 0.3429 ns (FF) on a 70-load logic net; capacitance passes; every port buffered | `make signoff` of runs/eco_6309b40.rst |
+| static IR drop | at most 2.5% per rail | worst rail 1.95% (13.6 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate); power 120.0 mW (estimate) | `make signoff` of runs/eco_6309b40.rst |
 | detailed route | no violation | 0 after 8 iterations (52,378 after the first), 6,077 s for the stage, 46.3 GB peak | runs/full_970109c.rst |
-| routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | `make signoff` of runs/full_970109c.rst |
+| routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | `make signoff` of runs/eco_6309b40.rst (the ECO's reroute: 12 nets, 0 violations after 4 iterations) |
 | outline and utilization | 1.5:1 at 53% | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um); 61.2% after routing | floorplan check, runs/place_syn_nf.rst; runs/full_970109c.rst |
 | pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placement of runs/place_syn_nf.rst |
 | scan | 16 chains shift; no control output unknown after reset | shift passes on the final netlist (flush and random); reset: every control output known; the skipped-tx-reset bad case no longer fails (row reset_x_case), a skipped core and tx reset does | tb/scan/scan.mk in `make signoff` of runs/full_970109c.rst |
@@ -152,8 +156,9 @@ pictures, which the flow draws in `make place` and `make signoff`.
   repair changes), then setup in passes of `repair_timing -sequence vt_swap`
   with the resizer's last-gasp sizing (5 ps margin, `ECO_PASSES` 4), each
   judged with the extraction read again; then slew, with `repair_design`
-  (10% margin) on a fresh global route and the buffer drivers of loads
-  still within the margin sized up; then hold (2 ps margin). The unchanged
+  (10% margin) on a fresh global route, open only to the nets with a load
+  within that margin of the limit (every other signal net dont_touch for
+  the call, 568ad1a); then hold (2 ps margin). The unchanged
   cells are locked around `detailed_placement`, the wires of every net
   whose pins changed or whose cells are new, moved or resized are
   destroyed, and `global_route -end_incremental`, `detailed_route`, fill
@@ -161,7 +166,12 @@ pictures, which the flow draws in `make place` and `make signoff`.
   wires. Why the setup passes come first and are judged on the extraction,
   and the errors met on the way (EST-0104, RSZ-0074), are in
   runs/trials_53561cf.rst: the resizer's own view read about 20 ps better
-  than the routed wires on the paths it touched.
+  than the routed wires on the paths it touched. In the run of 6309b40
+  (runs/eco_6309b40.rst) the setup passes took -17.4 ps to +3.0 ps on the
+  extraction (27 Vt swaps, 4 size-ups), 12 nets were routed again with no
+  violation, and sign-off read +1.8 ps; its `repair_design`, then open to
+  every net, stopped on RSZ-0074, and its sizing of slew drivers (since
+  removed) made one net's slew worse.
   Earlier versions swapped threshold voltage only, applied by name to the
   routed database: in the fifth run 230 swaps took SS setup from -43.1 to
   -30.6 ps and ran out (runs/full_fd0bf09.rst); in the sixth, five swaps
