@@ -84,7 +84,9 @@ the four-state reset run passes, and its skipped-tx-reset bad case still
 does not fail (pending row reset_x_case), as in the seventh run.
 
 A recheck with the pending list of 13a6e3f (``signoff run --only
-slack,electrical`` on this build, its own ``--out``): RECHECK_PLACEHOLDER
+slack,electrical`` on this build, its own ``--out``, 518 s): slack PASS (39
+of 39 items), electrical OPEN (7 of 13; every slew failure pending),
+SIGNOFF PARTIAL.
 
 Slew repair after this run (568ad1a)
 ------------------------------------
