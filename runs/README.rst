@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of sign-off that decided something. The
 records beside this file give the cause, the fix and the figures before and
 after. ``signoff.csv`` is generated: ``signoff run --record`` wrote it from
-the sign-off of the ECO run of 6309b40 (runs/eco_6309b40.rst), and the ``record``
+the sign-off of the ninth full run (runs/full_e27702f.rst), and the ``record``
 check compares later runs with it.
 
 .. list-table::
@@ -237,6 +237,18 @@ check compares later runs with it.
      - 125,833 after the ECO; core_clk insertion 294.3 ps, skew 53.5 ps (routed, SS); lanes within -10.0 to +28.6 ps
      - 16,963 synthesized, core 35,615
 
+   * - `full_e27702f`_
+     - e27702f (RTL of cdab1bf); make signoff from a clean checkout and an empty build folder
+     - every stage to GDS, views, project checks and a whole sign-off run (SIGNOFF OPEN; slew open at FF on one net)
+     - +1.8 (routed, SS, sign-off and flow); -17.4 before the ECO stage
+     - 0
+     - +43.9 (flow report)
+     - func met (FF +2.4); shift met (SS +2.2, TT +3.1, FF +2.4) (sign-off)
+     - 0
+     - detailed route equal byte for byte to full_970109c; ECO reroute of 13 nets 0 after 4 iterations; sign-off routing, DRC (77 of 384 windows) and LVS pass
+     - 125,836 after the ECO; core_clk insertion 294.3 ps, skew 53.4 ps (routed, SS); lanes within -10.0 to +28.6 ps
+     - 16,963 synthesized, core 35,615
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -255,3 +267,4 @@ check compares later runs with it.
 .. _full_970109c: full_970109c.rst
 .. _trials_53561cf: trials_53561cf.rst
 .. _eco_6309b40: eco_6309b40.rst
+.. _full_e27702f: full_e27702f.rst

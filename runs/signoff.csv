@@ -3,7 +3,7 @@ dongting_egress,bench_cycles,11776
 dongting_egress,bench_first_beat_latency_ns,11.852
 dongting_egress,bench_lane_changes,71429
 dongting_egress,bench_tx_beat_pct,100
-dongting_egress,cell_area_um2,18797.6
+dongting_egress,cell_area_um2,18798.2
 dongting_egress,core_area_um2,35614.9
 dongting_egress,die_area_um2,36456.3
 dongting_egress,excepted_endpoints,3036
@@ -12,8 +12,8 @@ dongting_egress,hold_slack_ns,0.00216
 dongting_egress,max_delays_ns,11.8888
 dongting_egress,multicycles,-1
 dongting_egress,period_ns,0.8888
-dongting_egress,power_mw,119.976
-dongting_egress,setup_slack_ns,0.001795
+dongting_egress,power_mw,119.975
+dongting_egress,setup_slack_ns,0.001835
 dongting_egress,synth_cells,96627
 dongting_egress,timed_endpoints,99178
-dongting_egress,wire_length_um,1.00339e+06
+dongting_egress,wire_length_um,1.0034e+06

@@ -8,34 +8,27 @@ lanes (`tx_clk`, 1.0 GHz) as soon as host credits cover it and enough of it is
 buffered that the stream cannot run dry. It is one flat ASAP7 block,
 `dongting_egress`, in SystemVerilog with our own OpenROAD Tcl flow under make.
 
-<img src="runs/final_6309b40.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
+<img src="runs/final_e27702f.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
 
 The block is **not signed off**. The RTL, testbench, models, constraints and
 the whole flow from synthesis to GDS, with the hand-off views and the
 project's own clock, lane and scan checks, exist, and the RTL is frozen on
-cdab1bf. The seventh full run (runs/full_970109c.rst) is one `make signoff`
-from a clean clone of 970109c with an empty build folder, run once without
+cdab1bf. The ninth full run (runs/full_e27702f.rst) is one `make signoff`
+from a clean clone of e27702f with an empty build folder, run once without
 a restart, to GDS, the views, the project's checks and a whole `signoff
-run` of both modes at SS, TT and FF. The ECO stage was then rewritten to
-repair on the extracted wires with sizing and buffering and route the
-changed nets again (runs/trials_53561cf.rst). Its run (runs/eco_6309b40.rst)
-is `make signoff` at 6309b40 in a build folder whose stages up to detailed
-routing are the seventh run's, reused because their inputs did not change.
-In that run setup and hold are met at every corner of both modes (setup
-SS +1.8 ps, hold FF +2.4 ps), and detailed routing, routing, DRC, LVS,
-equivalence, gate simulation, power, static IR drop (1.95%, an estimate),
-crossings, the clock trees and every lane window pass. It ends in SIGNOFF
-FAIL: slack failed only on a pending row with no miss left under it (since
-removed), and slew stays open, up to 0.381 ns against 0.32 ns on the
-scan-enable net at every corner and up to 0.343 ns at FF on one 70-load
-logic net, because the ECO's `repair_design` stopped (RSZ-0074) and its
-driver sizing made the logic net worse. The ECO stage now opens
-`repair_design` only to the nets over its margin and sizes no drivers
-(568ad1a, 13a6e3f); a probe of that repair inserted its buffers without an
-error, and no routed run or sign-off has that version yet. One bad case of
-the project's four-state reset check does not fail where it should (pending
-row reset_x_case). Every miss stands in `signoff/pending` with its figure
-and cause.
+run` of both modes at SS, TT and FF. Its flow repeated the seventh run's
+database byte for byte up to detailed routing, then repaired setup and
+slew on the extracted wires in the ECO stage and routed the changed nets
+again. Setup and hold are met at every corner of both modes (setup SS
++1.8 ps, hold FF +2.4 ps), and routing, DRC, LVS, equivalence, gate
+simulation, power, static IR drop (1.95%, an estimate), crossings, the
+clock trees and every lane window pass. It ends in SIGNOFF OPEN on one
+miss: at FF, 13 loads of one 69-load logic net (net17341) see up to
+0.3284 ns of slew against 0.32 ns, because the routed wire of that net is
+far more resistive than the estimate with which `repair_design` plans its
+buffers. One bad case of the project's four-state reset check does not
+fail where it should (pending row reset_x_case). Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -44,25 +37,25 @@ and cause.
 | first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on cdab1bf |
 | sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check on cdab1bf |
 | bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass (15 of 15 runs), 99.16% and 97.98%, 28 of 30 and 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of cdab1bf (coverage in CI from 5cd2d8c) |
-| setup, func mode | no negative slack | met: SS +1.8 ps (into u_tlp_tracker.follows[815]), TT +146.7 ps, FF +205.5 ps; every lane output and port path met | `make signoff` of runs/eco_6309b40.rst |
-| hold, func mode | no negative slack | met at SS (+22.6 ps), TT (+12.3 ps) and FF (+2.4 ps) | `make signoff` of runs/eco_6309b40.rst |
-| hold, shift mode | no negative slack | met at SS (+2.2 ps), TT (+3.1 ps) and FF (+2.4 ps) | `make signoff` of runs/eco_6309b40.rst |
+| setup, func mode | no negative slack | met: SS +1.8 ps (into u_tlp_tracker.follows[815]), TT +146.7 ps, FF +205.2 ps; every lane output and port path met | `make signoff` of runs/full_e27702f.rst |
+| hold, func mode | no negative slack | met at SS (+22.6 ps), TT (+12.3 ps) and FF (+2.4 ps) | `make signoff` of runs/full_e27702f.rst |
+| hold, shift mode | no negative slack | met at SS (+2.2 ps), TT (+3.1 ps) and FF (+2.4 ps) | `make signoff` of runs/full_e27702f.rst |
 | placement targets | core_clk -44 ps, tx_clk -50 ps | -14.6 ps, +61.3 ps (8 threads; -25.8 ps and +56.3 ps at 4 threads in runs/place_syn_nf.rst) | placement stage of runs/full_970109c.rst (the same in runs/full_5254a81.rst) |
-| lane data against its forwarded clock | within 40 ps at SS and FF | SS -10.0 to +28.6 ps, FF -6.6 to +15.3 ps, every lane | flow/checks.mk lane-skew on the routed database and its SPEF, `make signoff` of runs/full_970109c.rst |
+| lane data against its forwarded clock | within 40 ps at SS and FF | SS -10.0 to +28.6 ps, FF -6.6 to +15.3 ps, every lane | flow/checks.mk lane-skew on the routed database and its SPEF, `make signoff` of runs/full_e27702f.rst |
 | forwarded clocks against each other | within 120 ps | 23.9 ps (SS), 22.2 ps (FF) | as above |
-| insertion delay, core_clk | at most 350 ps at SS | 294.4 ps | flow/checks.mk clock-report on the routed database, `make signoff` of runs/full_970109c.rst |
-| insertion delay, tx_clk to the lane launch registers | at most 350 ps | 187.4 ps | as above |
-| skew per domain | at most 80 ps | SS: core_clk 53.5, tx_clk 37.4, ring_clk 51.8 ps (FF 40.2, 32.1, 33.4; TT 45.0, 33.4, 40.1) | as above |
-| SLVT share | at most 35% | 2.6% (3,248 of 125,833 cells) | flow/checks.mk slvt-share, `make signoff` of runs/full_970109c.rst |
-| equivalence, gate simulation, crossings | pass | equiv 6 of 6 (every output, register, clock, reset and macro input proved against the synthesized netlist; the rtl check leaves 40 of 72,888 compare points to 20,000 random cycles), gatesim 18 of 18, crossings 7 of 7 | `make signoff` of runs/full_970109c.rst |
-| electrical | Liberty's and the SDC's limits | slew in both modes: SS 36, TT 38, FF 45 pins over 0.32 ns, worst 0.3727 / 0.3698 / 0.3809 ns on a 102-load scan-enable net, and up to 0.3429 ns (FF) on a 70-load logic net; capacitance passes; every port buffered | `make signoff` of runs/eco_6309b40.rst |
-| static IR drop | at most 2.5% per rail | worst rail 1.95% (13.6 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate); power 120.0 mW (estimate) | `make signoff` of runs/eco_6309b40.rst |
-| detailed route | no violation | 0 after 8 iterations (52,378 after the first), 6,077 s for the stage, 46.3 GB peak | runs/full_970109c.rst |
-| routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | `make signoff` of runs/eco_6309b40.rst (the ECO's reroute: 12 nets, 0 violations after 4 iterations) |
+| insertion delay, core_clk | at most 350 ps at SS | 294.3 ps | flow/checks.mk clock-report on the routed database, `make signoff` of runs/full_e27702f.rst |
+| insertion delay, tx_clk to the lane launch registers | at most 350 ps | 187.3 ps | as above |
+| skew per domain | at most 80 ps | SS: core_clk 53.4, tx_clk 37.3, ring_clk 52.2 ps (FF 40.2, 32.0, 33.8) | as above |
+| SLVT share | at most 35% | 2.6% (3,248 of 125,836 cells) | flow/checks.mk slvt-share, `make signoff` of runs/full_e27702f.rst |
+| equivalence, gate simulation, crossings | pass | equiv 6 of 6 (every output, register, clock, reset and macro input proved against the synthesized netlist; the rtl check leaves 40 of 72,888 compare points to 20,000 random cycles), gatesim 18 of 18, crossings 7 of 7 | `make signoff` of runs/full_e27702f.rst |
+| electrical | Liberty's and the SDC's limits | slew: SS and TT pass in both modes (worst 0.3121 and 0.3131 ns); FF 13 pins over 0.32 ns in both modes, every one a load of the 69-load net17341, worst 0.3284 ns; capacitance passes; every port buffered | `make signoff` of runs/full_e27702f.rst |
+| static IR drop | at most 2.5% per rail | worst rail 1.95% (13.6 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate); power 120.0 mW (estimate) | `make signoff` of runs/full_e27702f.rst |
+| detailed route | no violation | 0 after 8 iterations (52,378 after the first), 5,661 s for the stage, 46.2 GB peak; the database equal byte for byte to that of runs/full_970109c.rst | runs/full_e27702f.rst |
+| routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | `make signoff` of runs/full_e27702f.rst (the ECO's reroute: 13 nets, 0 violations after 4 iterations) |
 | outline and utilization | 1.5:1 at 53% | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um); 61.2% after routing | floorplan check, runs/place_syn_nf.rst; runs/full_970109c.rst |
 | pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placement of runs/place_syn_nf.rst |
-| scan | 16 chains shift; no control output unknown after reset | shift passes on the final netlist (flush and random); reset: every control output known; the skipped-tx-reset bad case no longer fails (row reset_x_case), a skipped core and tx reset does | tb/scan/scan.mk in `make signoff` of runs/full_970109c.rst |
-| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 106,337 placed, 96,627 synthesized (size check passes); 125,833 after routing | runs/full_970109c.rst |
+| scan | 16 chains shift; no control output unknown after reset | shift passes on the final netlist (flush and random); reset: every control output known; the skipped-tx-reset bad case no longer fails (row reset_x_case), a skipped core and tx reset does | tb/scan/scan.mk in `make signoff` of runs/full_e27702f.rst |
+| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 106,337 placed, 96,627 synthesized (size check: 96,617 cells, buffers and ties aside); 125,836 after routing | runs/full_970109c.rst (placement), runs/full_e27702f.rst (routing) |
 
 Open items with their figures are in `signoff/pending`. The block is one
 level, so flat timing is the block's own timing. Figures that rest on the
@@ -172,6 +165,9 @@ pictures, which the flow draws in `make place` and `make signoff`.
   violation, and sign-off read +1.8 ps; its `repair_design`, then open to
   every net, stopped on RSZ-0074, and its sizing of slew drivers (since
   removed) made one net's slew worse.
+  In the ninth full run (runs/full_e27702f.rst) the restricted repair
+  inserted 3 buffers in the 5 open nets without an error, which fixed the
+  scan-enable net, and left net17341 as routed.
   Earlier versions swapped threshold voltage only, applied by name to the
   routed database: in the fifth run 230 swaps took SS setup from -43.1 to
   -30.6 ps and ran out (runs/full_fd0bf09.rst); in the sixth, five swaps
