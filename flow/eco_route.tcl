@@ -198,9 +198,22 @@ if {!$::env(ECO_REPAIR)} {
       lappend closed $net
     }
   }
+  # repair_design found these nets and still left net17341 as it was: it
+  # plans its buffer trees with the estimate's wire resistance, and on the
+  # extraction that net's wire adds 257 ps of slew at its farthest load
+  # (4.0 kohm from the driver) where the estimate adds 32 ps. The wire
+  # resistance is therefore raised by ECO_SLEW_WIRE_RES_SCALE for the call
+  # and set back after it.
+  set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> wire_res wire_cap]} {
+    error "ECO: no signal wire RC in the platform's setRC.tcl"
+  }
+  close $rc_file
+  set_wire_rc -signal -resistance [expr {$::env(ECO_SLEW_WIRE_RES_SCALE) * $wire_res}] -capacitance $wire_cap
   if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose} message]} {
     puts "ECO: repair_design stopped, so no slew buffer was added: $message"
   }
+  set_wire_rc -signal -resistance $wire_res -capacitance $wire_cap
   foreach net $closed {
     $net setDoNotTouch 0
   }

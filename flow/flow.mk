@@ -156,6 +156,12 @@ export ECO_SLEW_MARGIN_PCT := 10
 # it), in ps: the ECO's slew repair opens the nets with a load within
 # ECO_SLEW_MARGIN_PCT of it
 export ECO_SLEW_LIMIT_PS := 320
+# Factor on the signal wire resistance of the resizer's estimate, for the
+# ECO's slew repair only: on the seventh run's routed database the slew that
+# the wire adds at the farthest load reads 2.6 times the estimate in the
+# median over the 1,408 nets with 16 or more loads, and 2.8 to 9.8 times on
+# the four logic and scan-enable nets over the margin (8 on net17341)
+export ECO_SLEW_WIRE_RES_SCALE := 8
 # Moves of the ECO's setup passes: threshold-voltage swaps, with the
 # resizer's last-gasp sizing (repair_timing -sequence)
 export ECO_SEQUENCE := vt_swap
@@ -336,7 +342,7 @@ $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 # Engineering change on the routed database: repair on the extraction and
 # incremental route of the changed nets (a database with no miss stays as it is)
 $(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl FORCE
-	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_PASSES ECO_SEQUENCE ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SLEW_LIMIT_PS ECO_REPAIR)
+	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_PASSES ECO_SEQUENCE ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SLEW_LIMIT_PS ECO_SLEW_WIRE_RES_SCALE ECO_REPAIR)
 
 $(B)/6_3_eco.odb: $(B)/6_3_eco.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco.time $(OPENROAD) -log $(B)/6_3_eco.log $(FLOW_DIR)/eco.tcl
