@@ -249,6 +249,18 @@ check compares later runs with it.
      - 125,836 after the ECO; core_clk insertion 294.3 ps, skew 53.4 ps (routed, SS); lanes within -10.0 to +28.6 ps
      - 16,963 synthesized, core 35,615
 
+   * - `trials_e27702f`_
+     - 95c383c (the flow files of fed1dcf on e27702f); the ECO and final stages on the ninth run's routed database
+     - ECO with reroute and sign-off's slack, electrical, routing, LVS and placement checks only
+     - +1.8 (routed, SS, sign-off and flow)
+     - 0
+     - +43.9 (flow report)
+     - met at every corner of both modes (sign-off)
+     - 0
+     - ECO reroute of 21 nets 0 after 5 iterations; sign-off routing and LVS pass
+     - 125,842 after the ECO; slew passes at every corner (worst 0.2875 ns, SS)
+     - as full_e27702f
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -268,3 +280,4 @@ check compares later runs with it.
 .. _trials_53561cf: trials_53561cf.rst
 .. _eco_6309b40: eco_6309b40.rst
 .. _full_e27702f: full_e27702f.rst
+.. _trials_e27702f: trials_e27702f.rst

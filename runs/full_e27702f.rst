@@ -132,3 +132,5 @@ net17968 3.5, net15966 9.8, net10823 2.8). With the wire resistance raised
 for the call, the probe split net17341: threefold inserted 6 buffers in the
 5 nets and left the driver 32 of its loads over 31 um, eightfold inserted
 10 buffers and left it 6 loads within 5.6 um. Neither probe was routed.
+The routed trial of the eightfold repair, which clears the miss, is in
+runs/trials_e27702f.rst.

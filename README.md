@@ -26,7 +26,13 @@ clock trees and every lane window pass. It ends in SIGNOFF OPEN on one
 miss: at FF, 13 loads of one 69-load logic net (net17341) see up to
 0.3284 ns of slew against 0.32 ns, because the routed wire of that net is
 far more resistive than the estimate with which `repair_design` plans its
-buffers. One bad case of the project's four-state reset check does not
+buffers. The ECO stage now plans that repair with the wire resistance
+raised eightfold (fed1dcf). Its trial on the ninth run's routed database
+(runs/trials_e27702f.rst: the ECO and final stages, then sign-off's slack,
+electrical, routing, LVS and placement checks) passes slew at every corner
+(worst 0.2875 ns) with setup and hold still met, so that row is gone from
+`signoff/pending`; a whole `make signoff` of fed1dcf has not been run.
+One bad case of the project's four-state reset check does not
 fail where it should (pending row reset_x_case). Every miss stands in
 `signoff/pending` with its figure and cause.
 
@@ -48,7 +54,7 @@ fail where it should (pending row reset_x_case). Every miss stands in
 | skew per domain | at most 80 ps | SS: core_clk 53.4, tx_clk 37.3, ring_clk 52.2 ps (FF 40.2, 32.0, 33.8) | as above |
 | SLVT share | at most 35% | 2.6% (3,248 of 125,836 cells) | flow/checks.mk slvt-share, `make signoff` of runs/full_e27702f.rst |
 | equivalence, gate simulation, crossings | pass | equiv 6 of 6 (every output, register, clock, reset and macro input proved against the synthesized netlist; the rtl check leaves 40 of 72,888 compare points to 20,000 random cycles), gatesim 18 of 18, crossings 7 of 7 | `make signoff` of runs/full_e27702f.rst |
-| electrical | Liberty's and the SDC's limits | slew: SS and TT pass in both modes (worst 0.3121 and 0.3131 ns); FF 13 pins over 0.32 ns in both modes, every one a load of the 69-load net17341, worst 0.3284 ns; capacitance passes; every port buffered | `make signoff` of runs/full_e27702f.rst |
+| electrical | Liberty's and the SDC's limits | slew: SS and TT pass in both modes (worst 0.3121 and 0.3131 ns); FF 13 pins over 0.32 ns in both modes, every one a load of the 69-load net17341, worst 0.3284 ns; capacitance passes; every port buffered. With the ECO of fed1dcf: every corner passes, worst 0.2875 ns (SS), 0.2703 ns (TT), 0.2788 ns (FF) | `make signoff` of runs/full_e27702f.rst; trial of runs/trials_e27702f.rst |
 | static IR drop | at most 2.5% per rail | worst rail 1.95% (13.6 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate); power 120.0 mW (estimate) | `make signoff` of runs/full_e27702f.rst |
 | detailed route | no violation | 0 after 8 iterations (52,378 after the first), 5,661 s for the stage, 46.2 GB peak; the database equal byte for byte to that of runs/full_970109c.rst | runs/full_e27702f.rst |
 | routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | `make signoff` of runs/full_e27702f.rst (the ECO's reroute: 13 nets, 0 violations after 4 iterations) |
@@ -167,7 +173,12 @@ pictures, which the flow draws in `make place` and `make signoff`.
   removed) made one net's slew worse.
   In the ninth full run (runs/full_e27702f.rst) the restricted repair
   inserted 3 buffers in the 5 open nets without an error, which fixed the
-  scan-enable net, and left net17341 as routed.
+  scan-enable net, and left net17341 as routed: the resizer plans its
+  buffer trees with the platform's wire estimate, which on that net reads
+  one eighth of the slew that the extraction adds. Since fed1dcf the call
+  runs with the signal wire resistance raised by `ECO_SLEW_WIRE_RES_SCALE`
+  (8) and set back after it; its trial inserted 9 buffers in the 5 nets,
+  and every slew item of sign-off passed (runs/trials_e27702f.rst).
   Earlier versions swapped threshold voltage only, applied by name to the
   routed database: in the fifth run 230 swaps took SS setup from -43.1 to
   -30.6 ps and ran out (runs/full_fd0bf09.rst); in the sixth, five swaps
