@@ -136,6 +136,18 @@ export GRT_ADJUST_UPPER := 0.2
 export FILL_CELLS := $(foreach vt,R L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export DROUTE_END_ITERATION := 64
+
+# Router memory
+# The detailed router peaks at about 44 GiB of resident memory on this block
+# (8 threads) and the ECO's reroute at about 41 GiB, so both stages stop at
+# once where RAM and swap together cannot hold that, instead of being killed
+# by the kernel hours into the run. The figure is not a stage input.
+ROUTE_MEMORY_GIB ?= 50
+route_memory_check = awk -v need=$(ROUTE_MEMORY_GIB) -v stage=$(1) ' \
+  /^MemAvailable:/ { ram = $$2 / 1048576 } /^SwapFree:/ { swap = $$2 / 1048576 } \
+  END { if (ram == "" || swap == "") { print stage ": /proc/meminfo has no MemAvailable or SwapFree"; exit 1 } \
+    if (ram + swap < need) { printf "%s: detailed routing needs about %d GiB of RAM and swap together, and %.1f GiB are free (%.1f GiB RAM, %.1f GiB swap); add swap as the README says\n", stage, need, ram + swap, ram, swap; exit 1 } \
+    printf "%s: %.1f GiB of RAM and swap free for the router (%d GiB needed)\n", stage, ram + swap, need }' $(or $(2),/proc/meminfo)
 # Repair in the ECO stage on the routed database (flow/eco.tcl extracts,
 # flow/eco_route.tcl repairs on that extraction and routes the changed nets
 # again). With 0 the stage only extracts and reports. The Vt-swap-only
@@ -202,7 +214,8 @@ GRT_VARS := $(CTS_REPAIR_VARS) GRT_SETUP_MARGIN_PS GRT_SLEW_MARGIN_PCT GRT_REPAI
 DRT_VARS := $(SETUP_VARS) FILL_CELLS DROUTE_END_ITERATION THREADS
 FLOORPLAN_CHECK = $(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(B)/3_pdn.odb
 
-.PHONY: synth floorplan pdn global_place place cts route eco final ci check-floorplan check-floorplan-cases clean-flow FORCE
+.PHONY: synth floorplan pdn global_place place cts route eco final ci check-floorplan check-floorplan-cases \
+  check-route-memory-case clean-flow FORCE
 FORCE:
 
 synth: $(B)/1_synth.v
@@ -336,6 +349,7 @@ $(B)/6_2_detail_route.hash: $(B)/6_1_shift_hold.odb $(SETUP) $(FLOW_DIR)/detail_
 	$(call stamp,$(B)/6_1_shift_hold.odb $(SETUP) $(FLOW_DIR)/detail_route.tcl,$(DRT_VARS))
 
 $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
+	$(call route_memory_check,6_2_detail_route)
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_2_detail_route.time $(OPENROAD) -log $(B)/6_2_detail_route.log \
 	  $(FLOW_DIR)/detail_route.tcl
 
@@ -345,6 +359,7 @@ $(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(
 	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_PASSES ECO_SEQUENCE ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SLEW_LIMIT_PS ECO_SLEW_WIRE_RES_SCALE ECO_REPAIR)
 
 $(B)/6_3_eco.odb: $(B)/6_3_eco.hash
+	$(call route_memory_check,6_3_eco)
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco.time $(OPENROAD) -log $(B)/6_3_eco.log $(FLOW_DIR)/eco.tcl
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco_route.time $(OPENROAD) -log $(B)/6_3_eco_route.log \
 	  $(FLOW_DIR)/eco_route.tcl
@@ -375,10 +390,18 @@ check-floorplan-cases: $(B)/4_1_global_place.odb
 	grep "FAIL macro orientation: .* is R90" $(B)/cases/turned_macro.log
 	@echo "floorplan check: both bad cases failed as they must"
 
+# The router memory check must stop on a machine without enough memory
+check-route-memory-case:
+	@mkdir -p $(B)/cases
+	! $(call route_memory_check,memory_case,tests/cases/meminfo_no_swap.txt) > $(B)/cases/route_memory.log 2>&1
+	grep "memory_case: detailed routing needs about 50 GiB of RAM and swap together, and 44.0 GiB are free" \
+	  $(B)/cases/route_memory.log
+	@echo "router memory check: the small machine was stopped as it must"
+
 # CI: from a clean checkout through global placement and the scan stitch
 ci: $(B)/4_2_scan_stitch.odb
 	$(FLOORPLAN_CHECK) --settings $(FLOW_DIR)/flow.mk --stage scan_stitch $< | tee $(B)/check_floorplan_ci.rpt
-	$(MAKE) -f $(FLOW_DIR)/flow.mk check-floorplan-cases
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check-floorplan-cases check-route-memory-case
 
 clean-flow:
 	rm -rf $(B)
