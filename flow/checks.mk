@@ -105,3 +105,17 @@ clock-check-cases:
 	  $(OPENROAD) scripts/clock_slew.tcl > $(CASES)/clock_slew_unset.log 2>&1
 	grep "sets no set_max_transition -clock_path" $(CASES)/clock_slew_unset.log
 	@echo "clock checks: every bad case failed as it must"
+
+# Extracted wire R and C against the resizer's placement estimate, on a
+# routed database and its extraction
+RC_DB ?= $(BUILD_DIR)/6_2_detail_route.odb
+RC_SPEF ?= $(BUILD_DIR)/6_3_eco_before.spef
+RC_DIR ?= $(BUILD_DIR)/wire_rc
+RC_NETS ?=
+.PHONY: wire-rc
+wire-rc:
+	@mkdir -p $(RC_DIR)
+	$(TIME) -o $(RC_DIR)/wire_rc.time $(OPENROAD_PY) scripts/wire_rc_correlation.py --database $(RC_DB) \
+	  --spef $(RC_SPEF) --out-dir $(RC_DIR) --nets $(RC_NETS) > $(RC_DIR)/wire_rc.log 2>&1 \
+	  || { tail -n 3 $(RC_DIR)/wire_rc.log; exit 1; }
+	cat $(RC_DIR)/wire_rc_correlation.rpt $(RC_DIR)/wire_rc.time
