@@ -202,7 +202,7 @@ GRT_VARS := $(CTS_REPAIR_VARS) GRT_SETUP_MARGIN_PS GRT_SLEW_MARGIN_PCT GRT_REPAI
 DRT_VARS := $(SETUP_VARS) FILL_CELLS DROUTE_END_ITERATION THREADS
 FLOORPLAN_CHECK = $(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(B)/3_pdn.odb
 
-.PHONY: synth floorplan pdn global_place place cts route eco final ci check-floorplan check-floorplan-cases clean-flow FORCE
+.PHONY: synth size floorplan pdn global_place place cts route eco final ci check-floorplan check-floorplan-cases clean-flow FORCE
 FORCE:
 
 synth: $(B)/1_synth.v
@@ -222,6 +222,13 @@ $(B)/1_synth.hash: $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.scri
 $(B)/1_synth.v: $(B)/1_synth.hash
 	$(TIME) -o $(B)/1_synth.time $(YOSYS) -q -l $(B)/1_synth.log -c $(FLOW_DIR)/synth.tcl
 	cat $(B)/1_synth_summary.rpt
+
+# Cells, flops and area by unit, from the synthesis script run again with the
+# hierarchy kept, beside the flat netlist's totals
+size: $(B)/1_synth.v
+	@mkdir -p $(B)/size
+	$(TIME) -o $(B)/size/size.time python3 scripts/size_by_unit.py --synth-script $(FLOW_DIR)/synth.tcl \
+	  --netlist $< --summary $(B)/1_synth_summary.rpt --out $(B)/size
 
 # 2 floorplan, macros, pins, scan swap
 $(B)/2_1_floorplan.hash: $(B)/1_synth.v $(SETUP) $(FLOW_DIR)/floorplan.tcl FORCE
