@@ -7,7 +7,7 @@ as linked 64-byte cells, and starts each one toward the host link controller
 once host credits cover all of it and enough of it is buffered that the
 transmit stream cannot run dry. A TLP that starts before its tail has arrived
 is cut through, and every other TLP is stored and forwarded. The block is one
-flat ASAP7 design of about 50,000 placed cells with ten ``fakeregfile_128x64``
+flat ASAP7 design of about 100,000 placed cells with ten ``fakeregfile_128x64``
 two-port SRAMs, and its top module is ``dongting_egress``.
 
 Everything that can be seen at the ports and in the registers is given in the
@@ -869,6 +869,247 @@ Every crossing bit passes through a ``sync_bit`` (two plain flops).
 A held word or FIFO entry is stable for at least two receiving cycles before
 it is used. The constraints therefore bound each crossing path to one
 ``core_clk`` period, as a limit on skew between its bits, and check no hold.
+
+Size
+----
+
+At ``TLP_SLOTS`` 32 the block synthesizes to 96,627 standard cells and the ten
+macros, with 23,418 flops and the 14 ``DFFASRHQNx1`` cells of the reset
+synchronizers, in 16,963 um2 of cells and macros, of which flops take 40%. The
+seventh and ninth full runs, whose placements are identical, placed 106,337
+cells before the clock tree (runs/full_970109c.rst), and the ninth ended with
+125,836 after the tree, repair and routing (runs/full_e27702f.rst). The
+planned size is therefore about 100,000 placed cells before the clock tree at
+32 slots. The design is neither padded nor cut to meet another figure.
+
+The first estimate of about 50,000 placed cells cannot hold these flops. Every
+flop is a cell, and the scan swap to ``SDFHx*`` keeps the scan mux inside that
+cell, so scan costs 0.073 um2 a flop (1,709 um2) but no cells. Every flop also
+needs logic to load and read it. The tx FIFO has the least of any unit, 0.68
+logic cells a flop for its eight clock-gated entries, their read mux and the
+pointers. At that ratio the flops and their own logic already make about
+39,400 cells, and placement added 10% to the cell count, so about 43,000
+placed cells are taken before any decode, realignment, arbitration, selection
+or alignment, while the dword aligner alone has 16,496 cells in the table
+below. The tracker, scheduler and read engine, which hold the per-slot state,
+come to 26,863 cells there, so the other units, which hardly change with
+``TLP_SLOTS``, need about 73,800 by themselves. With 24 slots an earlier RTL
+still synthesized to 99,138 cells (runs/place_76d8c1a.rst).
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The flow's synthesis flattens the design, so ``scripts/size_by_unit.py``
+(``make -f flow/flow.mk size``) runs ``flow/synth.tcl`` again with the
+hierarchy kept through mapping and takes each unit's own cells, flops and area
+from the Yosys statistics of that run. Every clock gate and synchronizer
+counts in the unit that instantiates it. The table is that run on the RTL and
+scripts of e27702f, which the ninth run synthesized (``TLP_SLOTS`` 32, SS
+libraries). Nothing is optimized across the unit boundaries here, so the units
+add up to 4,045 cells (4.2%), 33 flops and 340 um2 more than the flat netlist.
+The last column counts the flops of the flat netlist by their register names.
+It agrees in every unit but the buffer manager, the read engine, the dword
+aligner and the reset logic, which have 45 fewer named flops in the flat
+netlist. The flat netlist also has 12 flops without a register name, which no
+rule by name can place, so in all it has 33 flops fewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+     - flops, flat netlist
+   * - ingress channel 0
+     - 6,552
+     - 1,734
+     - 981.0
+     - 1,734
+   * - ingress channel 1
+     - 6,547
+     - 1,734
+     - 980.6
+     - 1,734
+   * - ingress channel 2
+     - 6,554
+     - 1,734
+     - 980.2
+     - 1,734
+   * - ingress channel 3
+     - 6,547
+     - 1,734
+     - 980.6
+     - 1,734
+   * - buffer manager
+     - 14,662
+     - 4,131
+     - 2,254.5
+     - 4,125
+   * - TLP tracker
+     - 19,240
+     - 3,715
+     - 2,483.5
+     - 3,715
+   * - start scheduler
+     - 4,944
+     - 281
+     - 617.3
+     - 281
+   * - read engine
+     - 2,679
+     - 225
+     - 329.3
+     - 219
+   * - dword aligner
+     - 16,496
+     - 2,061
+     - 2,206.7
+     - 2,029
+   * - tx FIFO
+     - 4,253
+     - 2,526
+     - 964.5
+     - 2,526
+   * - lane launch
+     - 1,867
+     - 663
+     - 288.1
+     - 663
+   * - credit sync
+     - 744
+     - 368
+     - 131.0
+     - 368
+   * - ring node
+     - 9,504
+     - 2,522
+     - 1,340.0
+     - 2,522
+   * - register-file macros
+     - 10
+     - 0
+     - 2,751.9
+     - 0
+   * - clocks and resets
+     - 83
+     - 37
+     - 14.5
+     - 36
+   * - no register name
+     -
+     -
+     -
+     - 12
+   * - total, hierarchical run
+     - 100,682
+     - 23,465
+     - 17,303.6
+     -
+   * - total, flat netlist
+     - 96,637
+     - 23,432
+     - 16,963.4
+     - 23,432
+
+Cells include the macros and flops include the reset synchronizers' cells. The
+flow's own summary leaves both out (96,627 cells and 23,418 flops). The clocks
+and resets row holds the three clock muxes, the seven reset
+synchronizers, the nine reset copies and 12 other cells at the top level (nine
+inverters, two gates and a tie cell).
+
+Flops by kind
+~~~~~~~~~~~~~
+
+The script also lists the flat netlist's registers by unit with their bit
+counts (``size_registers.rpt``), and we sort them into four kinds by name.
+Storage holds FIFO and store entries, the link table and free maps, the
+tracker's descriptors and its age and ordering matrices, the scheduler's
+per-slot bits and the ring node's rate and margin tables. Pipeline holds the
+port, write, launch and residue registers and the held words of the crossings.
+Counters are the credit counts and limits, the delivered counts, the pacing
+tokens and the event counters. Control is the rest (pointers, arbiters,
+selects and state).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - storage
+     - pipeline
+     - counters
+     - control
+   * - ingress channel (each)
+     - 1,148
+     - 424
+     - 0
+     - 162
+   * - buffer manager
+     - 2,944
+     - 896
+     - 0
+     - 285
+   * - TLP tracker
+     - 3,576
+     - 0
+     - 0
+     - 139
+   * - start scheduler
+     - 64
+     - 0
+     - 207
+     - 10
+   * - read engine
+     - 0
+     - 0
+     - 14
+     - 205
+   * - dword aligner
+     - 1,272
+     - 666
+     - 0
+     - 91
+   * - tx FIFO
+     - 2,496
+     - 0
+     - 0
+     - 30
+   * - lane launch
+     - 0
+     - 576
+     - 60
+     - 27
+   * - credit sync
+     - 0
+     - 360
+     - 0
+     - 8
+   * - ring node
+     - 388
+     - 128
+     - 1,920
+     - 86
+   * - clocks and resets
+     - 0
+     - 0
+     - 0
+     - 36
+   * - total
+     - 15,332
+     - 4,322
+     - 2,201
+     - 1,565
+
+Two thirds of the flops are storage. The largest arrays are the four staging
+FIFOs (4 x 4 entries of 287 bits), the tx FIFO (8 entries of 312 bits), the
+non-posted store (8 entries of 256 bits), the tracker's age and ordering
+matrices (2 x 32 x 32) beside 1,528 bits of per-slot descriptors and selects,
+the aligner's four waiting beats (280 bits each) and the link table (128 cells
+of 6 bits). Each ingress channel's pipeline is its 256-bit port register and
+its 160-bit carry, and the lane launch has two 288-bit stages. The ring node
+keeps its 640 bits of event counters three times (the counters on
+``core_clk``, their snapshot on ``core_clk`` and the ring side's copy), which
+makes 1,920. The 12 flops without a register name are left out of this table.
 
 Floorplan
 ---------
