@@ -201,9 +201,10 @@ if {!$::env(ECO_REPAIR)} {
   # repair_design found these nets and still left net17341 as it was: it
   # plans its buffer trees with the estimate's wire resistance, and on the
   # extraction that net's wire adds 257 ps of slew at its farthest load
-  # (4.0 kohm from the driver) where the estimate adds 32 ps. The wire
-  # resistance is therefore raised by ECO_SLEW_WIRE_RES_SCALE for the call
-  # and set back after it.
+  # (4.0 kohm from the driver, about 60% of it in the via stacks at the
+  # loads, which the estimate leaves out) where the estimate adds 32 ps. The
+  # wire resistance is therefore raised by the measured
+  # ECO_SLEW_WIRE_RES_SCALE for the call and set back after it.
   set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
   if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> wire_res wire_cap]} {
     error "ECO: no signal wire RC in the platform's setRC.tcl"

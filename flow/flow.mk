@@ -169,11 +169,14 @@ export ECO_SLEW_MARGIN_PCT := 10
 # ECO_SLEW_MARGIN_PCT of it
 export ECO_SLEW_LIMIT_PS := 320
 # Factor on the signal wire resistance of the resizer's estimate, for the
-# ECO's slew repair only: on the seventh run's routed database the slew that
-# the wire adds at the farthest load reads 2.6 times the estimate in the
-# median over the 1,408 nets with 16 or more loads, and 2.8 to 9.8 times on
-# the four logic and scan-enable nets over the margin (8 on net17341)
-export ECO_SLEW_WIRE_RES_SCALE := 8
+# ECO's slew repair only. It is measured, not chosen: the largest factor at
+# which the estimate's slowest load is as slow as on the extraction, over the
+# nets that the repair opens (4.39 on net15966, 3.96 on net17341), from
+# scripts/wire_rc_correlation.py on the ninth run's routed database
+# (runs/wire_rc_e27702f.rst). Via stacks at the loads hold about 60% of
+# those nets' resistance, and the estimate has no vias. Measure again with
+# make -f flow/checks.mk wire-rc when the routed database changes.
+export ECO_SLEW_WIRE_RES_SCALE := 4.4
 # Moves of the ECO's setup passes: threshold-voltage swaps, with the
 # resizer's last-gasp sizing (repair_timing -sequence)
 export ECO_SEQUENCE := vt_swap
