@@ -14,6 +14,7 @@ module reset_x_tb;
 
   logic core_clk = 1'b0;
   logic tx_clk = 1'b0;
+  logic tx_clock_on = 1'b1;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic tx_rst_n = 1'b0;
@@ -29,7 +30,7 @@ module reset_x_tb;
   wire [15:0]  scan_out;
 
   always #(CORE_PERIOD_NS / 2) core_clk = !core_clk;
-  always #(TX_PERIOD_NS / 2) tx_clk = !tx_clk;
+  always #(TX_PERIOD_NS / 2) tx_clk = tx_clock_on && !tx_clk;
   always #(RING_PERIOD_NS / 2) ring_clk = !ring_clk;
 
   // Idle inputs in functional mode
@@ -107,11 +108,14 @@ module reset_x_tb;
       check_ring_cycles = 16;
     end
 
-    // A skipped reset is never asserted, to show the check failing
+    // cases of scan.mk: a skipped reset is never asserted, and a stopped
+    // tx_clk stays low until the resets are released
     if ($test$plusargs("skip_core_reset")) core_rst_n = 1'b1;
     if ($test$plusargs("skip_tx_reset")) tx_rst_n = 1'b1;
     if ($test$plusargs("skip_ring_reset")) ring_rst_n = 1'b1;
-    $display("reset x: core_rst_n %b, tx_rst_n %b, ring_rst_n %b until release", core_rst_n, tx_rst_n, ring_rst_n);
+    if ($test$plusargs("stop_tx_clock")) tx_clock_on = 1'b0;
+    $display("reset x: core_rst_n %b, tx_rst_n %b, ring_rst_n %b, tx_clk %s until release", core_rst_n, tx_rst_n, ring_rst_n,
+             tx_clock_on ? "running" : "stopped");
 
     // Flops start unknown, so the outputs do too before the resets act
     #(CORE_PERIOD_NS / 4);
@@ -121,6 +125,7 @@ module reset_x_tb;
     core_rst_n = 1'b1;
     tx_rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    tx_clock_on = 1'b1;
     $display("reset x: resets released at %0.3f ns after %0d ring_clk cycles", $realtime, RESET_RING_CYCLES);
 
     checking = 1'b1;

@@ -12,13 +12,14 @@ RESET_X_RING_CYCLES ?= 16
 
 SRAM_MODEL := sim/fakeregfile_128x64.sv
 SCAN_SWAP_CASE := tests/cases/scan_swapped_flops.txt
-RESET_X_CASE := tests/cases/reset_x_no_tx_reset.args
+RESET_X_TX_SKIPPED := tests/cases/reset_x_no_tx_reset.args
 RESET_X_CASE_CORE_TX := tests/cases/reset_x_no_core_tx_reset.args
+RESET_X_CASE_TX_CLOCK := tests/cases/reset_x_tx_clock_stopped.args
 TIME := /usr/bin/time -f "%e s %M kB"
 
-.PHONY: scan-checks scan-shift scan-shift-case reset-x reset-x-case reset-x-case-core-tx
+.PHONY: scan-checks scan-shift scan-shift-case reset-x reset-x-tx-skipped reset-x-case-core-tx reset-x-case-tx-clock
 
-scan-checks: scan-shift reset-x scan-shift-case reset-x-case reset-x-case-core-tx
+scan-checks: scan-shift reset-x reset-x-tx-skipped scan-shift-case reset-x-case-core-tx reset-x-case-tx-clock
 
 # Cell models
 $(SCAN_DIR)/cells_verilator.v: $(SCAN_NETLIST) scripts/cell_models.py
@@ -79,22 +80,37 @@ reset-x: $(SCAN_DIR)/reset_x/reset_x.vvp
 	! grep -q 'RESET X FAIL' $(SCAN_DIR)/reset_x/run.log
 	[ "$$(grep -v '\$$finish' $(SCAN_DIR)/reset_x/run.log | tail -n 1)" = "RESET X PASS" ]
 
-# A skipped tx reset must leave tx_ctl unknown
-reset-x-case: $(SCAN_DIR)/reset_x/reset_x.vvp
-	vvp -n $< +check_ring_cycles=$(RESET_X_RING_CYCLES) $$(cat $(RESET_X_CASE)) \
-	  > $(SCAN_DIR)/reset_x/case.log 2>&1 || true
-	grep -v '\$$finish' $(SCAN_DIR)/reset_x/case.log | head -n 6
-	grep -q 'RESET X FAIL .* tx_ctl [01]*x' $(SCAN_DIR)/reset_x/case.log
-	@echo "reset x: the skipped tx reset failed as it must"
+# The case files hold plusargs, and # lines that give their reason.
 
-# Core and tx resets both skipped. On the netlist of the fifth full run the
-# skipped tx reset alone left no control output unknown (the core reset also
-# reaches the tx domain through u_core_reset_in_tx; the cause in that netlist
-# was not traced further), so reset-x-case above failed there; it stays in.
-# With neither reset, some control output must stay unknown.
+# The tx reset skipped, with the core reset applied and every clock running.
+# A crossing is held in reset while either of its sides is, so the core reset
+# clears the tx halves of the tx FIFO and the credit word through
+# u_core_reset_in_tx, and the lanes close and fall idle. Every control output
+# must be known after release. Registers that only the tx reset clears, such
+# as the delivered counts, may stay unknown, but no control output shows them
+# while the inputs are idle.
+reset-x-tx-skipped: $(SCAN_DIR)/reset_x/reset_x.vvp
+	vvp -n $< +check_ring_cycles=$(RESET_X_RING_CYCLES) $$(grep -v '^#' $(RESET_X_TX_SKIPPED)) \
+	  > $(SCAN_DIR)/reset_x/tx_skipped.log 2>&1 || (cat $(SCAN_DIR)/reset_x/tx_skipped.log; exit 1)
+	grep -v '\$$finish' $(SCAN_DIR)/reset_x/tx_skipped.log
+	! grep -q 'RESET X FAIL' $(SCAN_DIR)/reset_x/tx_skipped.log
+	[ "$$(grep -v '\$$finish' $(SCAN_DIR)/reset_x/tx_skipped.log | tail -n 1)" = "RESET X PASS" ]
+
+# Core and tx resets both skipped. With neither reset, some control output
+# must stay unknown.
 reset-x-case-core-tx: $(SCAN_DIR)/reset_x/reset_x.vvp
-	vvp -n $< +check_ring_cycles=$(RESET_X_RING_CYCLES) $$(cat $(RESET_X_CASE_CORE_TX)) \
+	vvp -n $< +check_ring_cycles=$(RESET_X_RING_CYCLES) $$(grep -v '^#' $(RESET_X_CASE_CORE_TX)) \
 	  > $(SCAN_DIR)/reset_x/case_core_tx.log 2>&1 || true
 	grep -v '\$$finish' $(SCAN_DIR)/reset_x/case_core_tx.log | head -n 6
 	grep -q 'RESET X FAIL [0-9]* samples' $(SCAN_DIR)/reset_x/case_core_tx.log
 	@echo "reset x: the skipped core and tx resets failed as they must"
+
+# tx_clk stopped until the core reset ends, with the tx reset skipped. A reset
+# acts on a register only at edges of its clock, so no tx register has been
+# reset at release and tx_ctl must be unknown there.
+reset-x-case-tx-clock: $(SCAN_DIR)/reset_x/reset_x.vvp
+	vvp -n $< +check_ring_cycles=$(RESET_X_RING_CYCLES) $$(grep -v '^#' $(RESET_X_CASE_TX_CLOCK)) \
+	  > $(SCAN_DIR)/reset_x/case_tx_clock.log 2>&1 || true
+	grep -v '\$$finish' $(SCAN_DIR)/reset_x/case_tx_clock.log | head -n 6
+	grep -q 'RESET X FAIL release at [0-9.]* ns: .* tx_ctl [01]*x' $(SCAN_DIR)/reset_x/case_tx_clock.log
+	@echo "reset x: the tx_clk stopped through reset failed as it must"
