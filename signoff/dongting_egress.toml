@@ -480,3 +480,24 @@ from = ["u_lane_launch.*", "u_ring_node.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out is idle in functional mode; the ring and tx chains end there"
+
+# The protocol models' findings put back in the RTL, each failing its directed case
+[[fault]]
+patch = "tests/cases/order_waits_for_start.patch"
+fails = "bench:run/test=underrun"
+
+[[fault]]
+patch = "tests/cases/restart_hold_one_cycle.patch"
+fails = "bench:run/test=underrun"
+
+[[fault]]
+patch = "tests/cases/error_restart_frees_slot.patch"
+fails = "bench:run/test=underrun"
+
+[[fault]]
+patch = "tests/cases/eligibility_kept_tx_reset.patch"
+fails = "bench:run/test=credit_cases"
+
+[[fault]]
+patch = "tests/cases/nonposted_credit_blocks_all.patch"
+fails = "bench:run/test=credit_cases"
