@@ -183,7 +183,12 @@ should say whether such a TLP is counted.
 Directed tests
 --------------
 
-The top-level testbench must contain these tests.
+The top-level testbench must contain these tests. The three underrun cases
+run in the bench run ``+test=underrun`` and the other two in
+``+test=credit_cases``, both among sign-off's bench runs. Each case prints its
+own verdict line, and each has a patch in ``tests/cases`` that puts its
+finding back in the RTL (a ``[[fault]]`` of the sign-off configuration), on
+which it fails.
 
 .. list-table::
    :header-rows: 1

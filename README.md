@@ -84,7 +84,7 @@ constraints and taps on the stitched database. Other targets:
 | `make place` | synthesis to detailed placement in `build/flow`, with reports and pictures |
 | `make -f flow/flow.mk final` | the rest of the flow: clock trees, lanes, repair, routing, the ECO stage (setup, slew and hold repair on the extracted wires and an incremental reroute of the changed nets; `ECO_REPAIR`), the final database and GDS |
 | `make views` | hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode |
-| `make signoff` | from a clean checkout to GDS, then, side by side, the views, `signoff run` and the project's own checks (clock insertion and skew, lane windows, SLVT share, scan shift and four-state reset simulations), each with its log in `build/signoff`; it fails at the end if any of them failed. Detailed routing needs about 50 GB of RAM and swap together |
+| `make signoff` | from a clean checkout to GDS, then, side by side, the views, `signoff run` and the project's own checks (clock insertion and skew, lane windows, SLVT share, scan shift and four-state reset simulations), each with its log in `build/signoff`; it fails at the end if any of them failed. Detailed routing and the ECO stage first check for 50 GiB of RAM and swap together (below) |
 | `make bench` | the nine testbench runs in Verilator, for debugging |
 | `make test` | the reference model's unit tests |
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
@@ -92,12 +92,21 @@ constraints and taps on the stitched database. Other targets:
 `build/` is ignored; every result is rebuilt from the committed files. Each
 flow stage reruns only when the content of its inputs changes.
 
+Detailed routing and the ECO stage's reroute each check, before they start,
+that free RAM and swap together hold `ROUTE_MEMORY_GIB` (50 GiB), and stop at
+once with the figure otherwise. On a machine of 48 GB without swap, add a
+swap file before `make signoff`:
+
+    fallocate -l 48G /var/cache/swap_route && chmod 600 /var/cache/swap_route
+    mkswap /var/cache/swap_route && swapon /var/cache/swap_route
+
 ## Tools
 
 The project needs these installed tools: the `signoff` command, which is the
 project's sign-off (only SIGNOFF PASS signs the block off), OpenROAD, Yosys
 with `read_slang`, Verilator, Icarus Verilog (the four-state reset run),
-KLayout (the GDS), Python 3, the ASAP7 platform of OpenROAD-flow-scripts in
+KLayout (the GDS), Python 3, jemalloc (Debian's `libjemalloc2`, for the
+router), the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME` (its cell and tech LEFs, Liberty, GDS, extraction rules and the
 KLayout stream script are read where they lie), `rumur` from Debian for
 `make model`, and `xvfb-run` (Debian's `xvfb`) for the placement and layout
