@@ -143,10 +143,6 @@ export DROUTE_END_ITERATION := 64
 # once where RAM and swap together cannot hold that, instead of being killed
 # by the kernel hours into the run. The figure is not a stage input.
 ROUTE_MEMORY_GIB ?= 50
-# The C library's allocator keeps what each routing batch frees, so the
-# router runs on jemalloc, which hands it back between batches.
-ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-route_malloc = test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) is missing (Debian's libjemalloc2)"; exit 1; }
 route_memory_check = awk -v need=$(ROUTE_MEMORY_GIB) -v stage=$(1) ' \
   /^MemAvailable:/ { ram = $$2 / 1048576 } /^SwapFree:/ { swap = $$2 / 1048576 } \
   END { if (ram == "" || swap == "") { print stage ": /proc/meminfo has no MemAvailable or SwapFree"; exit 1 } \
@@ -364,8 +360,7 @@ $(B)/6_2_detail_route.hash: $(B)/6_1_shift_hold.odb $(SETUP) $(FLOW_DIR)/detail_
 
 $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 	$(call route_memory_check,6_2_detail_route)
-	$(route_malloc)
-	CORNERS="$(CTS_CORNERS)" LD_PRELOAD=$(ROUTE_MALLOC) $(TIME) -o $(B)/6_2_detail_route.time $(OPENROAD) -log $(B)/6_2_detail_route.log \
+	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_2_detail_route.time $(OPENROAD) -log $(B)/6_2_detail_route.log \
 	  $(FLOW_DIR)/detail_route.tcl
 
 # Engineering change on the routed database: repair on the extraction and
@@ -375,9 +370,8 @@ $(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(
 
 $(B)/6_3_eco.odb: $(B)/6_3_eco.hash
 	$(call route_memory_check,6_3_eco)
-	$(route_malloc)
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco.time $(OPENROAD) -log $(B)/6_3_eco.log $(FLOW_DIR)/eco.tcl
-	CORNERS="$(CTS_CORNERS)" LD_PRELOAD=$(ROUTE_MALLOC) $(TIME) -o $(B)/6_3_eco_route.time $(OPENROAD) -log $(B)/6_3_eco_route.log \
+	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco_route.time $(OPENROAD) -log $(B)/6_3_eco_route.log \
 	  $(FLOW_DIR)/eco_route.tcl
 
 $(B)/6_final.hash: $(B)/6_3_eco.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh FORCE
