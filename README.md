@@ -105,8 +105,7 @@ swap file before `make signoff`:
 The project needs these installed tools: the `signoff` command, which is the
 project's sign-off (only SIGNOFF PASS signs the block off), OpenROAD, Yosys
 with `read_slang`, Verilator, Icarus Verilog (the four-state reset run),
-KLayout (the GDS), Python 3, jemalloc (Debian's `libjemalloc2`, for the
-router), the ASAP7 platform of OpenROAD-flow-scripts in
+KLayout (the GDS), Python 3, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME` (its cell and tech LEFs, Liberty, GDS, extraction rules and the
 KLayout stream script are read where they lie), `rumur` from Debian for
 `make model`, and `xvfb-run` (Debian's `xvfb`) for the placement and layout
@@ -141,20 +140,29 @@ pictures, which the flow draws in `make place` and `make signoff`.
   nullified twice; cdab1bf fixes it in the tracker and the errors run now
   checks it. The third full run is on that RTL; the earlier layout runs are
   not.
-- Detailed routing needs more memory than this machine's 47 GB. The third
-  full run's router was killed by the kernel at 44 GB (8 threads). Probes on
-  the global route of e7eae9a (2026-12-24) measured the router's memory after
-  10% of its first pass: 14.2 GB with 4 threads and the fill placed first,
-  13.3 GB with 4 threads and no fill, 13.5 GB with jemalloc in place of the
-  C library's allocator, against 15.8 GB with 8 threads; a cap of two malloc
-  arenas slowed pin access more than threefold and was stopped. The memory
-  follows the area routed so far, not the threads, the fill or the
-  allocator: the router keeps every worker of a batch (about a quarter of
-  the die) until the batch ends. Detailed routing of this block therefore
-  needs RAM and swap of about 50 GB together; the fourth and fifth runs'
-  routing had a 48 GB swap file beside the 47 GB of RAM (the fifth run's
-  router peaked at 45.95 GB and left the swap unused). The thread count
-  stays at 8.
+- Detailed routing needs more memory than this machine's 47 GB. In the
+  ninth run's router log the design, pin access and guides take 3.3 GB and
+  track assignment 6.3 GB; the first pass then grows to 15.9 GB at 10% of
+  its workers, 26.2 GB at 20% and 40.3 GB at its end, and the second and
+  third passes peak at 45.1 GB (44.0 GiB of resident memory from
+  `/usr/bin/time`). The router builds its workers in batches of about a
+  quarter of the die and keeps each batch until it ends, so the working
+  set follows the area of a batch. Earlier probes (runs of 2026-12-24)
+  found 14.2 GB at 10% with 4 threads and the fill placed first, 13.3 GB
+  with no fill, against 15.8 GB with 8 threads. With jemalloc in place of
+  the C library's allocator (probe of 2026-12-26 on the same global route)
+  the memory fell back to 10.1 GB after the first batch, where the C
+  library kept 32.4 GB, but the next batch still rose to 32.5 GB, and the
+  ECO's reroute on jemalloc peaked at 39.1 GB against 41.5 GB. This
+  OpenROAD's `detailed_route` has no setting for the batch size, so the
+  peak cannot be brought under 40 GB without changing the routing; the
+  flow stays on 8 threads and the C library's allocator, whose routing
+  repeats the seventh run's byte for byte, and both routing stages check
+  for 50 GiB of RAM and swap before they start. The ECO's reroute of a few
+  nets costs the whole die for the same reason: it builds pin access for
+  every instance (8 to 9 minutes) and its first two passes visit every
+  worker of the die (14 to 19 minutes each) to reach the 13 to 21 changed
+  nets, since `detailed_route` has no net or region mode.
 - The ECO stage (after detailed routing) has two sessions. flow/eco.tcl
   extracts the routed wires and reports timing and the electrical checks on
   them (6_3_eco_before_*.rpt); flow/eco_route.tcl repairs on that
