@@ -5,7 +5,7 @@ SHELL := /bin/bash
 CONFIG := signoff/dongting_egress.toml
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: test model bench place views signoff ci
+.PHONY: test model bench place views views-release signoff ci
 
 # reference model
 test:
@@ -23,27 +23,34 @@ bench:
 place:
 	$(MAKE) -f flow/flow.mk place
 
-# hand-off views from the final layout
+# hand-off views from the final layout, and the committed copy in views/
 views:
 	$(MAKE) -f flow/flow.mk views
 
+views-release:
+	$(MAKE) -f flow/flow.mk views-release
+
 # From a clean checkout to GDS, then the hand-off views, sign-off and the
-# project's own checks. The four steps after the layout are independent, so
-# they run side by side, each with its own log under $(SIGNOFF_OUT); every one
-# runs, and the target fails at the end if any of them failed.
+# project's own checks, each with its own log under $(SIGNOFF_OUT). Sign-off
+# compares the committed views with the built ones, so it starts once the
+# views are built, whether or not they passed; the other steps run side by
+# side. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_STEPS := signoff-views signoff-run signoff-clock signoff-scan
-.PHONY: $(SIGNOFF_STEPS)
+.PHONY: $(SIGNOFF_STEPS) signoff-views-build
 
 signoff:
 	$(MAKE) -f flow/flow.mk final
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) -k -j 4 $(SIGNOFF_STEPS)
 
-signoff-views:
-	$(MAKE) -f flow/flow.mk views > $(SIGNOFF_OUT)/views.log 2>&1 || (tail -n 20 $(SIGNOFF_OUT)/views.log; exit 1)
-	tail -n 12 $(SIGNOFF_OUT)/views.log
+signoff-views-build:
+	status=0; $(MAKE) -f flow/flow.mk views > $(SIGNOFF_OUT)/views.log 2>&1 || status=$$?; \
+	  echo $$status > $(SIGNOFF_OUT)/views.status
 
-signoff-run:
+signoff-views: signoff-views-build
+	status=$$(cat $(SIGNOFF_OUT)/views.status); tail -n 30 $(SIGNOFF_OUT)/views.log; exit $$status
+
+signoff-run: signoff-views-build
 	status=0; signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/full.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT)/full.log || tail -n 20 $(SIGNOFF_OUT)/full.log; exit $$status
 

@@ -480,3 +480,19 @@ from = ["u_lane_launch.*", "u_ring_node.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out is idle in functional mode; the ring and tx chains end there"
+
+# The abstract, the timing models and the constraints by mode are committed
+# in views/, copied there from a checked build by
+# make -f flow/flow.mk views-release; make views builds them again from the
+# final database.
+[[rebuilt]]
+committed = "views/dongting_egress.lef"
+built = "build/flow/views/dongting_egress.lef"
+
+[[rebuilt]]
+committed = "views/dongting_egress_*.lib"
+built = "build/flow/views/dongting_egress_*.lib"
+
+[[rebuilt]]
+committed = "views/dongting_egress_*.sdc"
+built = "build/flow/views/dongting_egress_*.sdc"
