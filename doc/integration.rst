@@ -214,28 +214,166 @@ must leave room for the block's share.
 Hand-off views
 --------------
 
-The Makefile builds these views from the final routed database.
+``make views`` builds every view from the final routed database into
+``build/flow/views`` and checks them there. The abstract, the three timing
+models and the two constraint files are also committed in ``views/``, each
+with a header line that names its generator. ``make views-release`` builds
+and checks them and copies them there, and sign-off compares the committed
+files with the ones just built (Liberty figures within 1% or 0.5 ps, the
+others exactly). The GDS, the netlists and the SPEF are built only.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 34 54
 
    * - view
+     - file
      - content
    * - GDS
+     - ``dongting_egress.gds``
      - full layout
    * - LEF
-     - abstract with the signal pins, the M8 and M9 supply pins and the
-       obstructions
+     - ``dongting_egress.lef``
+     - abstract with the signal pins on their edges, the ``VDD`` and ``VSS``
+       straps on M8 and M9 as supply pins, and M1 to M7 blocked over the whole
+       outline
    * - Liberty
-     - timing model of the block at the sign-off corners
+     - ``dongting_egress_ss.lib``, ``dongting_egress_tt.lib``,
+       ``dongting_egress_ff.lib``
+     - timing model of the block at each corner
    * - netlist
-     - final Verilog netlist with the scan chains
+     - ``dongting_egress.v``, ``dongting_egress.pg.v``
+     - final netlist with the scan chains, without and with supplies
    * - SPEF
+     - ``dongting_egress.spef``
      - extracted parasitics of the final layout
    * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+     - ``dongting_egress_func.sdc``, ``dongting_egress_shift.sdc``
+     - constraints of the functional and the scan shift mode
 
 The hand-off also gives the per-lane skew table and the first-beat latency
-measured by the testbench. The ten SRAMs have a typical-only Liberty model
-(218 ps read), which the flow derates by 10%. Every figure that rests on it
-is an estimate.
+measured by the testbench.
+
+Constraints
+~~~~~~~~~~~
+
+The flow's own SDC files count every port budget from the mean clock arrival
+at the block's registers, and they read that arrival from the layout while
+they are sourced, with a helper of the sign-off installation. The view SDC
+files stand alone. ``flow/views_sdc.tcl`` loads the final layout with the
+flow's SDC of one mode, runs it command by command, and writes each command
+with its objects named and each port delay as a number. The flow SDC's
+comments come along, so every exception keeps its reason.
+
+A port delay in the view is the budget plus the arrival of its clock at the
+register nearest the mean (less that arrival for an output), taken at SS,
+late for ``-max`` and early for ``-min``. The comment above each delay names
+that register and gives its arrival at SS, TT and FF. For example, the
+crossbar inputs arrive 400 ps after ``core_clk`` reaches the registers. The
+register nearest the mean sees ``core_clk`` late at 284.93 ps at SS, so the
+view says ``set_input_delay -clock core_clk -max 684.93``. To time the block
+at another corner with the view, each input delay moves by that corner's
+arrival less the SS one, and each output delay by the opposite amount (the
+crossbar inputs' ``-min`` of 242.43 ps at SS becomes 159.23 ps at FF).
+
+On the final database of the ECO trial of fed1dcf (runs/trials_e27702f.rst),
+timed at SS once with the flow's SDC and once with the view, the two give the
+same worst setup slack (+1.822 ps) and hold slack (+21.984 ps) in the
+functional mode, the same worst hold slack (+7.397 ps) in the shift mode
+(setup +4488.0 ps against +4488.2 ps), and slacks within 1.0 ps at the 13
+ports that were compared. The difference comes from the choice of the
+register nearest the mean, which the view makes over all three corners and
+the flow at each corner alone.
+
+``make views`` reads each view SDC in a fresh OpenSTA session with the
+hand-off netlist and the kit's SS libraries, and fails on a missing file, on
+a view that reads another file, and on any warning or error while the SDC is
+read, such as a port that matches nothing.
+
+Abstract
+~~~~~~~~
+
+Signals route on M1 to M7, so the abstract blocks those layers over the whole
+outline and the top reaches the block only at its pins. M8 and M9 hold only
+the supply straps, which are the supply pins, so the top may route over the
+block on those layers. ``make views`` reads the abstract back with OpenROAD
+and holds it to the pin edges of the table above, to supply pins ``VDD``
+(power) and ``VSS`` (ground) on M8 and M9 only, and to obstructions on M1 to
+M7 only, each over the whole outline.
+
+Timing models
+~~~~~~~~~~~~~
+
+``flow/views_corner.tcl`` writes each model with OpenSTA's
+``write_timing_model`` from the flat layout at one corner, with the
+functional view SDC less its driving cells. The model holds setup and hold
+checks at the inputs, clock-to-output arcs at the outputs and the insertion
+delay of each clock, all from the block's clock pins. It carries no derates,
+uncertainty, port delays or loads, so the top applies its own. The output
+arcs are tables over the load, which they take as the whole net.
+
+The forwarded clocks are arcs from ``tx_clk`` to ``fwd_clk[i]``. The top
+creates each lane clock on its pin, as the block's SDC does
+(``create_generated_clock -source tx_clk -divide_by 1``), and propagates
+``tx_clk`` so that the insertion arcs count. ``write_timing_model`` also
+writes an output transition that no path makes (a ``fwd_clk`` rise from the
+falling edge of ``tx_clk``, at about minus half a period), and the flow drops
+those tables.
+
+``make views`` reads each model back with the abstract, instantiates it in a
+one-cell top, and compares its port figures with the flat layout at the same
+corner, both without derates or uncertainty and with 5 fF on every output. It
+fails on an arc that one side has and the other lacks, and on a figure that
+differs by more than 2 ps or 1% of itself, whichever is larger. On the
+database named above the agreement was as follows (ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``fwd_clk[i]`` from ``tx_clk``, flat
+     - 254.74 to 277.40
+     - 191.02 to 212.39
+     - 156.16 to 177.19
+   * - lane bits minus their ``fwd_clk``, flat
+     - 6.33 to 14.04
+     - 3.72 to 9.31
+     - 1.75 to 7.73
+   * - lanes, largest difference of the model
+     - 0.16
+     - 0.11
+     - 0.08
+   * - crossbar outputs from ``core_clk``, latest, flat (model)
+     - 484.92 (485.83)
+     - 362.68 (363.28)
+     - 295.22 (295.64)
+   * - ring outputs from ``ring_clk``, latest, flat (model)
+     - 347.09 (347.45)
+     - 251.45 (251.69)
+     - 199.22 (199.39)
+   * - outputs, largest difference of the model
+     - 1.06
+     - 0.70
+     - 0.50
+   * - crossbar, credit and ring inputs, setup and hold, largest difference
+       of the model
+     - 0.003
+     - 0.003
+     - 0.002
+
+Every one of the 5,642 compared figures agrees within 1.1 ps. The lane rows
+compare the latest arrival of each bit with that of its clock, without OCV,
+so they are not the 40 ps window that sign-off checks. The outputs differ
+most (``ring_out_word[18]`` at every corner) because the model evaluates its
+output driver at the load alone, where the flat layout times the extracted
+port wire.
+
+No compared port path reaches a register-file pin, so none of these figures
+rests on the register file's typical-only model. Its paths are inside the
+block, where the model does not look, but the flat timing that the block is
+signed off with takes the register file at its typical view (218 ps read)
+with a 10% derate at every corner, and those figures are estimates.
