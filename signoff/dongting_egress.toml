@@ -501,3 +501,19 @@ fails = "bench:run/test=credit_cases"
 [[fault]]
 patch = "tests/cases/nonposted_credit_blocks_all.patch"
 fails = "bench:run/test=credit_cases"
+
+# The abstract, the timing models and the constraints by mode are committed
+# in views/, copied there from a checked build by
+# make -f flow/flow.mk views-release; make views builds them again from the
+# final database.
+[[rebuilt]]
+committed = "views/dongting_egress.lef"
+built = "build/flow/views/dongting_egress.lef"
+
+[[rebuilt]]
+committed = "views/dongting_egress_*.lib"
+built = "build/flow/views/dongting_egress_*.lib"
+
+[[rebuilt]]
+committed = "views/dongting_egress_*.sdc"
+built = "build/flow/views/dongting_egress_*.sdc"
