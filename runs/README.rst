@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow or of sign-off that decided something. The
 records beside this file give the cause, the fix and the figures before and
 after. ``signoff.csv`` is generated: ``signoff run --record`` wrote it from
-the sign-off of the ninth full run (runs/full_e27702f.rst), and the ``record``
-check compares later runs with it.
+the sign-off run of runs/rehearsal_d316227.rst, and the ``record`` check
+compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +261,28 @@ check compares later runs with it.
      - 125,842 after the ECO; slew passes at every corner (worst 0.2875 ns, SS)
      - as full_e27702f
 
+   * - `wire_rc_e27702f`_
+     - 9ea1832; the ninth run's routed database and extraction
+     - measurement only (wire R and C, extraction against the estimate)
+     - as full_e27702f
+     - as full_e27702f
+     - as full_e27702f
+     - as full_e27702f
+     - as full_e27702f
+     - as full_e27702f
+     - as full_e27702f
+     - as full_e27702f
+   * - `rehearsal_d316227`_
+     - 3b15aad (ECO and final stages) and d316227 (make signoff), on the ninth run's routed database
+     - ECO with the measured factor 4.4, views, whole sign-off and the project's checks
+     - +1.7 (routed, SS, sign-off)
+     - 0
+     - +43.9 (flow report)
+     - met at every corner of both modes (sign-off)
+     - 0
+     - ECO reroute of 18 nets 0 after 4 iterations; sign-off routing, DRC and LVS pass
+     - 125,839; SIGNOFF PASS, make signoff exit 0
+     - as full_e27702f
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -281,3 +303,5 @@ check compares later runs with it.
 .. _eco_6309b40: eco_6309b40.rst
 .. _full_e27702f: full_e27702f.rst
 .. _trials_e27702f: trials_e27702f.rst
+.. _wire_rc_e27702f: wire_rc_e27702f.rst
+.. _rehearsal_d316227: rehearsal_d316227.rst

@@ -8,63 +8,58 @@ lanes (`tx_clk`, 1.0 GHz) as soon as host credits cover it and enough of it is
 buffered that the stream cannot run dry. It is one flat ASAP7 block,
 `dongting_egress`, in SystemVerilog with our own OpenROAD Tcl flow under make.
 
-<img src="runs/final_e27702f.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
+<img src="runs/final_d316227.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
 
-The block is **not signed off**. The RTL, testbench, models, constraints and
-the whole flow from synthesis to GDS, with the hand-off views and the
-project's own clock, lane and scan checks, exist, and the RTL is frozen on
-cdab1bf. The ninth full run (runs/full_e27702f.rst) is one `make signoff`
-from a clean clone of e27702f with an empty build folder, run once without
-a restart, to GDS, the views, the project's checks and a whole `signoff
-run` of both modes at SS, TT and FF. Its flow repeated the seventh run's
-database byte for byte up to detailed routing, then repaired setup and
-slew on the extracted wires in the ECO stage and routed the changed nets
-again. Setup and hold are met at every corner of both modes (setup SS
-+1.8 ps, hold FF +2.4 ps), and routing, DRC, LVS, equivalence, gate
-simulation, power, static IR drop (1.95%, an estimate), crossings, the
-clock trees and every lane window pass. It ends in SIGNOFF OPEN on one
-miss: at FF, 13 loads of one 69-load logic net (net17341) see up to
-0.3284 ns of slew against 0.32 ns, because the routed wire of that net is
-far more resistive than the estimate with which `repair_design` plans its
-buffers. The ECO stage now plans that repair with the wire resistance
-raised eightfold (fed1dcf). Its trial on the ninth run's routed database
-(runs/trials_e27702f.rst: the ECO and final stages, then sign-off's slack,
-electrical, routing, LVS and placement checks) passes slew at every corner
-(worst 0.2875 ns) with setup and hold still met, so that row is gone from
-`signoff/pending`; a whole `make signoff` of fed1dcf has not been run.
-One bad case of the project's four-state reset check does not
-fail where it should (pending row reset_x_case). Every miss stands in
-`signoff/pending` with its figure and cause.
+The block is **not signed off yet**. Its sign-off is one `make signoff`
+from a clean checkout of the final commit with an empty build folder, and
+that closure run has not been made. The RTL, testbench, models, constraints,
+the whole flow from synthesis to GDS, the committed hand-off views in
+`views/` and the project's own clock, lane and scan checks exist, and the
+RTL is frozen on cdab1bf.
+
+The last whole sign-off is runs/rehearsal_d316227.rst. It took over the
+ninth full run's routed database (runs/full_e27702f.rst, a clean
+`make signoff` of e27702f whose flow repeated the seventh run's database
+byte for byte up to detailed routing), ran the ECO stage with the wire
+resistance factor that runs/wire_rc_e27702f.rst measured (4.4), and then
+ran the rest of `make signoff`: the views, a whole `signoff run` of both
+modes at SS, TT and FF, and the project's checks. It ended in SIGNOFF PASS
+(28 checks passed) with every project script passing and `make signoff`
+exiting 0. Setup and hold are met at every corner of both modes (setup SS
++1.7 ps, hold FF +2.4 ps) and slew passes everywhere (worst 0.2875 ns
+against 0.32). `signoff/pending` is empty. That run did not repeat the
+flow before the ECO, its ECO routed on jemalloc, which the flow no longer
+uses, and the committed views and the `[[rebuilt]]` check came after it.
 
 ## Targets and results
 
 | target | limit | result | from |
 |---|---|---|---|
-| first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check on cdab1bf |
-| sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check on cdab1bf |
-| bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass (15 of 15 runs), 99.16% and 97.98%, 28 of 30 and 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of cdab1bf (coverage in CI from 5cd2d8c) |
-| setup, func mode | no negative slack | met: SS +1.8 ps (into u_tlp_tracker.follows[815]), TT +146.7 ps, FF +205.2 ps; every lane output and port path met | `make signoff` of runs/full_e27702f.rst |
-| hold, func mode | no negative slack | met at SS (+22.6 ps), TT (+12.3 ps) and FF (+2.4 ps) | `make signoff` of runs/full_e27702f.rst |
-| hold, shift mode | no negative slack | met at SS (+2.2 ps), TT (+3.1 ps) and FF (+2.4 ps) | `make signoff` of runs/full_e27702f.rst |
+| first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check of runs/rehearsal_d316227.rst |
+| sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check of runs/rehearsal_d316227.rst |
+| bench, coverage, mutants, faults | pass, 90% lines and branches, 26 of 30 and 14 of 20, every fault caught | pass (12 runs, 18 of 18 items, with the five directed tests and three random-start reset runs), 99.70% and 98.48%, 28 of 30 and 18 of 20, 5 of 5 faults | sign-off of runs/rehearsal_d316227.rst |
+| setup, func mode | no negative slack | met: SS +1.7 ps (into u_tlp_tracker.follows[815]), TT +147.2 ps, FF +205.3 ps; every lane output and port path met | sign-off of runs/rehearsal_d316227.rst |
+| hold, func mode | no negative slack | met at SS (+22.6 ps), TT (+12.3 ps) and FF (+2.4 ps) | sign-off of runs/rehearsal_d316227.rst |
+| hold, shift mode | no negative slack | met at SS (+2.2 ps), TT (+3.1 ps) and FF (+2.4 ps) | sign-off of runs/rehearsal_d316227.rst |
 | placement targets | core_clk -44 ps, tx_clk -50 ps | -14.6 ps, +61.3 ps (8 threads; -25.8 ps and +56.3 ps at 4 threads in runs/place_syn_nf.rst) | placement stage of runs/full_970109c.rst (the same in runs/full_5254a81.rst) |
-| lane data against its forwarded clock | within 40 ps at SS and FF | SS -10.0 to +28.6 ps, FF -6.6 to +15.3 ps, every lane | flow/checks.mk lane-skew on the routed database and its SPEF, `make signoff` of runs/full_e27702f.rst |
+| lane data against its forwarded clock | within 40 ps at SS and FF | SS -10.0 to +28.6 ps, FF -6.6 to +15.3 ps, every lane | flow/checks.mk lane-skew on the routed database and its SPEF, `make signoff` of runs/rehearsal_d316227.rst |
 | forwarded clocks against each other | within 120 ps | 23.9 ps (SS), 22.2 ps (FF) | as above |
-| insertion delay, core_clk | at most 350 ps at SS | 294.3 ps | flow/checks.mk clock-report on the routed database, `make signoff` of runs/full_e27702f.rst |
+| insertion delay, core_clk | at most 350 ps at SS | 294.3 ps | flow/checks.mk clock-report on the routed database, `make signoff` of runs/rehearsal_d316227.rst |
 | insertion delay, tx_clk to the lane launch registers | at most 350 ps | 187.3 ps | as above |
-| skew per domain | at most 80 ps | SS: core_clk 53.4, tx_clk 37.3, ring_clk 52.2 ps (FF 40.2, 32.0, 33.8) | as above |
-| SLVT share | at most 35% | 2.6% (3,248 of 125,836 cells) | flow/checks.mk slvt-share, `make signoff` of runs/full_e27702f.rst |
-| equivalence, gate simulation, crossings | pass | equiv 6 of 6 (every output, register, clock, reset and macro input proved against the synthesized netlist; the rtl check leaves 40 of 72,888 compare points to 20,000 random cycles), gatesim 18 of 18, crossings 7 of 7 | `make signoff` of runs/full_e27702f.rst |
-| electrical | Liberty's and the SDC's limits | slew: SS and TT pass in both modes (worst 0.3121 and 0.3131 ns); FF 13 pins over 0.32 ns in both modes, every one a load of the 69-load net17341, worst 0.3284 ns; capacitance passes; every port buffered. With the ECO of fed1dcf: every corner passes, worst 0.2875 ns (SS), 0.2703 ns (TT), 0.2788 ns (FF) | `make signoff` of runs/full_e27702f.rst; trial of runs/trials_e27702f.rst |
-| static IR drop | at most 2.5% per rail | worst rail 1.95% (13.6 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate); power 120.0 mW (estimate) | `make signoff` of runs/full_e27702f.rst |
+| skew per domain | at most 80 ps | SS: core_clk 53.5, tx_clk 37.3, ring_clk 52.2 ps (FF 40.2, 32.0, 33.8) | as above |
+| SLVT share | at most 35% | 2.6% (3,248 of 125,839 cells) | flow/checks.mk slvt-share, `make signoff` of runs/rehearsal_d316227.rst |
+| equivalence, gate simulation, crossings | pass | equiv 6 of 6 (every output, register, clock, reset and macro input proved against the synthesized netlist; the rtl check leaves 40 of 72,888 compare points to 20,000 random cycles), gatesim 24 of 24, crossings 7 of 7 | sign-off of runs/rehearsal_d316227.rst |
+| electrical | Liberty's and the SDC's limits | slew passes at every corner of both modes, worst 0.2875 ns (SS), 0.2703 ns (TT), 0.2789 ns (FF) against 0.32 ns; capacitance passes; every port buffered. The ninth run, before the ECO's measured wire factor, had 13 pins over at FF on net17341 (worst 0.3284 ns) | sign-off of runs/rehearsal_d316227.rst; runs/full_e27702f.rst |
+| static IR drop | at most 2.5% per rail | worst rail 1.95% (13.6 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate); power 120.0 mW (estimate) | sign-off of runs/rehearsal_d316227.rst |
 | detailed route | no violation | 0 after 8 iterations (52,378 after the first), 5,661 s for the stage, 46.2 GB peak; the database equal byte for byte to that of runs/full_970109c.rst | runs/full_e27702f.rst |
-| routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | `make signoff` of runs/full_e27702f.rst (the ECO's reroute: 13 nets, 0 violations after 4 iterations) |
-| outline and utilization | 1.5:1 at 53% | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um); 61.2% after routing | floorplan check, runs/place_syn_nf.rst; runs/full_970109c.rst |
+| routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | sign-off of runs/rehearsal_d316227.rst (the ECO's reroute: 18 nets, 0 violations after 4 iterations) |
+| outline and utilization | 1.5:1 at 53%; die area 35,800 to 36,500 um2 (goal `die_area_um2`) | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um, 36,456 um2); 61.2% after routing | floorplan check, runs/place_syn_nf.rst; sign-off of runs/rehearsal_d316227.rst |
 | pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placement of runs/place_syn_nf.rst |
-| scan | 16 chains shift; no control output unknown after reset | shift passes on the final netlist (flush and random); reset: every control output known; the skipped-tx-reset bad case no longer fails (row reset_x_case), a skipped core and tx reset does | tb/scan/scan.mk in `make signoff` of runs/full_e27702f.rst |
-| placed cells | about 50,000 (the limits file allows 1.5 times 100,000 synthesized) | 106,337 placed, 96,627 synthesized (size check: 96,617 cells, buffers and ties aside); 125,836 after routing | runs/full_970109c.rst (placement), runs/full_e27702f.rst (routing) |
+| scan and reset | 16 chains shift; no control output unknown after reset | shift passes on the final netlist (flush and random); the four-state reset run and the skipped tx reset under the core reset pass with every control output known; tx_clk stopped through the core reset with the tx reset skipped, and core and tx resets skipped, fail as they must | tb/scan/scan.mk in `make signoff` of runs/rehearsal_d316227.rst |
+| placed cells | the requirements' estimate: about 50,000; planned (specification, Size): about 100,000 before the clock tree at TLP_SLOTS 32 | 96,627 synthesized (100,682 in the hierarchical synthesis by unit), 106,337 placed before the tree, 125,839 after the tree, repair and routing | `make -f flow/flow.mk size`; runs/full_970109c.rst (placement); runs/rehearsal_d316227.rst (routing) |
 
-Open items with their figures are in `signoff/pending`. The block is one
-level, so flat timing is the block's own timing. Figures that rest on the
+Open items with their figures would stand in `signoff/pending`, which is
+empty. The block is one level, so flat timing is the block's own timing. Figures that rest on the
 register file's typical-only Liberty view (every core_clk path through a
 macro) are estimates.
 
@@ -83,9 +78,12 @@ constraints and taps on the stitched database. Other targets:
 |---|---|
 | `make place` | synthesis to detailed placement in `build/flow`, with reports and pictures |
 | `make -f flow/flow.mk final` | the rest of the flow: clock trees, lanes, repair, routing, the ECO stage (setup, slew and hold repair on the extracted wires and an incremental reroute of the changed nets; `ECO_REPAIR`), the final database and GDS |
-| `make views` | hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode |
+| `make views` | hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and stand-alone SDC by mode, each read back and checked (SDC in a fresh OpenSTA on the view netlist, LEF pin sides, supplies and obstructions, Liberty against the flat timing of the layout) |
+| `make views-release` | `make views`, then a copy of the LEF, Liberty and SDC views into `views/`, which sign-off's `rebuilt` check compares with the built ones; `make -f flow/flow.mk views-check-cases` shows each view check failing on its bad case |
+| `make -f flow/flow.mk size` | cells, flops and area by unit, from a synthesis that keeps the hierarchy |
+| `make -f flow/checks.mk wire-rc` | extracted wire R and C against the resizer's estimate on a routed database, which gives `ECO_SLEW_WIRE_RES_SCALE` |
 | `make signoff` | from a clean checkout to GDS, then, side by side, the views, `signoff run` and the project's own checks (clock insertion and skew, lane windows, SLVT share, scan shift and four-state reset simulations), each with its log in `build/signoff`; it fails at the end if any of them failed. Detailed routing and the ECO stage first check for 50 GiB of RAM and swap together (below) |
-| `make bench` | the nine testbench runs in Verilator, for debugging |
+| `make bench` | the testbench's eleven tests in Verilator from a start of zeros, for debugging (sign-off's bench check makes twelve runs, three of them reset runs from random starts, as `design.json` lists) |
 | `make test` | the reference model's unit tests |
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
 
@@ -191,11 +189,21 @@ pictures, which the flow draws in `make place` and `make signoff`.
   In the ninth full run (runs/full_e27702f.rst) the restricted repair
   inserted 3 buffers in the 5 open nets without an error, which fixed the
   scan-enable net, and left net17341 as routed: the resizer plans its
-  buffer trees with the platform's wire estimate, which on that net reads
-  one eighth of the slew that the extraction adds. Since fed1dcf the call
-  runs with the signal wire resistance raised by `ECO_SLEW_WIRE_RES_SCALE`
-  (8) and set back after it; its trial inserted 9 buffers in the 5 nets,
-  and every slew item of sign-off passed (runs/trials_e27702f.rst).
+  buffer trees with the platform's wire estimate, which has no vias, while
+  on the extraction the via stacks at the loads hold about 60% of the
+  resistance of these nets. The call now runs with the signal wire
+  resistance raised by `ECO_SLEW_WIRE_RES_SCALE` and set back after it.
+  The factor, 4.4, is measured by `make -f flow/checks.mk wire-rc`
+  (scripts/wire_rc_correlation.py, runs/wire_rc_e27702f.rst): the largest,
+  over the nets the repair opens, of the factor at which the estimate's
+  slowest load is as slow as on the extraction. With it the repair
+  inserted 6 buffers in the 5 nets and every slew item of sign-off passed
+  (runs/rehearsal_d316227.rst); fed1dcf's hand-set 8, taken from the ratio
+  of added slew, overstated it. Applying such a correction from placement
+  on is not supported by the measurement: summed per class, the extracted
+  resistance is 1.63 times the estimate on nets of 16 or more loads but
+  0.68 times on long nets with few loads, so no single per-micron value
+  fits the design.
   Earlier versions swapped threshold voltage only, applied by name to the
   routed database: in the fifth run 230 swaps took SS setup from -43.1 to
   -30.6 ps and ran out (runs/full_fd0bf09.rst); in the sixth, five swaps
