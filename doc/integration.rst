@@ -5,8 +5,7 @@ Dongting-egress is placed between the switch crossbar, which feeds it on the
 west edge, and the host link controller macro, which it feeds on the east
 edge. The register ring and ``core_clk`` come in at the north edge. What the
 ports do is given in the Interface page, and this page collects the rules that
-chip integration must keep. Measured figures are not given here, because they
-come with the run records.
+chip integration must keep and the figures measured on the layout.
 
 Ports by edge
 -------------
@@ -162,8 +161,8 @@ Controller rules
   arrives within 40 ps of its clock edge at SS and FF, and the eight forwarded
   clocks arrive within 120 ps of one another.
 
-The hand-off carries a per-lane skew table at SS and at FF, filled in from
-the sign-off run.
+The hand-off carries a per-lane skew table at SS and at FF, whose columns
+are these. The table itself is in the section Measured figures.
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +376,187 @@ rests on the register file's typical-only model. Its paths are inside the
 block, where the model does not look, but the flat timing that the block is
 signed off with takes the register file at its typical view (218 ps read)
 with a 10% derate at every corner, and those figures are estimates.
+
+Measured figures
+----------------
+
+The figures below come from the sign-off run of runs/rehearsal_d316227.rst:
+the ninth full run's routed database with the ECO of the measured wire
+factor, then the views, a whole ``signoff run`` and the project's checks.
+The block is not signed off until one ``make signoff`` from a clean
+checkout gives SIGNOFF PASS, and that run has not been made, so these
+figures are to be read again from it. Every figure that rests on the
+register file's typical-only model is an estimate.
+
+Lane skew
+~~~~~~~~~
+
+Each lane's 36 bits against its own forwarded clock at the pins, from the
+lane check of ``flow/checks.mk`` on the routed database and its SPEF. The
+clock arrival is that of ``fwd_clk[i]`` at its pin from the ``tx_clk``
+pin, early and late. The window is 40 ps either way at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - SS clock arrival (ps)
+     - SS earliest / latest bit (ps)
+     - FF clock arrival (ps)
+     - FF earliest / latest bit (ps)
+   * - 0
+     - 246.3 to 288.6
+     - -9.4 / +24.7
+     - 155.4 to 180.1
+     - -6.2 / +11.9
+   * - 1
+     - 244.2 to 285.8
+     - -9.6 / +25.1
+     - 152.9 to 177.0
+     - -6.3 / +12.2
+   * - 2
+     - 239.8 to 280.6
+     - -10.0 / +25.9
+     - 148.1 to 171.2
+     - -6.4 / +12.6
+   * - 3
+     - 253.6 to 297.0
+     - -9.4 / +28.6
+     - 163.0 to 188.6
+     - -6.1 / +15.3
+   * - 4
+     - 239.3 to 280.3
+     - -9.1 / +25.6
+     - 149.0 to 172.3
+     - -6.1 / +12.5
+   * - 5
+     - 233.2 to 273.1
+     - -9.3 / +24.3
+     - 143.9 to 166.4
+     - -6.2 / +11.7
+   * - 6
+     - 243.8 to 286.4
+     - -10.0 / +24.7
+     - 155.0 to 180.0
+     - -6.6 / +11.9
+   * - 7
+     - 247.9 to 291.5
+     - -9.7 / +25.4
+     - 159.2 to 185.2
+     - -6.3 / +12.3
+
+The eight forwarded clocks arrive within 23.9 ps of one another at SS and
+22.2 ps at FF (limit 120 ps).
+
+Clock trees
+~~~~~~~~~~~
+
+Nominal arrival at the register and SRAM clock pins, from the clock
+report of ``flow/checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pins
+     - insertion SS (ps)
+     - skew SS (ps)
+     - insertion FF (ps)
+     - skew FF (ps)
+   * - ``core_clk``
+     - 21,454
+     - 294.3
+     - 53.5
+     - 201.9
+     - 40.2
+   * - ``tx_clk``, lane launch registers
+     - 288
+     - 187.3
+     - 25.4
+     - 129.2
+     - 24.2
+   * - ``tx_clk``, all
+     - 929
+     - 198.8
+     - 37.3
+     - 131.5
+     - 32.0
+   * - ``ring_clk``
+     - 1,069
+     - 170.5
+     - 52.2
+     - 111.7
+     - 33.8
+
+Traffic
+~~~~~~~
+
+The testbench measured the first beat on the lanes 11.852 ns after the
+first beat of a TLP reached the crossbar port (at most 9 ``core_clk`` plus
+5 ``tx_clk`` cycles, 12.999 ns), and a sustained rate of 100% of
+``tx_clk`` cycles carrying a beat in the workload run, both in RTL
+simulation at the nominal periods.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power is 120.0 mW at TT in the workload run (internal 87.0, switching
+16.5, leakage 1.5 mW; the ten register files 77.3 mW of it at 1.5 mW each
+from the limits file, and the clock 12.5 mW). Activity comes from a run
+without cell delays, so glitch power is left out. The static drop is
+1.95% (13.6 mV) on the worst rail, with the bumps of the Supply section.
+Both figures are estimates.
+
+Scan chains
+~~~~~~~~~~~
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, shifts on the rising
+edge of ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1, and stays
+inside one clock domain. Every flop passes its inverted output on, so a bit
+leaves a chain of odd length inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flops each
+     - scan_out against scan_in
+   * - 0 to 6, 8
+     - ``core_clk``
+     - 1,531
+     - inverted
+   * - 9 to 14
+     - ``core_clk``
+     - 1,530
+     - true
+   * - 7
+     - ``ring_clk``
+     - 1,065
+     - inverted
+   * - 15
+     - ``tx_clk``
+     - 925
+     - inverted
+
+The order of each chain is in ``build/flow/6_final_chains.txt``, which the
+flow writes beside the final database.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+At power-up the three resets are asserted together with their clocks
+running for at least 4 ``ring_clk`` cycles (``core_rst_n`` and
+``ring_rst_n``) and 16 ``tx_clk`` cycles (``tx_rst_n``), and may be
+released in any order. The sign-off bench runs these lengths from random
+register and memory contents, with the resets together and each alone,
+and the four-state simulation of the final netlist leaves no control
+output unknown after them.
+
+Not signed off
+~~~~~~~~~~~~~~
+
+Nothing was open in sign-off's pending list at this run. What stands
+between this run and a signed-off block is the closure run itself (one
+``make signoff`` from a clean checkout of the final commit), and the
+comparison of the committed views with the ones that run builds.
