@@ -120,7 +120,11 @@ What this does not show
 -----------------------
 
 The flow before the ECO was not run, since the database was taken over.
-The ECO was routed on jemalloc, which the flow no longer uses; whether the
-C library's allocator routes the same 18 nets the same way was not known
-when this record was written. `runs/signoff.csv` is this run's record
+The ECO was routed on jemalloc, which the flow no longer uses. The ECO and
+final stages of 2c63c2f, on the C library's allocator, were run again on
+the same routed database (4,467 s for the reroute, 47.4 GB peak, the same
+violation counts 1452, 107, 100, 0), and their ``6_3_eco.odb`` is equal
+byte for byte to this run's, so this database is the one the flow builds.
+The committed views were made from that second run with
+``make views-release``. `runs/signoff.csv` is this run's record
 and replaces the ninth run's; the closure run records again.

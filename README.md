@@ -28,8 +28,9 @@ modes at SS, TT and FF, and the project's checks. It ended in SIGNOFF PASS
 exiting 0. Setup and hold are met at every corner of both modes (setup SS
 +1.7 ps, hold FF +2.4 ps) and slew passes everywhere (worst 0.2875 ns
 against 0.32). `signoff/pending` is empty. That run did not repeat the
-flow before the ECO, its ECO routed on jemalloc, which the flow no longer
-uses, and the committed views and the `[[rebuilt]]` check came after it.
+flow before the ECO, and the committed views and the `[[rebuilt]]` check
+came after it; its ECO database is equal byte for byte to the one the
+committed flow builds from the same routed database.
 
 ## Targets and results
 
