@@ -139,7 +139,7 @@ export DROUTE_END_ITERATION := 64
 
 # Router memory
 # The detailed router peaks at about 44 GiB of resident memory on this block
-# (8 threads) and the ECO's reroute at about 41 GiB, so both stages stop at
+# (8 threads) and the ECO session at about 45 GiB, so both stages stop at
 # once where RAM and swap together cannot hold that, instead of being killed
 # by the kernel hours into the run. The figure is not a stage input.
 ROUTE_MEMORY_GIB ?= 50
