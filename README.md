@@ -105,15 +105,54 @@ pictures, which the flow draws in `make place` and `make signoff`.
 
 ## Notes
 
-- Four drawn mutants survive the bench (sign-off on cdab1bf, the same four on
-  4fd0035): `received[7]` stuck at 1 on channel 2 (it changes only dwords
-  past those sent, which reach the lanes only inside a nullified copy),
-  `flush_point[2]` stuck at 1 in the aligner, `current_fresh` stuck at 1 for
-  the event source in the read engine, and the core reset stuck at 0 in the
-  reset of the ring node's snapshot handshake. For the last three a lockstep
-  run of the mutated and the real RTL over all nine runs showed no port
-  difference, and a reading of the RTL argues that none can occur; no proof
-  has confirmed it.
+- Four drawn mutants survive the bench in sign-off's mutant check (28 of 30
+  and 18 of 20 caught in the ninth full run on e27702f, and the same in a
+  mutants-only run on 42f53c8, whose RTL is the same). We prove with EQY and
+  SBY that three of them change no port of the block.
+  `make -f tests/proofs/proofs.mk -j 2 proofs` repeats those proofs (38 EQY
+  and SBY runs, all passed in 25 minutes on the commit that adds them), and
+  `proof-faults` in the same file runs each proof on a bad input, where it
+  fails as it must (4 minutes).
+
+  | mutant | change | proof | what is proved |
+  |---|---|---|---|
+  | 29 | `flush_point[2]` stuck at 1 in the aligner's full-beat compare | `flush_point.eqy` | every register input and output of the aligner equals the original's, because the compare differs only at a flush point of 8, where both arms give 0 |
+  | 107 | core reset stuck at 0 in the reset of the ring node's snapshot handshake | `snapshot_reset.sby`, tasks `handshake` and `outputs` | every output of the ring node equals the original's in every step from power-up, with the top's clock muxes and reset synchronizers in front of both nodes |
+  | 91 | `current_fresh` stuck at 1 as the load condition of `current_src` in the read engine | `age_order.sby` (34 tasks) and `event_source.sby`, task `source` | every output of the read engine equals the original's, and `event_src` does too in every cycle that sets an event, which is the only time the ring node reads it |
+
+  Mutant 107 lets the core side acknowledge snapshots during a core reset
+  that the ring side has not yet seen. The proof shows that the ring side
+  never reads that acknowledge before its own reset, and never copies counts
+  taken in that window. It rests on the specification's clocks and reset
+  lengths, taken as given: at least 8 core_clk edges in every ring_clk cycle
+  (the clocks give 11 or 12), every reset held for at least 4 ring_clk cycles,
+  and power-up with the resets asserted. The scan inputs are held at 0, as
+  sign-off holds them. Within these rules no bench run can catch the mutant,
+  and with resets shorter than the minimum the proof fails (task
+  `short_reset`).
+
+  Mutant 91 reloads `current_src` in every cycle instead of only during the
+  first fragment of a TLP. The proof shows that the tracker never reallocates
+  the slot that the read engine is reading, so every reload gives the same
+  source. It covers the tracker, the scheduler and both read engines from the
+  core reset, with the outputs of every other unit free. Some descriptor
+  fields of the tracker and the scheduler's eligibility are cut to free
+  values as well, which only adds behaviour. The scheduler's pick is cut and
+  constrained to one oldest candidate, which the age order tasks prove of the
+  tracker's older matrix under the same cuts.
+
+  Mutant 19 (`received[7]` stuck at 1 on ingress channel 2) stays a miss of
+  the bench. It enables the write of dword 7 of a last beat whose enables are
+  not all set, and in a TLP that ends where its header says, the length mask
+  clears that dword anyway. So it writes only dwords that the crossbar never
+  sent, in a TLP whose last beat came short or has a hole and which therefore
+  has a tail error. The interface specification leaves those dwords undefined
+  in the nullified copy (Transmit lanes), so no check drawn from it can fail
+  on this mutant. It is not equivalent either, since the dword that it writes
+  can reach the lanes inside that copy. We looked for a kill and for a proof
+  by reading the ingress channel and the buffer manager's write enables, and
+  found neither.
+
 - The clock tree is not the stock one: the root muxes are fixed at their pins
   with a trunk driver, every register-driving clock gate is cloned per
   cluster of 16 registers and drives it directly, and the SRAM clock pins get
