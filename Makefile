@@ -5,7 +5,7 @@ SHELL := /bin/bash
 CONFIG := signoff/dongting_egress.toml
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: test model bench place views views-release signoff ci
+.PHONY: test model bench place views views-release proofs signoff ci
 
 # reference model
 test:
@@ -18,6 +18,10 @@ model:
 # testbench runs for debugging; sign-off runs its own
 bench:
 	$(MAKE) -f tb/bench.mk bench
+
+# equivalence proofs of the surviving mutants, each also failing on its bad input
+proofs:
+	$(MAKE) -f tests/proofs/proofs.mk -j 2 proofs proof-faults
 
 # physical flow through detailed placement
 place:
@@ -35,13 +39,13 @@ views-release:
 # compares the committed views with the built ones, so it starts once the
 # views are built, whether or not they passed; the other steps run side by
 # side. Every step runs, and the target fails at the end if any failed.
-SIGNOFF_STEPS := signoff-views signoff-run signoff-clock signoff-scan
+SIGNOFF_STEPS := signoff-views signoff-run signoff-clock signoff-scan signoff-proofs
 .PHONY: $(SIGNOFF_STEPS) signoff-views-build
 
 signoff:
 	$(MAKE) -f flow/flow.mk final
 	mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) -k -j 4 $(SIGNOFF_STEPS)
+	$(MAKE) -k -j 5 $(SIGNOFF_STEPS)
 
 signoff-views-build:
 	status=0; $(MAKE) -f flow/flow.mk views > $(SIGNOFF_OUT)/views.log 2>&1 || status=$$?; \
@@ -57,6 +61,10 @@ signoff-run: signoff-views-build
 signoff-clock:
 	status=0; $(MAKE) -k -f flow/checks.mk clock-checks > $(SIGNOFF_OUT)/clock_checks.log 2>&1 || status=$$?; \
 	  cat $(SIGNOFF_OUT)/clock_checks.log; exit $$status
+
+signoff-proofs:
+	status=0; $(MAKE) -k -f tests/proofs/proofs.mk -j 2 proofs proof-faults > $(SIGNOFF_OUT)/proofs.log 2>&1 || status=$$?; \
+	  tail -n 20 $(SIGNOFF_OUT)/proofs.log; exit $$status
 
 signoff-scan:
 	status=0; $(MAKE) -f tb/scan/scan.mk scan-checks > $(SIGNOFF_OUT)/scan_checks.log 2>&1 || status=$$?; \
