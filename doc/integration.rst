@@ -276,7 +276,8 @@ arrival less the SS one, and each output delay by the opposite amount (the
 crossbar inputs' ``-min`` of 242.43 ps at SS becomes 159.23 ps at FF).
 
 On the final database of the ECO trial of fed1dcf (runs/trials_e27702f.rst),
-timed at SS once with the flow's SDC and once with the view, the two give the
+timed at SS once with the flow's SDC and once with the view (a comparison
+made once, not by ``make views``), the two give the
 same worst setup slack (+1.822 ps) and hold slack (+21.984 ps) in the
 functional mode, the same worst hold slack (+7.397 ps) in the shift mode
 (setup +4488.0 ps against +4488.2 ps), and slacks within 1.0 ps at the 13
@@ -324,7 +325,10 @@ one-cell top, and compares its port figures with the flat layout at the same
 corner, both without derates or uncertainty and with 5 fF on every output. It
 fails on an arc that one side has and the other lacks, and on a figure that
 differs by more than 2 ps or 1% of itself, whichever is larger. On the
-database named above the agreement was as follows (ps).
+final database of the committed flow (the ECO and final stages of 2c63c2f
+on the ninth run's routed database, equal to that of
+runs/rehearsal_d316227.rst), from which the committed views were made, the
+agreement was as follows (ps).
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +343,7 @@ database named above the agreement was as follows (ps).
      - 191.02 to 212.39
      - 156.16 to 177.19
    * - lane bits minus their ``fwd_clk``, flat
-     - 6.33 to 14.04
+     - 6.33 to 14.03
      - 3.72 to 9.31
      - 1.75 to 7.73
    * - lanes, largest difference of the model
