@@ -28,8 +28,10 @@ modes at SS, TT and FF, and the project's checks. It ended in SIGNOFF PASS
 exiting 0. Setup and hold are met at every corner of both modes (setup SS
 +1.7 ps, hold FF +2.4 ps) and slew passes everywhere (worst 0.2875 ns
 against 0.32). `signoff/pending` is empty. That run did not repeat the
-flow before the ECO, and the committed views and the `[[rebuilt]]` check
-came after it; its ECO database is equal byte for byte to the one the
+flow before the ECO, and the committed views, the `[[rebuilt]]` check and
+the mutant proofs step came after it (the rebuilt check passes, 6 of 6, on
+the committed flow's final database, and `make proofs` passed on d910929 in
+1,575 s, every bad input failing as it must); its ECO database is equal byte for byte to the one the
 committed flow builds from the same routed database.
 
 ## Targets and results
@@ -83,8 +85,9 @@ constraints and taps on the stitched database. Other targets:
 | `make views-release` | `make views`, then a copy of the LEF, Liberty and SDC views into `views/`, which sign-off's `rebuilt` check compares with the built ones; `make -f flow/flow.mk views-check-cases` shows each view check failing on its bad case |
 | `make -f flow/flow.mk size` | cells, flops and area by unit, from a synthesis that keeps the hierarchy |
 | `make -f flow/checks.mk wire-rc` | extracted wire R and C against the resizer's estimate on a routed database, which gives `ECO_SLEW_WIRE_RES_SCALE` |
-| `make signoff` | from a clean checkout to GDS, then, side by side, the views, `signoff run` and the project's own checks (clock insertion and skew, lane windows, SLVT share, scan shift and four-state reset simulations), each with its log in `build/signoff`; it fails at the end if any of them failed. Detailed routing and the ECO stage first check for 50 GiB of RAM and swap together (below) |
+| `make signoff` | from a clean checkout to GDS, then the views, `signoff run` and, side by side, the project's own checks (clock insertion and skew, lane windows, SLVT share, scan shift and four-state reset simulations, the mutant proofs), each with its log in `build/signoff`; it fails at the end if any of them failed. Detailed routing and the ECO stage first check for 50 GiB of RAM and swap together (below) |
 | `make bench` | the testbench's eleven tests in Verilator from a start of zeros, for debugging (sign-off's bench check makes twelve runs, three of them reset runs from random starts, as `design.json` lists) |
+| `make proofs` | the equivalence proofs of three surviving mutants and their bad inputs (about 30 minutes on four threads) |
 | `make test` | the reference model's unit tests |
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
 
@@ -113,13 +116,13 @@ pictures, which the flow draws in `make place` and `make signoff`.
 ## Notes
 
 - Four drawn mutants survive the bench in sign-off's mutant check (28 of 30
-  and 18 of 20 caught in the ninth full run on e27702f, and the same in a
-  mutants-only run on 42f53c8, whose RTL is the same). We prove with EQY and
-  SBY that three of them change no port of the block.
-  `make -f tests/proofs/proofs.mk -j 2 proofs` repeats those proofs (38 EQY
-  and SBY runs, all passed in 25 minutes on the commit that adds them), and
-  `proof-faults` in the same file runs each proof on a bad input, where it
-  fails as it must (4 minutes).
+  and 18 of 20 caught in the ninth full run on e27702f, in a mutants-only
+  run on 42f53c8 and in runs/rehearsal_d316227.rst with the twelve bench
+  runs; the RTL is the same). We prove with EQY and SBY that three of them
+  change no port of the block. `make proofs` runs those proofs (38 EQY and
+  SBY runs) and then each proof on a bad input, where it must fail, and
+  `make signoff` runs the same as its step `signoff-proofs`, with the log in
+  `build/signoff/proofs.log`.
 
   | mutant | change | proof | what is proved |
   |---|---|---|---|
