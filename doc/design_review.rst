@@ -215,8 +215,9 @@ by the bench source, not by a separate check.
      - high
      - A later TLP also waits for the earlier one's last beat to be written,
        which the interface page now states. A2 stays as a second guard.
-     - ordering and cut_through, no order fault. The directed cases of
-       doc/models.rst are not yet separate bench scenarios.
+     - ordering and cut_through, no order fault; the directed case
+       ``underrun_order`` of doc/models.rst in the bench test ``underrun``,
+       with its fault patch in tests/cases.
    * - M2
      - The tail and the underrun decision meet in one cycle, and a later TLP
        is selected on stale eligibility (scheduler model).

@@ -324,11 +324,9 @@ those tables.
 one-cell top, and compares its port figures with the flat layout at the same
 corner, both without derates or uncertainty and with 5 fF on every output. It
 fails on an arc that one side has and the other lacks, and on a figure that
-differs by more than 2 ps or 1% of itself, whichever is larger. On the
-final database of the committed flow (the ECO and final stages of 2c63c2f
-on the ninth run's routed database, equal to that of
-runs/rehearsal_d316227.rst), from which the committed views were made, the
-agreement was as follows (ps).
+differs by more than 2 ps or 1% of itself, whichever is larger. In the
+closure run (runs/full_4d6cc70.rst), whose views are equal byte for byte to
+the committed ones, the agreement was as follows (ps).
 
 .. list-table::
    :header-rows: 1
@@ -384,13 +382,11 @@ with a 10% derate at every corner, and those figures are estimates.
 Measured figures
 ----------------
 
-The figures below come from the sign-off run of runs/rehearsal_d316227.rst:
-the ninth full run's routed database with the ECO of the measured wire
-factor, then the views, a whole ``signoff run`` and the project's checks.
-The block is not signed off until one ``make signoff`` from a clean
-checkout gives SIGNOFF PASS, and that run has not been made, so these
-figures are to be read again from it. Every figure that rests on the
-register file's typical-only model is an estimate.
+The figures below come from the closure run, runs/full_4d6cc70.rst: one
+``make signoff`` of 4d6cc70 from a clean checkout with an empty build
+folder, which ended in SIGNOFF PASS with every project check passing, and
+from which release 1.0 is made. Every figure that rests on the register
+file's typical-only model is an estimate.
 
 Lane skew
 ~~~~~~~~~
@@ -560,7 +556,18 @@ output unknown after them.
 Not signed off
 ~~~~~~~~~~~~~~
 
-Nothing was open in sign-off's pending list at this run. What stands
-between this run and a signed-off block is the closure run itself (one
-``make signoff`` from a clean checkout of the final commit), and the
-comparison of the committed views with the ones that run builds.
+Sign-off's pending list is empty and the closure run passed every check of
+``signoff run`` and of the project. What the block's sign-off does not
+cover, or covers only as an estimate:
+
+* Every timing figure on a ``core_clk`` path through a register file, and
+  power and IR drop, rest on the register file's typical-only Liberty view
+  (derated by 10% at every corner) and are estimates.
+* Power and IR drop take the bump pitch and pad of the Supply section and
+  activity from a simulation without cell delays; the chip's bump map is
+  not known here.
+* LVS traces the GDS's metal and vias to the cell pins, since the kit has
+  no device deck; the DRC deck ran on 77 of the die's 384 windows, and
+  markers in the rules that stock blocks also break are not judged.
+* The block was not timed inside a chip top; its views were read back only
+  by the checks of ``make views``.

@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow or of sign-off that decided something. The
 records beside this file give the cause, the fix and the figures before and
 after. ``signoff.csv`` is generated: ``signoff run --record`` wrote it from
-the sign-off run of runs/rehearsal_d316227.rst, and the ``record`` check
-compares later runs with it.
+the closure run's sign-off, runs/full_4d6cc70.rst (equal to the one of
+runs/rehearsal_d316227.rst), and the
+``record`` check compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +284,18 @@ compares later runs with it.
      - ECO reroute of 18 nets 0 after 4 iterations; sign-off routing, DRC and LVS pass
      - 125,839; SIGNOFF PASS, make signoff exit 0
      - as full_e27702f
+   * - `full_4d6cc70`_
+     - 4d6cc70 in a fresh clone with an empty build folder, 8 threads
+     - closure run: ``make signoff`` from synthesis to GDS, views, the whole sign-off and the project's checks; release 1.0
+     - +1.7 (routed, SS, sign-off)
+     - 0
+     - +43.9 (routed, SS, sign-off)
+     - met at every corner of both modes (sign-off)
+     - 0
+     - detailed route 0 after 8 iterations, its database equal byte for byte to full_e27702f's; ECO reroute of 18 nets 0 after 4 iterations; sign-off routing, DRC and LVS pass
+     - 125,839; SIGNOFF PASS (30 checks), make signoff exit 0; the release run SIGNOFF PASS (31)
+     - 16,963 synthesized, core 35,615
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -305,3 +318,4 @@ compares later runs with it.
 .. _trials_e27702f: trials_e27702f.rst
 .. _wire_rc_e27702f: wire_rc_e27702f.rst
 .. _rehearsal_d316227: rehearsal_d316227.rst
+.. _full_4d6cc70: full_4d6cc70.rst

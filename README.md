@@ -6,60 +6,83 @@ channels on `core_clk` (1.125 GHz), keeps them as linked 64-byte cells in ten
 128x64 two-port SRAMs, and starts each one on eight forwarded-clock transmit
 lanes (`tx_clk`, 1.0 GHz) as soon as host credits cover it and enough of it is
 buffered that the stream cannot run dry. It is one flat ASAP7 block,
-`dongting_egress`, in SystemVerilog with our own OpenROAD Tcl flow under make.
+`dongting_egress`, in SystemVerilog with the project's own OpenROAD Tcl flow under make.
 
-<img src="runs/final_d316227.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
+<img src="runs/final_4d6cc70.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
 
-The block is **not signed off yet**. Its sign-off is one `make signoff`
-from a clean checkout of the final commit with an empty build folder, and
-that closure run has not been made. The RTL, testbench, models, constraints,
-the whole flow from synthesis to GDS, the committed hand-off views in
-`views/` and the project's own clock, lane and scan checks exist, and the
-RTL is frozen on cdab1bf.
+## Release 1.0
 
-The last whole sign-off is runs/rehearsal_d316227.rst. It took over the
-ninth full run's routed database (runs/full_e27702f.rst, a clean
-`make signoff` of e27702f whose flow repeated the seventh run's database
-byte for byte up to detailed routing), ran the ECO stage with the wire
-resistance factor that runs/wire_rc_e27702f.rst measured (4.4), and then
-ran the rest of `make signoff`: the views, a whole `signoff run` of both
-modes at SS, TT and FF, and the project's checks. It ended in SIGNOFF PASS
-(28 checks passed) with every project script passing and `make signoff`
-exiting 0. Setup and hold are met at every corner of both modes (setup SS
-+1.7 ps, hold FF +2.4 ps) and slew passes everywhere (worst 0.2875 ns
-against 0.32). `signoff/pending` is empty. That run did not repeat the
-flow before the ECO, and the committed views, the `[[rebuilt]]` check and
-the mutant proofs step came after it (the rebuilt check passes, 6 of 6, on
-the committed flow's final database, and `make proofs` passed on d910929 in
-1,575 s, every bad input failing as it must); its ECO database is equal byte for byte to the one the
-committed flow builds from the same routed database.
+Release 1.0 is the RTL, flow, constraints and hand-off views of commit
+4d6cc70. The block is **signed off** by the closure run,
+runs/full_4d6cc70.rst: one `make signoff SIGNOFF_ARGS=--record THREADS=8`
+in a fresh clone of 4d6cc70 with an empty build folder, started on
+2026-12-26 at 13:00 UTC and run to its end in one command (20,472 s, 5.7 h). It
+ended in SIGNOFF PASS (30 checks passed; not applicable:
+frozen, antenna, levels, record) with every project script passing (views and their checks,
+clock and lane checks, SLVT share, scan shift and reset simulations, the
+mutant proofs), and `make signoff` exited 0. `signoff run
+signoff/dongting_egress.toml --release` on the same build gave
+SIGNOFF PASS as well (31 checks passed, `record` among them, which compared
+the figures with `runs/signoff.csv`; not applicable: frozen, antenna,
+levels). Every figure below is from that run unless its row names
+another. The commits after 4d6cc70 add only the run record, the
+`runs/signoff.csv` that the run wrote, and documents.
+
+Closed: every limit in the table below, from the requirements and the
+locked limits file, and every item of sign-off; `signoff/pending` is empty.
+The requirements' size of about 50,000 placed cells is an estimate, not a
+limit: the design's 23,418 flops cannot fit it, and the specification's
+planned size (section Size) stands beside the measured one in the table.
+
+Open or not signed off, each written down where it is measured:
+
+- The register file has a typical Liberty view only. Every timing figure on
+  a `core_clk` path through a macro, the power and the IR drop are
+  estimates; the flow and sign-off derate the macros by 10%.
+- Power and IR drop assume bumps at a 50 um pitch with 16 um pads and take
+  activity from a simulation without cell delays (Notes).
+- The kit has no device-level LVS deck: sign-off's LVS traces the GDS's
+  metal and vias to the cell pins. Its DRC deck ran on 77 of the die's 384
+  windows, and 83,458 markers in 15 rules that stock blocks also break are
+  not judged.
+- The `rtl` equivalence check leaves 40 of 72,888 compare points to 20,000
+  random cycles.
+- Mutant 19 survives the bench and stays a listed miss; mutants 29, 107 and
+  91 are proved to change no port by `make proofs` (Notes).
+- The two exceptions inside one clock (`constraints/dongting_egress_func.sdc`,
+  lines 94 and 96) rest on the bench's same-edge lane assertion, not on a
+  proof.
+- Not run: timing inside a chip top with the real bump map; the views were
+  read back only by the project's own checks.
+- The margins are thin: setup +1.7 ps at SS on `core_clk`, hold +2.4 ps at
+  FF.
 
 ## Targets and results
 
 | target | limit | result | from |
 |---|---|---|---|
-| first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check of runs/rehearsal_d316227.rst |
-| sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check of runs/rehearsal_d316227.rst |
-| bench, coverage, mutants, faults | pass, 90% lines and branches, 26 of 30 and 14 of 20, every fault caught | pass (12 runs, 18 of 18 items, with the five directed tests and three random-start reset runs), 99.70% and 98.48%, 28 of 30 and 18 of 20, 5 of 5 faults | sign-off of runs/rehearsal_d316227.rst |
-| setup, func mode | no negative slack | met: SS +1.7 ps (into u_tlp_tracker.follows[815]), TT +147.2 ps, FF +205.3 ps; every lane output and port path met | sign-off of runs/rehearsal_d316227.rst |
-| hold, func mode | no negative slack | met at SS (+22.6 ps), TT (+12.3 ps) and FF (+2.4 ps) | sign-off of runs/rehearsal_d316227.rst |
-| hold, shift mode | no negative slack | met at SS (+2.2 ps), TT (+3.1 ps) and FF (+2.4 ps) | sign-off of runs/rehearsal_d316227.rst |
-| placement targets | core_clk -44 ps, tx_clk -50 ps | -14.6 ps, +61.3 ps (8 threads; -25.8 ps and +56.3 ps at 4 threads in runs/place_syn_nf.rst) | placement stage of runs/full_970109c.rst (the same in runs/full_5254a81.rst) |
-| lane data against its forwarded clock | within 40 ps at SS and FF | SS -10.0 to +28.6 ps, FF -6.6 to +15.3 ps, every lane | flow/checks.mk lane-skew on the routed database and its SPEF, `make signoff` of runs/rehearsal_d316227.rst |
+| first beat latency (`bench_first_beat_latency_ns`) | at most 12.999 ns | 11.852 ns | sign-off bench check of runs/full_4d6cc70.rst |
+| sustained beats (`bench_tx_beat_pct`) | 100% | 100.00% | sign-off bench check of runs/full_4d6cc70.rst |
+| bench, coverage, mutants, faults | pass, 90% lines and branches, 26 of 30 and 14 of 20, every fault caught | pass (12 runs, 18 of 18 items, with the five directed tests and three random-start reset runs), 99.70% and 98.48%, 28 of 30 and 18 of 20, 5 of 5 faults | sign-off of runs/full_4d6cc70.rst |
+| setup, func mode | no negative slack | met: SS +1.7 ps (`core_clk`, into u_tlp_tracker.follows[815]), TT +19.6 ps and FF +23.7 ps (lane outputs against `fwd_clk3`); `core_clk` alone TT +147.2 ps, FF +205.3 ps | sign-off of runs/full_4d6cc70.rst |
+| hold, func mode | no negative slack | met: SS +22.0 ps (lane outputs against `fwd_clk2`), TT +12.3 ps and FF +2.4 ps (`core_clk`, into a register file's write enable) | sign-off of runs/full_4d6cc70.rst |
+| setup and hold, shift mode | no negative slack | setup SS +4,464.4 ps; hold met at SS (+2.2 ps), TT (+3.1 ps) and FF (+2.4 ps) | sign-off of runs/full_4d6cc70.rst |
+| placement targets | core_clk -44 ps, tx_clk -50 ps | -14.6 ps, +61.3 ps (8 threads; -25.8 ps and +56.3 ps at 4 threads in runs/place_syn_nf.rst) | placement stage of runs/full_4d6cc70.rst (the same in runs/full_970109c.rst and runs/full_e27702f.rst) |
+| lane data against its forwarded clock | within 40 ps at SS and FF | SS -10.0 to +28.6 ps, FF -6.6 to +15.3 ps, every lane | flow/checks.mk lane-skew on the routed database and its SPEF, `make signoff` of runs/full_4d6cc70.rst |
 | forwarded clocks against each other | within 120 ps | 23.9 ps (SS), 22.2 ps (FF) | as above |
-| insertion delay, core_clk | at most 350 ps at SS | 294.3 ps | flow/checks.mk clock-report on the routed database, `make signoff` of runs/rehearsal_d316227.rst |
+| insertion delay, core_clk | at most 350 ps at SS | 294.3 ps | flow/checks.mk clock-report on the routed database, `make signoff` of runs/full_4d6cc70.rst |
 | insertion delay, tx_clk to the lane launch registers | at most 350 ps | 187.3 ps | as above |
 | skew per domain | at most 80 ps | SS: core_clk 53.5, tx_clk 37.3, ring_clk 52.2 ps (FF 40.2, 32.0, 33.8) | as above |
-| SLVT share | at most 35% | 2.6% (3,248 of 125,839 cells) | flow/checks.mk slvt-share, `make signoff` of runs/rehearsal_d316227.rst |
-| equivalence, gate simulation, crossings | pass | equiv 6 of 6 (every output, register, clock, reset and macro input proved against the synthesized netlist; the rtl check leaves 40 of 72,888 compare points to 20,000 random cycles), gatesim 24 of 24, crossings 7 of 7 | sign-off of runs/rehearsal_d316227.rst |
-| electrical | Liberty's and the SDC's limits | slew passes at every corner of both modes, worst 0.2875 ns (SS), 0.2703 ns (TT), 0.2789 ns (FF) against 0.32 ns; capacitance passes; every port buffered. The ninth run, before the ECO's measured wire factor, had 13 pins over at FF on net17341 (worst 0.3284 ns) | sign-off of runs/rehearsal_d316227.rst; runs/full_e27702f.rst |
-| static IR drop | at most 2.5% per rail | worst rail 1.95% (13.6 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate); power 120.0 mW (estimate) | sign-off of runs/rehearsal_d316227.rst |
-| detailed route | no violation | 0 after 8 iterations (52,378 after the first), 5,661 s for the stage, 46.2 GB peak; the database equal byte for byte to that of runs/full_970109c.rst | runs/full_e27702f.rst |
-| routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | sign-off of runs/rehearsal_d316227.rst (the ECO's reroute: 18 nets, 0 violations after 4 iterations) |
-| outline and utilization | 1.5:1 at 53%; die area 35,800 to 36,500 um2 (goal `die_area_um2`) | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um, 36,456 um2); 61.2% after routing | floorplan check, runs/place_syn_nf.rst; sign-off of runs/rehearsal_d316227.rst |
+| SLVT share | at most 35% | 2.6% (3,248 of 125,839 cells) | flow/checks.mk slvt-share, `make signoff` of runs/full_4d6cc70.rst |
+| equivalence, gate simulation, crossings | pass | equiv 6 of 6 (every output, register, clock, reset and macro input proved against the synthesized netlist; the rtl check leaves 40 of 72,888 compare points to 20,000 random cycles), gatesim 24 of 24, crossings 7 of 7 | sign-off of runs/full_4d6cc70.rst |
+| electrical | Liberty's and the SDC's limits | slew passes at every corner of both modes, worst 0.2875 ns (SS), 0.2703 ns (TT), 0.2789 ns (FF) against 0.32 ns; capacitance passes; every port buffered. The ninth run, before the ECO's measured wire factor, had 13 pins over at FF on net17341 (worst 0.3284 ns) | sign-off of runs/full_4d6cc70.rst; runs/full_e27702f.rst |
+| static IR drop | at most 2.5% per rail | worst rail 1.95% (13.6 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate); power 120.0 mW (estimate) | sign-off of runs/full_4d6cc70.rst |
+| detailed route | no violation | 0 after 8 iterations (52,378 after the first), 6,160 s for the stage, 46.2 GB peak; the database equal byte for byte to those of runs/full_970109c.rst and runs/full_e27702f.rst | runs/full_4d6cc70.rst |
+| routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | sign-off of runs/full_4d6cc70.rst (the ECO's reroute: 18 nets, 0 violations after 4 iterations) |
+| outline and utilization | 1.5:1 at 53%; die area 35,800 to 36,500 um2 (goal `die_area_um2`) | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um, 36,456 um2); 61.2% after routing | floorplan check, runs/place_syn_nf.rst; sign-off of runs/full_4d6cc70.rst |
 | pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placement of runs/place_syn_nf.rst |
-| scan and reset | 16 chains shift; no control output unknown after reset | shift passes on the final netlist (flush and random); the four-state reset run and the skipped tx reset under the core reset pass with every control output known; tx_clk stopped through the core reset with the tx reset skipped, and core and tx resets skipped, fail as they must | tb/scan/scan.mk in `make signoff` of runs/rehearsal_d316227.rst |
-| placed cells | the requirements' estimate: about 50,000; planned (specification, Size): about 100,000 before the clock tree at TLP_SLOTS 32 | 96,627 synthesized (100,682 in the hierarchical synthesis by unit), 106,337 placed before the tree, 125,839 after the tree, repair and routing | `make -f flow/flow.mk size`; runs/full_970109c.rst (placement); runs/rehearsal_d316227.rst (routing) |
+| scan and reset | 16 chains shift; no control output unknown after reset | shift passes on the final netlist (flush and random); the four-state reset run and the skipped tx reset under the core reset pass with every control output known; tx_clk stopped through the core reset with the tx reset skipped, and core and tx resets skipped, fail as they must | tb/scan/scan.mk in `make signoff` of runs/full_4d6cc70.rst |
+| placed cells | the requirements' estimate: about 50,000; planned (specification, Size): about 100,000 before the clock tree at TLP_SLOTS 32 | 96,627 synthesized (100,682 in the hierarchical synthesis by unit), 106,337 placed before the tree, 125,839 after the tree, repair and routing | `make -f flow/flow.mk size`; runs/full_4d6cc70.rst (placement and routing) |
 
 Open items with their figures would stand in `signoff/pending`, which is
 empty. The block is one level, so flat timing is the block's own timing. Figures that rest on the
@@ -86,6 +109,7 @@ constraints and taps on the stitched database. Other targets:
 | `make -f flow/flow.mk size` | cells, flops and area by unit, from a synthesis that keeps the hierarchy |
 | `make -f flow/checks.mk wire-rc` | extracted wire R and C against the resizer's estimate on a routed database, which gives `ECO_SLEW_WIRE_RES_SCALE` |
 | `make signoff` | from a clean checkout to GDS, then the views, `signoff run` and, side by side, the project's own checks (clock insertion and skew, lane windows, SLVT share, scan shift and four-state reset simulations, the mutant proofs), each with its log in `build/signoff`; it fails at the end if any of them failed. Detailed routing and the ECO stage first check for 50 GiB of RAM and swap together (below) |
+| `signoff run signoff/dongting_egress.toml --release --out build/signoff/release` | the release bars on a finished `make signoff` build (about 70 minutes); nothing may be open |
 | `make bench` | the testbench's eleven tests in Verilator from a start of zeros, for debugging (sign-off's bench check makes twelve runs, three of them reset runs from random starts, as `design.json` lists) |
 | `make proofs` | the equivalence proofs of three surviving mutants and their bad inputs (about 30 minutes on four threads) |
 | `make test` | the reference model's unit tests |
@@ -93,6 +117,23 @@ constraints and taps on the stitched database. Other targets:
 
 `build/` is ignored; every result is rebuilt from the committed files. Each
 flow stage reruns only when the content of its inputs changes.
+
+From a fresh clone, with the tools below installed: the flow reads the ASAP7
+platform under `FLOW_HOME` (default `/opt/orfs/flow`, the `flow` folder of
+OpenROAD-flow-scripts) and runs OpenROAD on `THREADS` threads (default 8).
+Placement, the trees and routing repeat byte for byte only at the same
+thread count, so every run record names its count; the closure run used 8.
+On this machine (15 cores, 47 GB of RAM and a 48 GB swap file), `make ci`
+took 1,331 s at `THREADS=4` in a fresh clone of 4d6cc70, and
+`make signoff THREADS=8` took 5.7 h (20,472 s) in the closure run: about 1.4 h to
+global routing, 1.7 h of detailed routing, 1.2 h of ECO and reroute, 0.1 h
+for the final stage, and 1.2 h for the views, `signoff run` and the project's checks side
+by side. Its build folder grows to about 10 GB. The verdict is the last
+line of `build/signoff/full.log` (only SIGNOFF PASS signs the block off),
+the report is `build/signoff/full/report.json`, the project checks' logs
+are beside it, and `make signoff` exits 0 only if all of them passed. The
+hand-off views are in `build/flow/views`; `make views` on a finished build
+rebuilds and checks only what changed.
 
 Detailed routing and the ECO stage's reroute each check, before they start,
 that free RAM and swap together hold `ROUTE_MEMORY_GIB` (50 GiB), and stop at
@@ -117,9 +158,9 @@ pictures, which the flow draws in `make place` and `make signoff`.
 
 - Four drawn mutants survive the bench in sign-off's mutant check (28 of 30
   and 18 of 20 caught in the ninth full run on e27702f, in a mutants-only
-  run on 42f53c8 and in runs/rehearsal_d316227.rst with the twelve bench
-  runs; the RTL is the same). We prove with EQY and SBY that three of them
-  change no port of the block. `make proofs` runs those proofs (38 EQY and
+  run on 42f53c8 and in runs/rehearsal_d316227.rst and the closure run runs/full_4d6cc70.rst
+  with the twelve bench runs; the RTL is the same). EQY and SBY prove that
+  three of them change no port of the block. `make proofs` runs those proofs (38 EQY and
   SBY runs) and then each proof on a bad input, where it must fail, and
   `make signoff` runs the same as its step `signoff-proofs`, with the log in
   `build/signoff/proofs.log`.
@@ -159,9 +200,9 @@ pictures, which the flow draws in `make place` and `make signoff`.
   has a tail error. The interface specification leaves those dwords undefined
   in the nullified copy (Transmit lanes), so no check drawn from it can fail
   on this mutant. It is not equivalent either, since the dword that it writes
-  can reach the lanes inside that copy. We looked for a kill and for a proof
-  by reading the ingress channel and the buffer manager's write enables, and
-  found neither.
+  can reach the lanes inside that copy. A reading of the ingress channel and
+  the buffer manager's write enables found neither a kill nor a proof; no
+  formal run was made on it.
 
 - The clock tree is not the stock one: the root muxes are fixed at their pins
   with a trunk driver, every register-driving clock gate is cloned per
