@@ -282,21 +282,27 @@ that ``crd_hold`` withholds, which carry no valid dword. The controller can
 therefore send the TLP as it arrives.
 
 A TLP is sent as its header dwords, exactly as received, followed by its
-payload dwords. A nullified TLP is a prefix of its dwords, always including
-the whole header and always shorter than the TLP, followed by one extra dword of zero data with valid, last
-and nullify set. The one exception is a TLP cut by a core reset, whose prefix
-may end anywhere (see Resets). A TLP whose last beat came short of its declared
-length may also be started and nullified, and its nullified copy then
-carries undefined data in the dwords that the crossbar never sent. Where the
-last beat's enables have a hole, every dword after the first disabled one is
-undefined in such a copy. The controller sends it with an inverted LCRC and EDB, and the
-host discards it.
+payload dwords. A nullified TLP is a prefix of its dwords that holds at least
+the whole header and at most the whole TLP, followed by one extra dword of
+zero data with valid, last and nullify set. The one exception is a TLP cut by
+a core reset, whose prefix may end anywhere (see Resets). A TLP that was
+started cut through and whose tail error shows only after all its declared
+dwords are in can be sent whole before its nullify dword (for example a
+completion of 3 + 7 dwords whose last beat has no enabled dword).
+
+A TLP whose last beat came short of its declared length may also be started
+and nullified, and its nullified copy then carries undefined data in the
+dwords that the crossbar never sent. Where the enables of any beat break the
+crossbar's rule, every payload dword from the first disabled one on is
+undefined in such a copy. The controller sends a nullified TLP with an
+inverted LCRC and EDB, and the host discards it.
 
 Each lane is launched on the rising edge of ``fwd_clk[i]`` and edge-aligned
 with it at the pins, within 40 ps at SS and FF. The controller samples it on
 the falling edge. The eight forwarded clocks reach their pins within 120 ps of
-one another. ``fwd_clk[i]`` runs while the tx domain is out of reset and is
-held low while it is in reset.
+one another. ``fwd_clk[i]`` stops at the second ``tx_clk`` edge after
+``tx_rst_n`` falls, which is the first edge without a pulse, and is held low
+until it runs again from the fifth edge after ``tx_rst_n`` rises.
 
 Hold
 ~~~~
