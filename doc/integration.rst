@@ -152,10 +152,15 @@ Controller rules
 * A last dword with nullify set ends a nullified TLP, which the controller
   sends with an inverted LCRC and EDB.
 * The ``crd_*`` counts are Gray-coded cumulative limits on ``tx_clk`` and may
-  move by any number of credits in a cycle. The block compares modulo the
-  field size (256 for headers, 4096 for data), so each limit must stay less
-  than the field size ahead of what the block has consumed. The PCIe rule of
-  half the field satisfies this.
+  move by any number of credits in a cycle. How far each limit may run ahead
+  is given in the Interface page, section Host credits.
+* For a credit type that the host advertises as infinite, the controller
+  must still drive a limit, because the block always compares against it.
+  It can keep that limit a fixed amount ahead of the credits of the TLPs that
+  it has received without nullify, for example 128 header credits and 2048
+  data credits. The amount must be less than the field size (256 or 4096),
+  and at least the cost of the largest TLP (1 header or 32 data credits), or
+  that TLP never starts.
 * Lane i is launched on the rising edge of ``fwd_clk[i]``, edge-aligned with
   it at the pins, and must be sampled on the falling edge. Every bit of a lane
   arrives within 40 ps of its clock edge at SS and FF, and the eight forwarded

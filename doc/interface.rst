@@ -322,9 +322,8 @@ cycle. A TLP costs one header credit and ceil(P/4) data credits of its class,
 where P is its payload length in dwords.
 
 The block keeps a consumed count for each of the six limits, modulo the field
-size (256 for headers, 4096 for data). As in PCIe flow control, a limit never
-runs more than half the field ahead of what the block has consumed. A TLP's cost is added when it starts and
-taken off again if it is nullified. A TLP of class c starts only when
+size (256 for headers, 4096 for data). A TLP's cost is added when it starts
+and taken off again if it is nullified. A TLP of class c starts only when
 (limit - consumed) modulo the field size is at least its cost for both the
 header and the data count of c. The limits are passed to ``core_clk`` about
 every 6 ns, so a raised limit is used within about 15 ns.
@@ -333,6 +332,12 @@ The block also counts, per limit, the credits of every TLP whose last dword
 left the lanes without nullify. These delivered counts are what the host has
 received, and the block reloads its consumed counts from them after a reset
 (see Resets).
+
+Each limit must stay at most the field size less one (255 header or 4095 data
+credits) ahead of its consumed count, and within that range the comparison is
+exact. The consumed count never falls below the delivered count, so a limit
+held within that distance of the credits that the controller has received
+meets the rule, and so does the PCIe rule of half the field.
 
 Ordering and selection
 ----------------------
