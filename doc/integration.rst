@@ -105,8 +105,11 @@ page, section Resets. For integration the rules are these.
 
 * Each reset is active low and may assert at any time, in any order and
   overlapping the others. No sequence between them is needed.
-* A reset acts on clock edges, so its domain's clock must run for the whole
-  minimum length. At power-up all three resets are asserted together with
+* A reset acts on clock edges in every domain that it reaches, so each of
+  those clocks must run for its whole minimum length: ``core_clk``,
+  ``tx_clk`` and ``ring_clk`` for ``core_rst_n``, ``tx_clk`` and
+  ``core_clk`` for ``tx_rst_n``, and ``ring_clk`` and ``core_clk`` for
+  ``ring_rst_n``. At power-up all three resets are asserted together with
   their clocks running.
 * While ``core_rst_n`` acts, ``xbar_tready`` and ``xbar_np_ready`` are low.
   After it, each channel discards beats until one carries ``xbar_tfirst``,

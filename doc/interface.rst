@@ -243,8 +243,9 @@ malformed TLP takes none.
 Ready and reset
 ~~~~~~~~~~~~~~~
 
-``xbar_tready[i]`` is low whenever the core domain is in reset, from the
-first cycle in which that reset acts on the logic. After a core reset the
+``xbar_tready[i]`` and ``xbar_np_ready[i]`` are low whenever the core domain
+is in reset. Both fall at the same edge, so both are low from the first cycle
+in which that reset acts on the logic. After a core reset the
 channel takes and discards beats until one carries ``xbar_tfirst``, so the
 rest of a TLP that was cut by the reset is never decoded as a header.
 
@@ -521,13 +522,15 @@ it is in reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 68
+   :widths: 14 14 16 56
 
    * - reset
      - minimum length
+     - clocks that must run
      - effect
    * - ``core_rst_n``
      - 4 ``ring_clk`` cycles
+     - ``core_clk``, ``tx_clk``, ``ring_clk``
      - Every TLP held in the core is lost, including one that is still
        arriving, and the counters are cleared. ``xbar_tready`` and
        ``xbar_np_ready`` are low. The tx FIFO is emptied, and a TLP that is
@@ -538,6 +541,7 @@ it is in reset.
        TLP.
    * - ``tx_rst_n``
      - 16 ``tx_clk`` cycles
+     - ``tx_clk``, ``core_clk``
      - The lanes stop (``tx_ctl`` and ``tx_data`` at 0, ``fwd_clk`` low), and
        the credit limits and delivered counts return to 0, because the
        controller restarts its flow control. The tx FIFO is emptied and its
@@ -548,14 +552,16 @@ it is in reset.
        after the reset. TLPs still arriving are not affected.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
+     - ``ring_clk``, ``core_clk``
      - ``ring_out_valid`` is low and ring words are ignored. The rate, margin
        and host rate registers return to their reset values, and the core
        takes them as a fresh copy after the reset. Traffic goes on with the
        old copy meanwhile.
 
 The lengths cover the synchronizers and register stages of every domain that
-the reset reaches, and the handshakes between them. A reset may also be held
-longer, and any of them may overlap.
+the reset reaches, and the handshakes between them. Every clock that a reset
+reaches, as listed in the table, must therefore run for the whole minimum
+length. A reset may also be held longer, and any of them may overlap.
 
 Clocks and modes
 ----------------

@@ -59,9 +59,9 @@ follow them. Functional logic uses only the second flop's output (``rst``),
 synchronously, so both assertion and release reach it on clock edges. No
 other register has an asynchronous reset, because ASAP7 has no scan flop with
 one, and the synchronizer cells stay off the scan chains. The first plain flop (``rst_early``) leads ``rst`` by one
-cycle. It clears the ``xbar_tready`` registers and the ring's valid registers
-one edge early, so that those ports are idle in the first cycle in which
-``rst`` acts.
+cycle. It clears the ``xbar_tready`` and ``xbar_np_ready`` registers and the
+ring's valid registers one edge early, so that those ports are idle in the
+first cycle in which ``rst`` acts.
 
 In the core domain the second flop of ``u_core_reset`` is repeated once for
 each block that it resets: the four ingress channels, the buffer manager, the
