@@ -129,12 +129,14 @@ Crossbar rules
   error and the TLP is dropped or nullified.
 * ``xbar_tsrc`` and ``xbar_tclass`` are read on the first beat, ``xbar_terr``
   on the last.
-* The first beat of a non-posted TLP may be offered on channel i only in a
-  cycle in which ``xbar_np_ready[i]`` is 1. Each channel has two non-posted
-  entries, and the bit drops in the cycle after the edge that took the first
-  beat into the last free one. A crossbar that breaks this rule will see the
-  channel stall until an entry is freed, and the posted writes and
-  completions behind it stall too.
+* Every TLP is sent without a digest (``TD`` at 0). A digest dword is one
+  dword too many, which is a tail error.
+* The first beat of a non-posted TLP, or of any TLP with class code 1, may
+  be offered on channel i only in a cycle in which ``xbar_np_ready[i]`` is 1.
+  Each channel has two non-posted entries, and the bit drops in the cycle
+  after the edge that took the first beat into the last free one. A crossbar
+  that breaks this rule will see the channel stall until an entry is freed,
+  and the posted writes and completions behind it stall too.
 * A payload longer than 512 bytes, or 32 bytes for a non-posted TLP, is
   malformed and discarded.
 * One drive's TLPs may be spread over several channels. The block takes their

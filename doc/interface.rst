@@ -130,7 +130,9 @@ k-1 set for some k from 1 to 8. The crossbar never raises ``xbar_tfirst``
 while a TLP is open on the channel. A dword holds the TLP bytes as PCIe numbers
 them, byte 0 in bits 31 to 24, so the header fields stand at their usual
 places (``Fmt`` in 31 to 29 of dword 0, ``Type`` in 28 to 24, ``Length`` in
-9 to 0).
+9 to 0). The crossbar must send every TLP without a digest (``TD``, bit 15 of
+dword 0, at 0). A digest dword makes the number of enabled dwords wrong, so
+such a TLP has a tail error.
 
 ``xbar_tsrc`` and ``xbar_tclass`` are read on the first beat only, and
 ``xbar_terr`` on the last beat only. Class codes are 0 for posted, 1 for
@@ -205,7 +207,8 @@ bytes (128 dwords), and 8 dwords for a non-posted TLP.
 Malformed TLPs
 ~~~~~~~~~~~~~~
 
-The first beat is checked as it arrives. A TLP is malformed when its ``Fmt``
+The first beat is checked as it arrives, and its dwords are decoded as they
+stand, whatever their enables. A TLP is malformed when its ``Fmt``
 and ``Type`` are not in the table, when the class code differs from the
 class in the table, or when its payload is longer than its class allows. A
 malformed TLP is taken in full and discarded, it is counted in the source's
@@ -233,7 +236,9 @@ payload store. ``xbar_np_ready[i]`` is 1 while channel i has a free entry, and
 it drops in the cycle after the edge that took the first beat of a non-posted
 TLP into the last free entry. The crossbar may raise ``xbar_tvalid[i]`` with
 the first beat of a non-posted TLP only in a cycle in which
-``xbar_np_ready[i]`` is 1. Such a TLP is taken without waiting for host
+``xbar_np_ready[i]`` is 1. For this rule and the wait below, every TLP with
+class code 1 counts as non-posted, even a malformed one. A non-posted TLP is
+taken without waiting for host
 credits or for any other TLP, so posted TLPs and completions behind it on the
 same channel always move. A non-posted TLP offered against the rule waits
 with ``xbar_tready[i]`` low until an entry of its channel is free. An entry is
