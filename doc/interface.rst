@@ -352,8 +352,10 @@ TLPs are ordered by arrival. Within one channel, arrival is the order of
 first beats. Across channels, a TLP whose first beat was taken at an earlier
 edge arrived earlier, and at the same edge the lower channel counts as
 earlier. Each TLP gets its place in the order when the block allocates its
-descriptor, which follows arrival among TLPs of one source that may not pass
-each other.
+descriptor, which follows arrival among all TLPs of one source, whatever their
+class. A TLP can therefore wait for the allocation of an earlier TLP of its
+source that the table below lets it pass (for example a posted TLP behind a
+completion that waits for free cells).
 
 For TLPs of one source, the block keeps these rules of the PCIe ordering
 table:
