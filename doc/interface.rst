@@ -430,9 +430,10 @@ Register ring
 -------------
 
 The ring moves one 64-bit word per ``ring_clk`` cycle with
-``ring_in_valid``. Every word leaves on ``ring_out`` exactly two cycles after
-it arrives, in the order of arrival. A request for this node is answered in
-place; every other word passes unchanged.
+``ring_in_valid``. A word sampled on ``ring_in`` at ``ring_clk`` edge k is on
+``ring_out`` from edge k+1, for one cycle, so words leave in the order of
+arrival. A request for this node is answered in place, and every other word
+passes unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -514,9 +515,39 @@ The rate and margin registers live in the ring domain, and the core takes a
 copy of all of them within 100 ring cycles (1 us) of a write. A write affects only
 TLPs whose descriptors are allocated after the copy arrives, so a TLP already
 waiting keeps its threshold. ``HOST_RATE`` also paces cut-through reads from
-the copy's arrival. The counters count in the core domain and wrap. The ring
-reads a snapshot of them that is renewed at least every 40 ring cycles, so a
-read may miss the events of the last 400 ns.
+the copy's arrival.
+
+The counters count in the core domain and wrap. Each counts a TLP at one
+point of its way through the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - counter
+     - counts a TLP when
+   * - ``TLP_COUNT``
+     - its last dwords have been read from the buffers toward the tx FIFO
+   * - ``UNDERRUN_COUNT``
+     - the block issues its nullify dword for an underrun
+   * - ``ERROR_COUNT``
+     - it is dropped for its tail error, or the block issues its nullify
+       dword for that error
+   * - ``MALFORMED_COUNT``
+     - its header leaves the staging FIFO of its channel
+
+A TLP whose header waits in staging (for a descriptor, or behind an earlier
+TLP of its source), or whose read waits while ``crd_hold`` holds the stream,
+is therefore counted that much later than its last beat. A TLP that
+``TLP_COUNT`` has counted stays counted when a tx reset then empties the tx
+FIFO before it leaves.
+
+The ring reads a snapshot of the counters that is renewed at least every 40
+ring cycles, so a read may miss the events of the last 400 ns. A core reset
+also clears the ring side's copy while it acts in the ring domain, so every
+counter reads 0 from the third ``ring_clk`` edge after ``core_rst_n`` falls.
+After the reset the copy is refilled from the first snapshot taken after it,
+within 40 ring cycles of the reset's end, and reads return 0 until then.
 
 Resets
 ------
