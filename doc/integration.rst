@@ -105,8 +105,11 @@ page, section Resets. For integration the rules are these.
 
 * Each reset is active low and may assert at any time, in any order and
   overlapping the others. No sequence between them is needed.
-* A reset acts on clock edges, so its domain's clock must run for the whole
-  minimum length. At power-up all three resets are asserted together with
+* A reset acts on clock edges in every domain that it reaches, so each of
+  those clocks must run for its whole minimum length: ``core_clk``,
+  ``tx_clk`` and ``ring_clk`` for ``core_rst_n``, ``tx_clk`` and
+  ``core_clk`` for ``tx_rst_n``, and ``ring_clk`` and ``core_clk`` for
+  ``ring_rst_n``. At power-up all three resets are asserted together with
   their clocks running.
 * While ``core_rst_n`` acts, ``xbar_tready`` and ``xbar_np_ready`` are low.
   After it, each channel discards beats until one carries ``xbar_tfirst``,
@@ -126,12 +129,14 @@ Crossbar rules
   error and the TLP is dropped or nullified.
 * ``xbar_tsrc`` and ``xbar_tclass`` are read on the first beat, ``xbar_terr``
   on the last.
-* The first beat of a non-posted TLP may be offered on channel i only in a
-  cycle in which ``xbar_np_ready[i]`` is 1. Each channel has two non-posted
-  entries, and the bit drops in the cycle after the edge that took the first
-  beat into the last free one. A crossbar that breaks this rule will see the
-  channel stall until an entry is freed, and the posted writes and
-  completions behind it stall too.
+* Every TLP is sent without a digest (``TD`` at 0). A digest dword is one
+  dword too many, which is a tail error.
+* The first beat of a non-posted TLP, or of any TLP with class code 1, may
+  be offered on channel i only in a cycle in which ``xbar_np_ready[i]`` is 1.
+  Each channel has two non-posted entries, and the bit drops in the cycle
+  after the edge that took the first beat into the last free one. A crossbar
+  that breaks this rule will see the channel stall until an entry is freed,
+  and the posted writes and completions behind it stall too.
 * A payload longer than 512 bytes, or 32 bytes for a non-posted TLP, is
   malformed and discarded.
 * One drive's TLPs may be spread over several channels. The block takes their
@@ -152,10 +157,15 @@ Controller rules
 * A last dword with nullify set ends a nullified TLP, which the controller
   sends with an inverted LCRC and EDB.
 * The ``crd_*`` counts are Gray-coded cumulative limits on ``tx_clk`` and may
-  move by any number of credits in a cycle. The block compares modulo the
-  field size (256 for headers, 4096 for data), so each limit must stay less
-  than the field size ahead of what the block has consumed. The PCIe rule of
-  half the field satisfies this.
+  move by any number of credits in a cycle. How far each limit may run ahead
+  is given in the Interface page, section Host credits.
+* For a credit type that the host advertises as infinite, the controller
+  must still drive a limit, because the block always compares against it.
+  It can keep that limit a fixed amount ahead of the credits of the TLPs that
+  it has received without nullify, for example 128 header credits and 2048
+  data credits. The amount must be less than the field size (256 or 4096),
+  and at least the cost of the largest TLP (1 header or 32 data credits), or
+  that TLP never starts.
 * Lane i is launched on the rising edge of ``fwd_clk[i]``, edge-aligned with
   it at the pins, and must be sampled on the falling edge. Every bit of a lane
   arrives within 40 ps of its clock edge at SS and FF, and the eight forwarded

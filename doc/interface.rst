@@ -130,7 +130,9 @@ k-1 set for some k from 1 to 8. The crossbar never raises ``xbar_tfirst``
 while a TLP is open on the channel. A dword holds the TLP bytes as PCIe numbers
 them, byte 0 in bits 31 to 24, so the header fields stand at their usual
 places (``Fmt`` in 31 to 29 of dword 0, ``Type`` in 28 to 24, ``Length`` in
-9 to 0).
+9 to 0). The crossbar must send every TLP without a digest (``TD``, bit 15 of
+dword 0, at 0). A digest dword makes the number of enabled dwords wrong, so
+such a TLP has a tail error.
 
 ``xbar_tsrc`` and ``xbar_tclass`` are read on the first beat only, and
 ``xbar_terr`` on the last beat only. Class codes are 0 for posted, 1 for
@@ -205,7 +207,8 @@ bytes (128 dwords), and 8 dwords for a non-posted TLP.
 Malformed TLPs
 ~~~~~~~~~~~~~~
 
-The first beat is checked as it arrives. A TLP is malformed when its ``Fmt``
+The first beat is checked as it arrives, and its dwords are decoded as they
+stand, whatever their enables. A TLP is malformed when its ``Fmt``
 and ``Type`` are not in the table, when the class code differs from the
 class in the table, or when its payload is longer than its class allows. A
 malformed TLP is taken in full and discarded, it is counted in the source's
@@ -233,7 +236,9 @@ payload store. ``xbar_np_ready[i]`` is 1 while channel i has a free entry, and
 it drops in the cycle after the edge that took the first beat of a non-posted
 TLP into the last free entry. The crossbar may raise ``xbar_tvalid[i]`` with
 the first beat of a non-posted TLP only in a cycle in which
-``xbar_np_ready[i]`` is 1. Such a TLP is taken without waiting for host
+``xbar_np_ready[i]`` is 1. For this rule and the wait below, every TLP with
+class code 1 counts as non-posted, even a malformed one. A non-posted TLP is
+taken without waiting for host
 credits or for any other TLP, so posted TLPs and completions behind it on the
 same channel always move. A non-posted TLP offered against the rule waits
 with ``xbar_tready[i]`` low until an entry of its channel is free. An entry is
@@ -243,8 +248,9 @@ malformed TLP takes none.
 Ready and reset
 ~~~~~~~~~~~~~~~
 
-``xbar_tready[i]`` is low whenever the core domain is in reset, from the
-first cycle in which that reset acts on the logic. After a core reset the
+``xbar_tready[i]`` and ``xbar_np_ready[i]`` are low whenever the core domain
+is in reset. Both fall at the same edge, so both are low from the first cycle
+in which that reset acts on the logic. After a core reset the
 channel takes and discards beats until one carries ``xbar_tfirst``, so the
 rest of a TLP that was cut by the reset is never decoded as a header.
 
@@ -282,21 +288,27 @@ that ``crd_hold`` withholds, which carry no valid dword. The controller can
 therefore send the TLP as it arrives.
 
 A TLP is sent as its header dwords, exactly as received, followed by its
-payload dwords. A nullified TLP is a prefix of its dwords, always including
-the whole header and always shorter than the TLP, followed by one extra dword of zero data with valid, last
-and nullify set. The one exception is a TLP cut by a core reset, whose prefix
-may end anywhere (see Resets). A TLP whose last beat came short of its declared
-length may also be started and nullified, and its nullified copy then
-carries undefined data in the dwords that the crossbar never sent. Where the
-last beat's enables have a hole, every dword after the first disabled one is
-undefined in such a copy. The controller sends it with an inverted LCRC and EDB, and the
-host discards it.
+payload dwords. A nullified TLP is a prefix of its dwords that holds at least
+the whole header and at most the whole TLP, followed by one extra dword of
+zero data with valid, last and nullify set. The one exception is a TLP cut by
+a core reset, whose prefix may end anywhere (see Resets). A TLP that was
+started cut through and whose tail error shows only after all its declared
+dwords are in can be sent whole before its nullify dword (for example a
+completion of 3 + 7 dwords whose last beat has no enabled dword).
+
+A TLP whose last beat came short of its declared length may also be started
+and nullified, and its nullified copy then carries undefined data in the
+dwords that the crossbar never sent. Where the enables of any beat break the
+crossbar's rule, every payload dword from the first disabled one on is
+undefined in such a copy. The controller sends a nullified TLP with an
+inverted LCRC and EDB, and the host discards it.
 
 Each lane is launched on the rising edge of ``fwd_clk[i]`` and edge-aligned
 with it at the pins, within 40 ps at SS and FF. The controller samples it on
 the falling edge. The eight forwarded clocks reach their pins within 120 ps of
-one another. ``fwd_clk[i]`` runs while the tx domain is out of reset and is
-held low while it is in reset.
+one another. ``fwd_clk[i]`` stops at the second ``tx_clk`` edge after
+``tx_rst_n`` falls, which is the first edge without a pulse, and is held low
+until it runs again from the fifth edge after ``tx_rst_n`` rises.
 
 Hold
 ~~~~
@@ -316,9 +328,8 @@ cycle. A TLP costs one header credit and ceil(P/4) data credits of its class,
 where P is its payload length in dwords.
 
 The block keeps a consumed count for each of the six limits, modulo the field
-size (256 for headers, 4096 for data). As in PCIe flow control, a limit never
-runs more than half the field ahead of what the block has consumed. A TLP's cost is added when it starts and
-taken off again if it is nullified. A TLP of class c starts only when
+size (256 for headers, 4096 for data). A TLP's cost is added when it starts
+and taken off again if it is nullified. A TLP of class c starts only when
 (limit - consumed) modulo the field size is at least its cost for both the
 header and the data count of c. The limits are passed to ``core_clk`` about
 every 6 ns, so a raised limit is used within about 15 ns.
@@ -328,6 +339,12 @@ left the lanes without nullify. These delivered counts are what the host has
 received, and the block reloads its consumed counts from them after a reset
 (see Resets).
 
+Each limit must stay at most the field size less one (255 header or 4095 data
+credits) ahead of its consumed count, and within that range the comparison is
+exact. The consumed count never falls below the delivered count, so a limit
+held within that distance of the credits that the controller has received
+meets the rule, and so does the PCIe rule of half the field.
+
 Ordering and selection
 ----------------------
 
@@ -335,8 +352,10 @@ TLPs are ordered by arrival. Within one channel, arrival is the order of
 first beats. Across channels, a TLP whose first beat was taken at an earlier
 edge arrived earlier, and at the same edge the lower channel counts as
 earlier. Each TLP gets its place in the order when the block allocates its
-descriptor, which follows arrival among TLPs of one source that may not pass
-each other.
+descriptor, which follows arrival among all TLPs of one source, whatever their
+class. A TLP can therefore wait for the allocation of an earlier TLP of its
+source that the table below lets it pass (for example a posted TLP behind a
+completion that waits for free cells).
 
 For TLPs of one source, the block keeps these rules of the PCIe ordering
 table:
@@ -411,9 +430,10 @@ Register ring
 -------------
 
 The ring moves one 64-bit word per ``ring_clk`` cycle with
-``ring_in_valid``. Every word leaves on ``ring_out`` exactly two cycles after
-it arrives, in the order of arrival. A request for this node is answered in
-place; every other word passes unchanged.
+``ring_in_valid``. A word sampled on ``ring_in`` at ``ring_clk`` edge k is on
+``ring_out`` from edge k+1, for one cycle, so words leave in the order of
+arrival. A request for this node is answered in place, and every other word
+passes unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -495,9 +515,39 @@ The rate and margin registers live in the ring domain, and the core takes a
 copy of all of them within 100 ring cycles (1 us) of a write. A write affects only
 TLPs whose descriptors are allocated after the copy arrives, so a TLP already
 waiting keeps its threshold. ``HOST_RATE`` also paces cut-through reads from
-the copy's arrival. The counters count in the core domain and wrap. The ring
-reads a snapshot of them that is renewed at least every 40 ring cycles, so a
-read may miss the events of the last 400 ns.
+the copy's arrival.
+
+The counters count in the core domain and wrap. Each counts a TLP at one
+point of its way through the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - counter
+     - counts a TLP when
+   * - ``TLP_COUNT``
+     - its last dwords have been read from the buffers toward the tx FIFO
+   * - ``UNDERRUN_COUNT``
+     - the block issues its nullify dword for an underrun
+   * - ``ERROR_COUNT``
+     - it is dropped for its tail error, or the block issues its nullify
+       dword for that error
+   * - ``MALFORMED_COUNT``
+     - its header leaves the staging FIFO of its channel
+
+A TLP whose header waits in staging (for a descriptor, or behind an earlier
+TLP of its source), or whose read waits while ``crd_hold`` holds the stream,
+is therefore counted that much later than its last beat. A TLP that
+``TLP_COUNT`` has counted stays counted when a tx reset then empties the tx
+FIFO before it leaves.
+
+The ring reads a snapshot of the counters that is renewed at least every 40
+ring cycles, so a read may miss the events of the last 400 ns. A core reset
+also clears the ring side's copy while it acts in the ring domain, so every
+counter reads 0 from the third ``ring_clk`` edge after ``core_rst_n`` falls.
+After the reset the copy is refilled from the first snapshot taken after it,
+within 40 ring cycles of the reset's end, and reads return 0 until then.
 
 Resets
 ------
@@ -510,13 +560,15 @@ it is in reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 68
+   :widths: 14 14 16 56
 
    * - reset
      - minimum length
+     - clocks that must run
      - effect
    * - ``core_rst_n``
      - 4 ``ring_clk`` cycles
+     - ``core_clk``, ``tx_clk``, ``ring_clk``
      - Every TLP held in the core is lost, including one that is still
        arriving, and the counters are cleared. ``xbar_tready`` and
        ``xbar_np_ready`` are low. The tx FIFO is emptied, and a TLP that is
@@ -527,6 +579,7 @@ it is in reset.
        TLP.
    * - ``tx_rst_n``
      - 16 ``tx_clk`` cycles
+     - ``tx_clk``, ``core_clk``
      - The lanes stop (``tx_ctl`` and ``tx_data`` at 0, ``fwd_clk`` low), and
        the credit limits and delivered counts return to 0, because the
        controller restarts its flow control. The tx FIFO is emptied and its
@@ -537,14 +590,16 @@ it is in reset.
        after the reset. TLPs still arriving are not affected.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
+     - ``ring_clk``, ``core_clk``
      - ``ring_out_valid`` is low and ring words are ignored. The rate, margin
        and host rate registers return to their reset values, and the core
        takes them as a fresh copy after the reset. Traffic goes on with the
        old copy meanwhile.
 
 The lengths cover the synchronizers and register stages of every domain that
-the reset reaches, and the handshakes between them. A reset may also be held
-longer, and any of them may overlap.
+the reset reaches, and the handshakes between them. Every clock that a reset
+reaches, as listed in the table, must therefore run for the whole minimum
+length. A reset may also be held longer, and any of them may overlap.
 
 Clocks and modes
 ----------------
