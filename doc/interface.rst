@@ -546,8 +546,8 @@ The ring reads a snapshot of the counters that is renewed at least every 40
 ring cycles, so a read may miss the events of the last 400 ns. A core reset
 also clears the ring side's copy while it acts in the ring domain, so every
 counter reads 0 from the third ``ring_clk`` edge after ``core_rst_n`` falls.
-After the reset the copy is refilled from the first snapshot taken after it,
-within 40 ring cycles of the reset's end, and reads return 0 until then.
+The snapshot handshake refills the copy within 40 ring cycles of the
+reset's end, and reads return 0 until then.
 
 Resets
 ------
