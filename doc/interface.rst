@@ -238,10 +238,10 @@ TLP into the last free entry. The crossbar may raise ``xbar_tvalid[i]`` with
 the first beat of a non-posted TLP only in a cycle in which
 ``xbar_np_ready[i]`` is 1. For this rule and the wait below, every TLP with
 class code 1 counts as non-posted, even a malformed one. A non-posted TLP is
-taken without waiting for host
-credits or for any other TLP, so posted TLPs and completions behind it on the
-same channel always move. A non-posted TLP offered against the rule waits
-with ``xbar_tready[i]`` low until an entry of its channel is free. An entry is
+taken without waiting for host credits or for any other TLP, so posted TLPs
+and completions behind it on the same channel always move. A non-posted TLP
+offered against the rule waits with ``xbar_tready[i]`` low until an entry of
+its channel is free. An entry is
 freed when its TLP has been sent without nullify or dropped, and a
 malformed TLP takes none.
 
