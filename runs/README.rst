@@ -296,6 +296,18 @@ runs/rehearsal_d316227.rst), and the
      - 125,839; SIGNOFF PASS (30 checks), make signoff exit 0; the release run SIGNOFF PASS (31)
      - 16,963 synthesized, core 35,615
 
+   * - `trial_1_1`_
+     - release 1.1 candidate: make RELEASE_1_1=1 signoff of the patch, and a trial on an integration commit before it, 8 threads
+     - global route (detailed routing stopped by the end of the session)
+     - patch: -18.1 (placement), +9.4 at global route; trial: -14.0 and -7.9
+     - patch: -737.9 (placement), 0 at global route
+     - patch: +82.5 (placement), +44.5 at global route
+     - patch: +8.9 at global route (SS and FF in one session)
+     - 0 at global route
+     - not routed
+     - patch: 108,257 placed, 128,674 at global route (97,975 synthesized)
+     - 17,133 synthesized, core 35,615 (release 1.0's die at 53.5%)
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -319,3 +331,4 @@ runs/rehearsal_d316227.rst), and the
 .. _wire_rc_e27702f: wire_rc_e27702f.rst
 .. _rehearsal_d316227: rehearsal_d316227.rst
 .. _full_4d6cc70: full_4d6cc70.rst
+.. _trial_1_1: trial_1_1.rst

@@ -25,16 +25,22 @@ signoff/dongting_egress.toml --release` on the same build gave
 SIGNOFF PASS as well (31 checks passed, `record` among them, which compared
 the figures with `runs/signoff.csv`; not applicable: frozen, antenna,
 levels). Every figure below is from that run unless its row names
-another. The commits after 4d6cc70 add only the run record, the
-`runs/signoff.csv` that the run wrote, and documents.
+another. The commits after 4d6cc70 add the run record, the
+`runs/signoff.csv` that the run wrote, documents, the testbench's cases
+for five faults found in release 1.0 since, and the release 1.1 change
+behind its setting (section Release 1.1 candidate). The tag v1.0 marks the
+release commit.
 
-Closed: every limit in the table below, from the requirements and the
-locked limits file, and every item of sign-off; `signoff/pending` is empty.
+Closed at the release: every limit in the table below, from the
+requirements and the locked limits file, and every item of sign-off.
 The requirements' size of about 50,000 placed cells is an estimate, not a
 limit: the design's 23,418 flops cannot fit it, and the specification's
 planned size (section Size) stands beside the measured one in the table.
 
 Open or not signed off, each written down where it is measured:
+
+- Five faults of the RTL, found after the release, break rules of the
+  interface and the pipeline table (section Release 1.1 candidate).
 
 - The register file has a typical Liberty view only. Every timing figure on
   a `core_clk` path through a macro, the power and the IR drop are
@@ -56,6 +62,45 @@ Open or not signed off, each written down where it is measured:
   read back only by the project's own checks.
 - The margins are thin: setup +1.7 ps at SS on `core_clk`, hold +2.4 ps at
   FF.
+
+## Release 1.1 candidate
+
+Five faults of the release 1.0 RTL were found after its sign-off. Each has
+a case in the testbench that fails on release 1.0, and `tb/pending` lists
+the five runs that hold them, so sign-off reads SIGNOFF OPEN on main.
+
+| fault | rule | run and case |
+|---|---|---|
+| a last fragment or a nullify dword waits for the cell release queue and leaves empty beats inside a TLP | no gap inside a TLP (Interface, Transmit lanes) | errors, `release_backlog` |
+| at a `HOST_RATE` below 128 a cut-through read is paced below the lane rate and runs dry | the same | cut_through, `host_rate_below_lanes` |
+| later TLPs of a class take every credit that the host returns while an older large TLP waits | a TLP starts once credits cover it (Interface, Ordering and selection) | starvation, `large_write_starvation` |
+| a one-beat TLP with 1 to 4 payload dwords writes the tx FIFO at E9 | no stage beyond the table (Specification, Pipeline and latency) | latency, `one_beat_latency` |
+| `xbar_np_ready` drops for a malformed TLP with class code 1 | 1 while the channel has a free entry (Interface, Non-posted TLPs) | credit_cases, `np_ready_malformed` |
+
+The repairs, with the specification, interface and integration text that
+describes them, the functional SDC's reset comments and the floorplan's
+utilization, are one change, `release-1.1/change.patch`. It is off until a
+`make signoff` of the patched tree passes. The setting `RELEASE_1_1=1` runs
+any goal of the Makefile on a copy of the tree with the patch applied, in
+`build/release-1.1`, for example
+
+    make RELEASE_1_1=1 signoff THREADS=8
+
+The release commit applies the patch to the tree and drops the setting.
+
+Status of the candidate (2026-12-27): on the patched tree, sign-off's
+function checks pass (design, bench 18 of 18 with every fault case,
+coverage 99.70% of lines and 98.51% of branches, mutants 28 of 30 and 18
+of 20 with release 1.0's survivors, the five planted faults caught,
+`first_beat_latency_ns` 11.1 over every one-beat kind at 125 `tx_clk`
+phases), and so do `make model`, with the credit claim in the scheduler
+model, and `make proofs`. Its layout (runs/trial_1_1.rst) keeps release
+1.0's die by starting at 53.5% utilization, since 53% would give 36,811 um2
+against the die area goal's 36,500 um2, and has reached global route with
+no overflow, `core_clk` setup +9.4 ps and hold +8.9 ps (SS and FF in the
+flow's one session). Detailed routing, the ECO stage, the views and
+sign-off have not run on it, so release 1.1 is not signed off, and the
+table below still gives release 1.0's figures.
 
 ## Targets and results
 
@@ -84,8 +129,9 @@ Open or not signed off, each written down where it is measured:
 | scan and reset | 16 chains shift; no control output unknown after reset | shift passes on the final netlist (flush and random); the four-state reset run and the skipped tx reset under the core reset pass with every control output known; tx_clk stopped through the core reset with the tx reset skipped, and core and tx resets skipped, fail as they must | tb/scan/scan.mk in `make signoff` of runs/full_4d6cc70.rst |
 | placed cells | the requirements' estimate: about 50,000; planned (specification, Size): about 100,000 before the clock tree at TLP_SLOTS 32 | 96,627 synthesized (100,682 in the hierarchical synthesis by unit), 106,337 placed before the tree, 125,839 after the tree, repair and routing | `make -f flow/flow.mk size`; runs/full_4d6cc70.rst (placement and routing) |
 
-Open items with their figures would stand in `signoff/pending`, which is
-empty. The block is one level, so flat timing is the block's own timing. Figures that rest on the
+Open items stand in `tb/pending`, which now lists the five fault runs of
+release 1.0 and the checks that rest on them (section Release 1.1
+candidate). The block is one level, so flat timing is the block's own timing. Figures that rest on the
 register file's typical-only Liberty view (every core_clk path through a
 macro) are estimates.
 
@@ -151,8 +197,9 @@ with `read_slang`, Verilator, Icarus Verilog (the four-state reset run),
 KLayout (the GDS), Python 3, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME` (its cell and tech LEFs, Liberty, GDS, extraction rules and the
 KLayout stream script are read where they lie), `rumur` from Debian for
-`make model`, and `xvfb-run` (Debian's `xvfb`) for the placement and layout
-pictures, which the flow draws in `make place` and `make signoff`.
+`make model`, `xvfb-run` (Debian's `xvfb`) for the placement and layout
+pictures, which the flow draws in `make place` and `make signoff`, and GNU
+`patch` and `rsync` for the copy that `RELEASE_1_1=1` builds.
 
 ## Notes
 
