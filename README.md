@@ -28,8 +28,7 @@ levels). Every figure below is from that run unless its row names
 another. The commits after 4d6cc70 add the run record, the
 `runs/signoff.csv` that the run wrote, documents, the testbench's cases
 for five faults found in release 1.0 since, and the release 1.1 change
-behind its setting (section Release 1.1 candidate). The tag v1.0 marks the
-release commit.
+behind its setting (section Release 1.1 candidate).
 
 Closed at the release: every limit in the table below, from the
 requirements and the locked limits file, and every item of sign-off.
@@ -41,7 +40,6 @@ Open or not signed off, each written down where it is measured:
 
 - Five faults of the RTL, found after the release, break rules of the
   interface and the pipeline table (section Release 1.1 candidate).
-
 - The register file has a typical Liberty view only. Every timing figure on
   a `core_clk` path through a macro, the power and the IR drop are
   estimates; the flow and sign-off derate the macros by 10%.
@@ -67,7 +65,8 @@ Open or not signed off, each written down where it is measured:
 
 Five faults of the release 1.0 RTL were found after its sign-off. Each has
 a case in the testbench that fails on release 1.0, and `tb/pending` lists
-the five runs that hold them, so sign-off reads SIGNOFF OPEN on main.
+the five runs that hold them and the checks that need every run to pass, so
+sign-off reads SIGNOFF OPEN on main.
 
 | fault | rule | run and case |
 |---|---|---|
