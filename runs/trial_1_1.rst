@@ -153,8 +153,9 @@ differs from the trial in the read engine's ``release_valid`` register,
 which the tracker's drop reads, and in placement, so the gain is not put
 down to that register alone.
 
-The run went on into detailed routing, which the end of the session
-stopped. The stage databases up to global route are in
+The run went on into detailed routing. Its first iteration ended with
+53,640 violations (release 1.0's closure run: 52,378) at about 43 GB of
+memory in use, and the end of the session stopped it in the second. The stage databases up to global route are in
 ``build/release-1.1/build/flow``; detailed routing, the ECO stage, the views,
 sign-off and the project's checks of the patch were not run.
 
