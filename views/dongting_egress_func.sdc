@@ -65,22 +65,22 @@ set_load 5 [get_ports {scan_out[*] xbar_np_ready[*] xbar_tready[*] ring_out_vali
 # Port budgets count from the mean clock arrival at the registers.
 
 # Crossbar channels
-# Budget 400 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: late arrival 289.82 ps at SS (TT 226.46, FF 191.26)
-set_input_delay -clock core_clk -max 689.82 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
+# Budget 400 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: late arrival 289.85 ps at SS (TT 226.49, FF 191.28)
+set_input_delay -clock core_clk -max 689.85 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
   xbar_tclass[*] xbar_terr[*]}]
-# Budget 0 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: early arrival 248.77 ps at SS (TT 194.84, FF 165.02)
-set_input_delay -clock core_clk -min 248.77 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
+# Budget 0 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: early arrival 248.80 ps at SS (TT 194.86, FF 165.04)
+set_input_delay -clock core_clk -min 248.80 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
   xbar_tclass[*] xbar_terr[*]}]
-# Budget 450 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: late arrival 289.82 ps at SS (TT 226.46, FF 191.26)
-set_output_delay -clock core_clk -max 160.18 [get_ports {xbar_tready[*] xbar_np_ready[*]}]
-# Budget 0 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: early arrival 248.77 ps at SS (TT 194.84, FF 165.02)
-set_output_delay -clock core_clk -min -248.77 [get_ports {xbar_tready[*] xbar_np_ready[*]}]
+# Budget 450 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: late arrival 289.85 ps at SS (TT 226.49, FF 191.28)
+set_output_delay -clock core_clk -max 160.15 [get_ports {xbar_tready[*] xbar_np_ready[*]}]
+# Budget 0 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: early arrival 248.80 ps at SS (TT 194.86, FF 165.04)
+set_output_delay -clock core_clk -min -248.80 [get_ports {xbar_tready[*] xbar_np_ready[*]}]
 
 # Host credits
-# Budget 450 ps, counted from tx_clk at u_tx_reset.second_stage/CLK, the register nearest the mean: late arrival 197.81 ps at SS (TT 150.57, FF 125.05)
-set_input_delay -clock tx_clk -max 647.81 [get_ports {crd_ph[*] crd_pd[*] crd_nph[*] crd_npd[*] crd_cplh[*] crd_cpld[*] crd_hold}]
-# Budget 0 ps, counted from tx_clk at u_tx_reset.second_stage/CLK, the register nearest the mean: early arrival 168.14 ps at SS (TT 128.45, FF 107.16)
-set_input_delay -clock tx_clk -min 168.14 [get_ports {crd_ph[*] crd_pd[*] crd_nph[*] crd_npd[*] crd_cplh[*] crd_cpld[*] crd_hold}]
+# Budget 450 ps, counted from tx_clk at u_tx_reset.second_stage/CLK, the register nearest the mean: late arrival 197.83 ps at SS (TT 150.58, FF 125.05)
+set_input_delay -clock tx_clk -max 647.83 [get_ports {crd_ph[*] crd_pd[*] crd_nph[*] crd_npd[*] crd_cplh[*] crd_cpld[*] crd_hold}]
+# Budget 0 ps, counted from tx_clk at u_tx_reset.second_stage/CLK, the register nearest the mean: early arrival 168.16 ps at SS (TT 128.45, FF 107.16)
+set_input_delay -clock tx_clk -min 168.16 [get_ports {crd_ph[*] crd_pd[*] crd_nph[*] crd_npd[*] crd_cplh[*] crd_cpld[*] crd_hold}]
 
 # Register ring
 # Budget 4500 ps, counted from ring_clk at u_ring_node.underrun_count_copy[30]_reg/CLK, the register nearest the mean: late arrival 173.34 ps at SS (TT 131.30, FF 108.42)
@@ -330,11 +330,11 @@ set_output_delay -clock tx_clk 0 [get_ports {fwd_clk[*]}]
 # The shift constraints give them their real budget. They count from the
 # mean clock arrival like every other port, so that hold after the tree is
 # real.
-# Budget 100 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: late arrival 289.82 ps at SS (TT 226.46, FF 191.26)
-set_input_delay -clock core_clk -max 389.82 [get_ports {scan_in[*]}]
-# Budget 0 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: early arrival 248.77 ps at SS (TT 194.84, FF 165.02)
-set_input_delay -clock core_clk -min 248.77 [get_ports {scan_in[*]}]
-# Budget 100 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: late arrival 289.82 ps at SS (TT 226.46, FF 191.26)
-set_output_delay -clock core_clk -max -189.82 [get_ports {scan_out[*]}]
-# Budget 0 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: early arrival 248.77 ps at SS (TT 194.84, FF 165.02)
-set_output_delay -clock core_clk -min -248.77 [get_ports {scan_out[*]}]
+# Budget 100 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: late arrival 289.85 ps at SS (TT 226.49, FF 191.28)
+set_input_delay -clock core_clk -max 389.85 [get_ports {scan_in[*]}]
+# Budget 0 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: early arrival 248.80 ps at SS (TT 194.86, FF 165.04)
+set_input_delay -clock core_clk -min 248.80 [get_ports {scan_in[*]}]
+# Budget 100 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: late arrival 289.85 ps at SS (TT 226.49, FF 191.28)
+set_output_delay -clock core_clk -max -189.85 [get_ports {scan_out[*]}]
+# Budget 0 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: early arrival 248.80 ps at SS (TT 194.86, FF 165.04)
+set_output_delay -clock core_clk -min -248.80 [get_ports {scan_out[*]}]
