@@ -225,17 +225,8 @@ if {!$::env(ECO_REPAIR)} {
   # against runs/eco_6309b40.rst), so that step is gone; the loads left over
   # the margin are listed for the record.
   slew_violator_nets $limit_ps $build/6_3_eco_slew_left.rpt
-  # The last hold repair, judged on the extraction as the setup passes are:
-  # set_wire_rc above leaves every net on this session's estimates, which
-  # read faster than the routed wires. On those estimates the release 1.1
-  # run's repair saw 238 endpoints down to -35.4 ps at FF, most of them at
-  # the register files' data pins, where the extraction read +2.5 ps; it
-  # inserted 32 buffers in routed channels, and the incremental global
-  # route then stopped on GRT-0116 (congestion).
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $build/6_3_eco_before.spef
-  }
   reread_sdc
+  # The last hold repair
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose} message]} {
     puts "hold repair stopped: $message"
   }
@@ -295,16 +286,8 @@ if {!$::env(ECO_REPAIR)} {
   puts "ECO: $new_cells new cells, $changed_cells cells resized or moved, $touched nets to route again"
 
   global_route -end_incremental -congestion_report_file $build/6_3_eco_congestion.rpt
-  # With no net to route (Vt swaps only keep every wire), the router would
-  # still build pin access and visit every worker of the die, about an
-  # hour here, to change nothing; sign-off's routing check judges the
-  # wires either way.
-  if {$touched > 0} {
-    detailed_route -output_drc $build/6_3_eco_route_drc.rpt \
-      -droute_end_iter $::env(DROUTE_END_ITERATION) -or_seed 1 -verbose 1
-  } else {
-    puts "ECO: no net to route again, so detailed routing is skipped"
-  }
+  detailed_route -output_drc $build/6_3_eco_route_drc.rpt \
+    -droute_end_iter $::env(DROUTE_END_ITERATION) -or_seed 1 -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose

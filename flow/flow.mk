@@ -58,9 +58,7 @@ export TIELO_CELL := TIELOx1_ASAP7_75t_L L
 export SLVT_MAX_PCT := 35
 
 # Floorplan
-# 53.5% keeps the die of release 1.0 (155.898 x 233.847 um), inside the die
-# area goal, for the larger RTL of release 1.1; 53% would give 36,811 um2.
-export CORE_UTILIZATION := 53.5
+export CORE_UTILIZATION := 53
 export ASPECT_RATIO := 1.5
 export SCAN_AREA_PER_FLOP := 0.073
 export CORE_MARGIN := 1.08
@@ -220,7 +218,7 @@ DRT_VARS := $(SETUP_VARS) FILL_CELLS DROUTE_END_ITERATION THREADS
 FLOORPLAN_CHECK = $(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(B)/3_pdn.odb
 
 .PHONY: synth size floorplan pdn global_place place cts route eco final ci check-floorplan \
-  check-floorplan-cases check-route-memory-case check-restore-wires-case clean-flow FORCE
+  check-floorplan-cases check-route-memory-case clean-flow FORCE
 FORCE:
 
 synth: $(B)/1_synth.v
@@ -230,7 +228,7 @@ global_place: $(B)/4_2_scan_stitch.odb
 place: check-floorplan
 cts: $(B)/5_4_shift_hold.odb
 route: $(B)/6_2_detail_route.odb
-eco: $(B)/6_3_wires.odb
+eco: $(B)/6_3_eco.odb
 final: $(B)/6_final.odb
 
 # 1 synthesis
@@ -376,22 +374,8 @@ $(B)/6_3_eco.odb: $(B)/6_3_eco.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco_route.time $(OPENROAD) -log $(B)/6_3_eco_route.log \
 	  $(FLOW_DIR)/eco_route.tcl
 
-# Wires back on the nets of Vt-swapped cells. Closing the ECO's incremental
-# global route destroys the detailed wires of every net on a swapped cell,
-# and when no net needs routing again flow/eco_route.tcl skips detailed
-# routing (release 1.1's run lost 41 nets so, which sign-off's LVS found
-# open). A Vt flavour has the cell's pin shapes, so each wire is copied back
-# from the routed database; the script fails if any signal net is left
-# without a wire.
-$(B)/6_3_wires.hash: $(B)/6_3_eco.odb $(B)/6_2_detail_route.odb scripts/restore_wires.py FORCE
-	$(call stamp,$(B)/6_3_eco.odb $(B)/6_2_detail_route.odb scripts/restore_wires.py,)
-
-$(B)/6_3_wires.odb: $(B)/6_3_wires.hash
-	$(OPENROAD_PY) scripts/restore_wires.py --routed $(B)/6_2_detail_route.odb --out $@ $(B)/6_3_eco.odb \
-	  | tee $(B)/6_3_wires.log
-
-$(B)/6_final.hash: $(B)/6_3_wires.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh FORCE
-	$(call stamp,$(B)/6_3_wires.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh,$(CTS_REPAIR_VARS) GDS_CELL_FILES)
+$(B)/6_final.hash: $(B)/6_3_eco.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh FORCE
+	$(call stamp,$(B)/6_3_eco.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh,$(CTS_REPAIR_VARS) GDS_CELL_FILES)
 
 $(B)/6_final.odb: $(B)/6_final.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_final.time $(OPENROAD) -log $(B)/6_final.log $(FLOW_DIR)/finish.tcl
@@ -399,21 +383,6 @@ $(B)/6_final.odb: $(B)/6_final.hash
 	IMAGE_STAGE=6_final xvfb-run -a -s "-screen 0 1600x1200x24" $(OPENROAD) -gui $(FLOW_DIR)/images.tcl \
 	  > $(B)/6_final_images.log 2>&1
 	cat $(B)/6_final_summary.rpt
-
-# The wire restore on a net whose wire is cut: it gives the wire back from
-# the routed database, and fails where that database has no wires.
-check-restore-wires-case: $(B)/6_3_wires.odb $(B)/6_1_shift_hold.odb
-	@mkdir -p $(B)/cases
-	$(OPENROAD_PY) tests/cases/cut_wire.py $(B)/6_3_wires.odb $(B)/cases/wire_cut.odb net16738
-	$(OPENROAD_PY) scripts/restore_wires.py --routed $(B)/6_2_detail_route.odb --out $(B)/cases/wire_back.odb \
-	  $(B)/cases/wire_cut.odb > $(B)/cases/restore_wires_good.log 2>&1
-	grep "restore_wires: 1 nets given back" $(B)/cases/restore_wires_good.log
-	! $(OPENROAD_PY) scripts/restore_wires.py --routed $(B)/6_1_shift_hold.odb --out $(B)/cases/restore_wires.odb \
-	  $(B)/cases/wire_cut.odb > $(B)/cases/restore_wires.log 2>&1
-	grep "restore_wires: FAIL 1 signal nets have no wire: net16738 (no routed wire in the routed database)" \
-	  $(B)/cases/restore_wires.log
-	test ! -e $(B)/cases/restore_wires.odb
-	@echo "restore_wires: the cut wire came back, and without routed wires the script failed as it must"
 
 # Floorplan and scan targets
 check-floorplan: $(B)/4_3_place.odb

@@ -1,10 +1,8 @@
 // The read engine reads one started TLP at a time from the banks, in fragments of at most one header-bank row and one payload
 // row a cycle: the header row with payload row 0 (or the non-posted store), then the payload rows along the cell chain, with the
 // short tail row beside the last of them. Before each fragment we check for a late error, an underrun, pacing tokens and room in
-// the aligner, and a TLP that must be dropped or restarted ends with a nullify dword. A TLP with payload takes its place in the
-// release queue before its first fragment, so that once it has opened only the tokens and the aligner can hold it back. The next
-// TLP waits in the next register and follows the last fragment directly, except after a TLP read in a single fragment, which
-// ends one cycle later.
+// the aligner, and a TLP that must be dropped or restarted ends with a nullify dword. The next TLP waits in the next register and
+// follows the last fragment directly, except after a TLP read in a single fragment, which ends one cycle later.
 module read_engine
   import dongting_pkg::*;
 #(
@@ -125,7 +123,6 @@ module read_engine
   logic [ALIGNER_BITS-1:0] aligner_free;
   logic [TOKEN_BITS-1:0]   tokens;
   logic                    tokens_ready;
-  logic                    release_room;
 
   assign reading_valid = current_active;
   assign reading_slot = current_slot;
@@ -190,7 +187,7 @@ module read_engine
       logic beyond_row;
 
       nonposted = slot_class[slot] == CLASS_NONPOSTED;
-      one_row = slot_payload_dwords[slot] != 8'd0 && slot_payload_dwords[slot] <= 8'd8;
+      one_row = slot_payload_dwords[slot] >= 8'd5 && slot_payload_dwords[slot] <= 8'd8;
       beyond_row = slot_payload_dwords[slot] > 8'd8;
       slot_view[slot].tlp_class = slot_class[slot];
       slot_view[slot].source = slot_src[slot];
@@ -210,12 +207,13 @@ module read_engine
         slot_view[slot].first_payload_dwords = 4'd8;
       end
 
-      // The last fragment waits for the tail, so a tail error can never follow a TLP that was sent whole. Any other first
-      // fragment waits for payload row 0.
+      // The last fragment waits for the tail, so a tail error can never follow a TLP that was sent whole.
       if (slot_view[slot].first_last) begin
         slot_view[slot].first_written = slot_tail_seen[slot];
-      end else begin
+      end else if (slot_view[slot].first_payload_read) begin
         slot_view[slot].first_written = slot_rows_written[slot] != '0 || slot_tail_seen[slot];
+      end else begin
+        slot_view[slot].first_written = 1'b1;
       end
       slot_view[slot].rows_beyond = slot_rows_written[slot] > current_row;
     end
@@ -250,20 +248,19 @@ module read_engine
     first_payload_dwords = read_view.first_payload_dwords;
   end
 
-  // Shape of a TLP from its payload length. A payload of one to four dwords is payload row 0, like one of five to eight, so
-  // that a one-beat TLP is read in one fragment. Only a short tail after a full row goes to the header bank.
-  logic       last_in_row;
+  // Shape of a TLP from its payload length
+  logic       is_nonposted;
   logic [4:0] shape_rows;
   logic [2:0] shape_tail_dwords;
   logic [3:0] shape_last_row_dwords;
   logic [3:0] shape_cells;
 
   always_comb begin
-    last_in_row = read_payload_dwords[2:0] > 3'd4 || (read_payload_dwords[7:3] == 5'd0 && read_payload_dwords[2:0] != 3'd0);
-    shape_rows = read_payload_dwords[7:3] + 5'(last_in_row);
-    shape_tail_dwords = last_in_row ? 3'd0 : read_payload_dwords[2:0];
-    shape_last_row_dwords = last_in_row ? {1'b0, read_payload_dwords[2:0]} : 4'd8;
-    if (read_class == CLASS_NONPOSTED) begin
+    is_nonposted = read_class == CLASS_NONPOSTED;
+    shape_rows = read_payload_dwords[7:3] + 5'(read_payload_dwords[2:0] > 3'd4);
+    shape_tail_dwords = read_payload_dwords[2:0] > 3'd4 ? 3'd0 : read_payload_dwords[2:0];
+    shape_last_row_dwords = read_payload_dwords[2:0] > 3'd4 ? {1'b0, read_payload_dwords[2:0]} : 4'd8;
+    if (is_nonposted) begin
       shape_rows = '0;
       shape_tail_dwords = '0;
     end
@@ -339,6 +336,7 @@ module read_engine
   end
 
   // Issue decision
+  logic release_free;
   logic reading;
   logic issue_first;
   logic issue_more;
@@ -351,16 +349,15 @@ module read_engine
   logic plan_paced;
 
   always_comb begin
+    release_free = !release_valid || release_ready;
     reading = current_active && !current_done && !current_returning && !tx_rst_in_core;
 
-    // A first fragment that would end a TLP with an error is sent as not last, and the nullify dword follows it. The release
-    // place is taken here, before the TLP opens on the lanes, because a wait at its last fragment or at its nullify dword
-    // would leave a gap inside it.
+    // A first fragment that would end a TLP with an error is sent as not last, and the nullify dword follows it.
     issue_first = reading && current_fresh && first_written && first_fits && (!first_paced || tokens_ready)
-               && (!first_payload_read || release_room);
+               && (!first_last || read_error || !first_payload_read || release_free);
     issue_more = reading && !current_fresh && !read_error && more_valid && more_written && more_fits
-              && (!current_cut_through || tokens_ready);
-    issue_drop = reading && !current_fresh && read_error && nullify_fits;
+              && (!current_cut_through || tokens_ready) && (!more_last || current_cells == '0 || release_free);
+    issue_drop = reading && !current_fresh && read_error && nullify_fits && (current_cells == '0 || release_free);
     issue_underrun = reading && !current_fresh && !read_error && more_valid && !more_written && nullify_fits;
     issue_data = issue_first || issue_more;
     issue_last = (issue_first && first_last && !read_error) || (issue_more && more_last);
@@ -602,81 +599,27 @@ module read_engine
     event_src <= current_fresh ? read_src : current_src;
   end
 
-  // Release queue. Only the TLP being read can add to it, and only after its first fragment found a place free, so a push
-  // never meets a full queue. The place at the tail follows the current TLP's fields. The issue decision loads only
-  // release_valid and release_pushed, which enters the place into the queue one cycle later. The fill level and both ends
-  // are bit vectors, so no adder or compare stands after a select.
-  localparam int RELEASE_PLACES = 4;
+  // Cell release, held until the buffer manager takes it
+  logic release_load;
 
-  typedef struct packed {
-    logic [1:0] tlp_class;
-    logic [5:0] first_cell;
-    logic [3:0] cells;
-  } release_t;
+  assign release_load = !tx_rst_in_core && (issue_sent || issue_drop) && release_count != '0;
 
-  release_t [RELEASE_PLACES-1:0] release_place;
-  logic [RELEASE_PLACES-1:0]     release_fill;
-  logic [RELEASE_PLACES-1:0]     release_head;
-  logic [RELEASE_PLACES-1:0]     release_tail;
-  logic                          release_pushed;
-  logic                          release_owed;
-  logic                          release_push;
-  logic                          release_pop;
-  logic [RELEASE_PLACES-1:0]     fill_added;
-  logic [RELEASE_PLACES-1:0]     fill_next;
-
-  // A TLP has cells to release once it has reserved some and written a row, which is known well ahead of the issue decision.
-  assign release_owed = !tx_rst_in_core && current_cells != '0 && read_rows_written != '0;
-  assign release_push = release_owed && (issue_sent || issue_drop);
-
-  assign release_room = !release_fill[RELEASE_PLACES-1] && !(release_pushed && release_fill[RELEASE_PLACES-2]);
-  assign release_pop = release_valid && release_ready;
-  assign fill_added = release_pushed ? {release_fill[RELEASE_PLACES-2:0], 1'b1} : release_fill;
-  assign fill_next = release_pop ? fill_added >> 1 : fill_added;
-
-  // release_valid is kept as a register beside the fill level, because the tracker's drop waits on it. The pushed place may
-  // leave in the cycle after the push, while it is still at the tail.
   always_ff @(posedge clk) begin
     if (rst) begin
-      release_pushed <= 1'b0;
       release_valid <= 1'b0;
-      release_fill <= '0;
-      release_head <= RELEASE_PLACES'(1);
-      release_tail <= RELEASE_PLACES'(1);
-    end else begin
-      release_pushed <= release_push;
-      release_valid <= fill_next[0] || release_push;
-      release_fill <= fill_next;
-      if (release_pop) begin
-        release_head <= {release_head[RELEASE_PLACES-2:0], release_head[RELEASE_PLACES-1]};
-      end
-      if (release_pushed) begin
-        release_tail <= {release_tail[RELEASE_PLACES-2:0], release_tail[RELEASE_PLACES-1]};
-      end
+    end else if (release_load) begin
+      release_valid <= 1'b1;
+    end else if (release_ready) begin
+      release_valid <= 1'b0;
     end
   end
 
+  // The request fields follow the current TLP while the register is free, so only the valid bit waits for the issue decision.
   always_ff @(posedge clk) begin
-    for (int place = 0; place < RELEASE_PLACES; place++) begin
-      if (release_tail[place] && !release_fill[RELEASE_PLACES-1] && !release_pushed) begin
-        release_place[place].tlp_class <= current_class;
-        release_place[place].first_cell <= current_first_cell;
-        release_place[place].cells <= release_count;
-      end
-    end
-  end
-
-  // front of the queue toward the buffer manager
-  always_comb begin
-    release_class = '0;
-    release_first_cell = '0;
-    release_cells = '0;
-    for (int place = 0; place < RELEASE_PLACES; place++) begin
-      if (release_head[place]) begin
-        release_class = release_class | release_place[place].tlp_class;
-        release_first_cell = release_first_cell | release_place[place].first_cell;
-        release_cells = release_cells | release_place[place].cells;
-      end
+    if (release_free) begin
+      release_class <= current_class;
+      release_first_cell <= current_first_cell;
+      release_cells <= release_count;
     end
   end
 

@@ -308,6 +308,18 @@ runs/rehearsal_d316227.rst), and the
      - patch: 108,257 placed, 128,674 at global route (97,975 synthesized)
      - 17,133 synthesized, core 35,615 (release 1.0's die at 53.5%)
 
+   * - `full_52243f8`_
+     - 52243f8 (the patched tree), 8 threads; stages through global route from the build of trial_1_1
+     - release 1.1 candidate: detailed route, ECO (Vt swaps only, no reroute), wire restore, final, views, sign-off and the project's checks; sign-off had not ended at the session's close
+     - +5.2 (flow's final summary, SS); sign-off slack check passed
+     - 0
+     - +40.9 (flow's final summary)
+     - +5.5 core_clk, +2.5 tx_clk (flow's final summary, FF)
+     - 0
+     - detailed route 0 after 9 iterations; sign-off routing, DRC and LVS pass (LVS failed on e282a50 with 41 open nets before the wire restore)
+     - 129,073; no verdict (24 checks passed, 8 not ended)
+     - 17,133 synthesized, core 35,615
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -332,3 +344,4 @@ runs/rehearsal_d316227.rst), and the
 .. _rehearsal_d316227: rehearsal_d316227.rst
 .. _full_4d6cc70: full_4d6cc70.rst
 .. _trial_1_1: trial_1_1.rst
+.. _full_52243f8: full_52243f8.rst

@@ -168,3 +168,6 @@ simulations on its netlists. The function checks of sign-off ran on the
 patched tree apart (design, bench 18 of 18, coverage 99.70% of lines and
 98.51% of branches, mutants 28 of 30 and 18 of 20 with the survivors of
 release 1.0, faults 5 of 5, ``first_beat_latency_ns`` 11.1).
+
+The same build folder went on to detailed routing, the ECO stage and
+sign-off in runs/full_52243f8.rst.

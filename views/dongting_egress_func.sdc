@@ -65,32 +65,32 @@ set_load 5 [get_ports {scan_out[*] xbar_np_ready[*] xbar_tready[*] ring_out_vali
 # Port budgets count from the mean clock arrival at the registers.
 
 # Crossbar channels
-# Budget 400 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: late arrival 289.85 ps at SS (TT 226.49, FF 191.28)
-set_input_delay -clock core_clk -max 689.85 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
+# Budget 400 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: late arrival 284.93 ps at SS (TT 221.56, FF 186.02)
+set_input_delay -clock core_clk -max 684.93 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
   xbar_tclass[*] xbar_terr[*]}]
-# Budget 0 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: early arrival 248.80 ps at SS (TT 194.86, FF 165.04)
-set_input_delay -clock core_clk -min 248.80 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
+# Budget 0 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: early arrival 242.43 ps at SS (TT 189.02, FF 159.23)
+set_input_delay -clock core_clk -min 242.43 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
   xbar_tclass[*] xbar_terr[*]}]
-# Budget 450 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: late arrival 289.85 ps at SS (TT 226.49, FF 191.28)
-set_output_delay -clock core_clk -max 160.15 [get_ports {xbar_tready[*] xbar_np_ready[*]}]
-# Budget 0 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: early arrival 248.80 ps at SS (TT 194.86, FF 165.04)
-set_output_delay -clock core_clk -min -248.80 [get_ports {xbar_tready[*] xbar_np_ready[*]}]
+# Budget 450 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: late arrival 284.93 ps at SS (TT 221.56, FF 186.02)
+set_output_delay -clock core_clk -max 165.07 [get_ports {xbar_tready[*] xbar_np_ready[*]}]
+# Budget 0 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: early arrival 242.43 ps at SS (TT 189.02, FF 159.23)
+set_output_delay -clock core_clk -min -242.43 [get_ports {xbar_tready[*] xbar_np_ready[*]}]
 
 # Host credits
-# Budget 450 ps, counted from tx_clk at u_tx_reset.second_stage/CLK, the register nearest the mean: late arrival 197.83 ps at SS (TT 150.58, FF 125.05)
-set_input_delay -clock tx_clk -max 647.83 [get_ports {crd_ph[*] crd_pd[*] crd_nph[*] crd_npd[*] crd_cplh[*] crd_cpld[*] crd_hold}]
-# Budget 0 ps, counted from tx_clk at u_tx_reset.second_stage/CLK, the register nearest the mean: early arrival 168.16 ps at SS (TT 128.45, FF 107.16)
-set_input_delay -clock tx_clk -min 168.16 [get_ports {crd_ph[*] crd_pd[*] crd_nph[*] crd_npd[*] crd_cplh[*] crd_cpld[*] crd_hold}]
+# Budget 450 ps, counted from tx_clk at u_credit_sync.limits[53]_reg/CLK, the register nearest the mean: late arrival 193.23 ps at SS (TT 146.12, FF 121.41)
+set_input_delay -clock tx_clk -max 643.23 [get_ports {crd_ph[*] crd_pd[*] crd_nph[*] crd_npd[*] crd_cplh[*] crd_cpld[*] crd_hold}]
+# Budget 0 ps, counted from tx_clk at u_credit_sync.limits[53]_reg/CLK, the register nearest the mean: early arrival 165.14 ps at SS (TT 125.44, FF 104.63)
+set_input_delay -clock tx_clk -min 165.14 [get_ports {crd_ph[*] crd_pd[*] crd_nph[*] crd_npd[*] crd_cplh[*] crd_cpld[*] crd_hold}]
 
 # Register ring
-# Budget 4500 ps, counted from ring_clk at u_ring_node.underrun_count_copy[30]_reg/CLK, the register nearest the mean: late arrival 173.34 ps at SS (TT 131.30, FF 108.42)
-set_input_delay -clock ring_clk -max 4673.34 [get_ports {ring_in_valid ring_in_word[*]}]
-# Budget 0 ps, counted from ring_clk at u_ring_node.underrun_count_copy[30]_reg/CLK, the register nearest the mean: early arrival 145.70 ps at SS (TT 111.02, FF 92.23)
-set_input_delay -clock ring_clk -min 145.70 [get_ports {ring_in_valid ring_in_word[*]}]
-# Budget 4500 ps, counted from ring_clk at u_ring_node.underrun_count_copy[30]_reg/CLK, the register nearest the mean: late arrival 173.34 ps at SS (TT 131.30, FF 108.42)
-set_output_delay -clock ring_clk -max 4326.66 [get_ports {ring_out_valid ring_out_word[*]}]
-# Budget 0 ps, counted from ring_clk at u_ring_node.underrun_count_copy[30]_reg/CLK, the register nearest the mean: early arrival 145.70 ps at SS (TT 111.02, FF 92.23)
-set_output_delay -clock ring_clk -min -145.70 [get_ports {ring_out_valid ring_out_word[*]}]
+# Budget 4500 ps, counted from ring_clk at u_ring_node.tlp_count_copy[250]_reg/CLK, the register nearest the mean: late arrival 175.93 ps at SS (TT 133.21, FF 110.25)
+set_input_delay -clock ring_clk -max 4675.93 [get_ports {ring_in_valid ring_in_word[*]}]
+# Budget 0 ps, counted from ring_clk at u_ring_node.tlp_count_copy[250]_reg/CLK, the register nearest the mean: early arrival 147.75 ps at SS (TT 112.48, FF 93.66)
+set_input_delay -clock ring_clk -min 147.75 [get_ports {ring_in_valid ring_in_word[*]}]
+# Budget 4500 ps, counted from ring_clk at u_ring_node.tlp_count_copy[250]_reg/CLK, the register nearest the mean: late arrival 175.93 ps at SS (TT 133.21, FF 110.25)
+set_output_delay -clock ring_clk -max 4324.07 [get_ports {ring_out_valid ring_out_word[*]}]
+# Budget 0 ps, counted from ring_clk at u_ring_node.tlp_count_copy[250]_reg/CLK, the register nearest the mean: early arrival 147.75 ps at SS (TT 112.48, FF 93.66)
+set_output_delay -clock ring_clk -min -147.75 [get_ports {ring_out_valid ring_out_word[*]}]
 
 # Transmit lanes
 # Lane data leaves on the same tx_clk edge as its forwarded clock and is
@@ -285,15 +285,12 @@ set_multicycle_path -hold -1 -to [get_ports {tx_data[224] tx_data[225] tx_data[2
 set_input_delay -clock core_clk 0 [get_ports {core_rst_n}]
 set_input_delay -clock tx_clk 0 [get_ports {tx_rst_n}]
 set_input_delay -clock ring_clk 0 [get_ports {ring_rst_n}]
-# core_rst_n is asynchronous and reaches its reset synchronizers in the core,
-# tx and ring domains. The bound has no -to, so one core_clk period covers
-# all three, without a hold check.
+# core_rst_n is asynchronous and reaches only the core reset synchronizer,
+# so it is bounded to one core_clk period without a hold check.
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports {core_rst_n}]
-# tx_rst_n reaches its synchronizers in the tx and core domains, bounded to
-# one tx_clk period.
+# tx_rst_n likewise, bounded to one tx_clk period.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {tx_rst_n}]
-# ring_rst_n reaches its synchronizers in the ring and core domains, bounded
-# to one ring_clk period.
+# ring_rst_n likewise, bounded to one ring_clk period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {ring_rst_n}]
 # Asynchronous resets have no hold check; their synchronizers release them.
 set_false_path -hold -from [get_ports {core_rst_n tx_rst_n ring_rst_n}]
@@ -330,11 +327,11 @@ set_output_delay -clock tx_clk 0 [get_ports {fwd_clk[*]}]
 # The shift constraints give them their real budget. They count from the
 # mean clock arrival like every other port, so that hold after the tree is
 # real.
-# Budget 100 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: late arrival 289.85 ps at SS (TT 226.49, FF 191.28)
-set_input_delay -clock core_clk -max 389.85 [get_ports {scan_in[*]}]
-# Budget 0 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: early arrival 248.80 ps at SS (TT 194.86, FF 165.04)
-set_input_delay -clock core_clk -min 248.80 [get_ports {scan_in[*]}]
-# Budget 100 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: late arrival 289.85 ps at SS (TT 226.49, FF 191.28)
-set_output_delay -clock core_clk -max -189.85 [get_ports {scan_out[*]}]
-# Budget 0 ps, counted from core_clk at ingress[2].u_ingress.tlp_last_mask[6]_reg/CLK, the register nearest the mean: early arrival 248.80 ps at SS (TT 194.86, FF 165.04)
-set_output_delay -clock core_clk -min -248.80 [get_ports {scan_out[*]}]
+# Budget 100 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: late arrival 284.93 ps at SS (TT 221.56, FF 186.02)
+set_input_delay -clock core_clk -max 384.93 [get_ports {scan_in[*]}]
+# Budget 0 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: early arrival 242.43 ps at SS (TT 189.02, FF 159.23)
+set_input_delay -clock core_clk -min 242.43 [get_ports {scan_in[*]}]
+# Budget 100 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: late arrival 284.93 ps at SS (TT 221.56, FF 186.02)
+set_output_delay -clock core_clk -max -184.93 [get_ports {scan_out[*]}]
+# Budget 0 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: early arrival 242.43 ps at SS (TT 189.02, FF 159.23)
+set_output_delay -clock core_clk -min -242.43 [get_ports {scan_out[*]}]

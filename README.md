@@ -10,43 +10,100 @@ buffered that the stream cannot run dry. It is one flat ASAP7 block,
 
 <img src="runs/final_4d6cc70.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
 
-## Release 1.1
+## Release 1.0
 
-Release 1.1 is the RTL, flow, constraints and hand-off views of commit
-«COMMIT». It repairs five faults of the release 1.0 RTL, each with a case in
-the testbench that fails on release 1.0 and passes on release 1.1:
+Release 1.0 is the RTL, flow, constraints and hand-off views of commit
+4d6cc70. The block is **signed off** by the closure run,
+runs/full_4d6cc70.rst: one `make signoff SIGNOFF_ARGS=--record THREADS=8`
+in a fresh clone of 4d6cc70 with an empty build folder, started on
+2026-12-26 at 13:00 UTC and run to its end in one command (20,472 s, 5.7 h). It
+ended in SIGNOFF PASS (30 checks passed; not applicable:
+frozen, antenna, levels, record) with every project script passing (views and their checks,
+clock and lane checks, SLVT share, scan shift and reset simulations, the
+mutant proofs), and `make signoff` exited 0. `signoff run
+signoff/dongting_egress.toml --release` on the same build gave
+SIGNOFF PASS as well (31 checks passed, `record` among them, which compared
+the figures with `runs/signoff.csv`; not applicable: frozen, antenna,
+levels). Every figure below is from that run unless its row names
+another. The commits after 4d6cc70 add the run record, the
+`runs/signoff.csv` that the run wrote, documents, the testbench's cases
+for five faults found in release 1.0 since, and the release 1.1 change
+behind its setting (section Release 1.1 candidate).
 
-| fault of release 1.0 | rule | repair | run and case |
-|---|---|---|---|
-| a last fragment or a nullify dword waits for the cell release queue and leaves empty beats inside a TLP | no gap inside a TLP (Interface, Transmit lanes) | the read engine keeps its releases in a four-place queue and claims a place before the first fragment of a TLP with cells | errors, `release_backlog` |
-| at a `HOST_RATE` below 128 a cut-through read is paced below the lane rate and runs dry | the same | pace and threshold from the larger of `HOST_RATE` and 128 | cut_through, `host_rate_below_lanes` |
-| later TLPs of a class take every credit that the host returns while an older large TLP waits | a TLP starts once credits cover it (Interface, Ordering and selection) | a ready slot short of credits holds back later slots of its class with payload | starvation, `large_write_starvation` |
-| a one-beat TLP with 1 to 4 payload dwords writes the tx FIFO at E9 | no stage beyond the table (Specification, Pipeline and latency) | such a payload is payload row 0, read with the header | latency, `one_beat_latency` |
-| `xbar_np_ready` drops for a malformed TLP with class code 1 | 1 while the channel has a free entry (Interface, Non-posted TLPs) | the count leaves a malformed TLP out from its first beat | credit_cases, `np_ready_malformed` |
-
-The functional SDC's reset comments now name every synchronizer that each
-reset reaches (values unchanged), and the floorplan starts at 53.5%
-utilization, which keeps release 1.0's die (155.898 x 233.847 um) inside
-the die area goal; 53% would give 36,811 um2 against 36,500.
-
-«SIGNOFF PARAGRAPH»
-
-No ECO script or metal patch of release 1.0 lies outside the flow: its ECO
-stage (`flow/eco.tcl`, `flow/eco_route.tcl`) is part of `make signoff` and
-ran on the new layout too, so nothing is left in the tree to run at an
-older commit.
+Closed at the release: every limit in the table below, from the
+requirements and the locked limits file, and every item of sign-off.
+The requirements' size of about 50,000 placed cells is an estimate, not a
+limit: the design's 23,418 flops cannot fit it, and the specification's
+planned size (section Size) stands beside the measured one in the table.
 
 Open or not signed off, each written down where it is measured:
 
-«OPEN LIST»
+- Five faults of the RTL, found after the release, break rules of the
+  interface and the pipeline table (section Release 1.1 candidate).
+- The register file has a typical Liberty view only. Every timing figure on
+  a `core_clk` path through a macro, the power and the IR drop are
+  estimates; the flow and sign-off derate the macros by 10%.
+- Power and IR drop assume bumps at a 50 um pitch with 16 um pads and take
+  activity from a simulation without cell delays (Notes).
+- The kit has no device-level LVS deck: sign-off's LVS traces the GDS's
+  metal and vias to the cell pins. Its DRC deck ran on 77 of the die's 384
+  windows, and 83,458 markers in 15 rules that stock blocks also break are
+  not judged.
+- The `rtl` equivalence check leaves 40 of 72,888 compare points to 20,000
+  random cycles.
+- Mutant 19 survives the bench and stays a listed miss; mutants 29, 107 and
+  91 are proved to change no port by `make proofs` (Notes).
+- The two exceptions inside one clock (`constraints/dongting_egress_func.sdc`,
+  lines 94 and 96) rest on the bench's same-edge lane assertion, not on a
+  proof.
+- Not run: timing inside a chip top with the real bump map; the views were
+  read back only by the project's own checks.
+- The margins are thin: setup +1.7 ps at SS on `core_clk`, hold +2.4 ps at
+  FF.
 
-## Release 1.0
+## Release 1.1 candidate
 
-Release 1.0 is commit 4d6cc70, signed off by runs/full_4d6cc70.rst (one
-`make signoff SIGNOFF_ARGS=--record THREADS=8` in a fresh clone with an
-empty build folder, 5.7 h, SIGNOFF PASS with 30 checks and every project
-script passing, and `--release` SIGNOFF PASS with 31). Release 1.1
-replaces it; its figures stay in that record.
+Five faults of the release 1.0 RTL were found after its sign-off. Each has
+a case in the testbench that fails on release 1.0, and `tb/pending` lists
+the five runs that hold them and the checks that need every run to pass, so
+sign-off reads SIGNOFF OPEN on main.
+
+| fault | rule | run and case |
+|---|---|---|
+| a last fragment or a nullify dword waits for the cell release queue and leaves empty beats inside a TLP | no gap inside a TLP (Interface, Transmit lanes) | errors, `release_backlog` |
+| at a `HOST_RATE` below 128 a cut-through read is paced below the lane rate and runs dry | the same | cut_through, `host_rate_below_lanes` |
+| later TLPs of a class take every credit that the host returns while an older large TLP waits | a TLP starts once credits cover it (Interface, Ordering and selection) | starvation, `large_write_starvation` |
+| a one-beat TLP with 1 to 4 payload dwords writes the tx FIFO at E9 | no stage beyond the table (Specification, Pipeline and latency) | latency, `one_beat_latency` |
+| `xbar_np_ready` drops for a malformed TLP with class code 1 | 1 while the channel has a free entry (Interface, Non-posted TLPs) | credit_cases, `np_ready_malformed` |
+
+The repairs, with the specification, interface and integration text that
+describes them, the functional SDC's reset comments and the floorplan's
+utilization, are one change, `release-1.1/change.patch`. It is off until a
+`make signoff` of the patched tree passes. The setting `RELEASE_1_1=1` runs
+any goal of the Makefile on a copy of the tree with the patch applied, in
+`build/release-1.1`, for example
+
+    make RELEASE_1_1=1 signoff THREADS=8
+
+The release commit applies the patch to the tree and drops the setting.
+
+Status of the candidate (2026-12-28): the patch now also holds the flow's
+repairs that its layout needed (the ECO stage's last hold repair on the
+extraction, detailed routing skipped when no net changed, and the stage
+`6_3_wires`, which gives back the wires that the ECO's incremental global
+route destroys on Vt-swapped cells) and the hand-off views of that layout.
+Its layout is routed with no violation, and the ECO stage met setup
+(+5.2 ps on the extraction, 12 threshold-voltage swaps) with hold +2.5 ps
+(runs/full_52243f8.rst). In `make signoff` of that tree every sign-off
+check that had ended when the session closed passed (lock, rebuilt,
+placement, size, structure, design, grid, macros, bench, coverage,
+equivalence, crossings, LVS, electrical, parasitics, slack, corners,
+power, IR drop, gate simulation, DRC, mutants, routing, rtl), and so did
+the project's checks (views, clock and lane checks, SLVT share, scan and
+reset simulations, the mutant proofs); the checks clocks, sdc,
+constrained, exceptions, levels, goals, faults and record had not ended, so there is no verdict yet and
+release 1.1 is not signed off. The table below still gives release 1.0's
+figures.
 
 ## Targets and results
 
@@ -143,14 +200,16 @@ with `read_slang`, Verilator, Icarus Verilog (the four-state reset run),
 KLayout (the GDS), Python 3, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME` (its cell and tech LEFs, Liberty, GDS, extraction rules and the
 KLayout stream script are read where they lie), `rumur` from Debian for
-`make model`, and `xvfb-run` (Debian's `xvfb`) for the placement and layout
-pictures, which the flow draws in `make place` and `make signoff`.
+`make model`, `xvfb-run` (Debian's `xvfb`) for the placement and layout
+pictures, which the flow draws in `make place` and `make signoff`, and GNU
+`patch` and `rsync` for the copy that `RELEASE_1_1=1` builds.
 
 ## Notes
 
 - Four drawn mutants survive the bench in sign-off's mutant check (28 of 30
-  and 18 of 20 caught in «MUTRUN»; release 1.0's draw had the same four
-  survivors under the numbers 19, 29, 107 and 91). EQY and SBY prove that
+  and 18 of 20 caught in the ninth full run on e27702f, in a mutants-only
+  run on 42f53c8 and in runs/rehearsal_d316227.rst and the closure run runs/full_4d6cc70.rst
+  with the twelve bench runs; the RTL is the same). EQY and SBY prove that
   three of them change no port of the block. `make proofs` runs those proofs (38 EQY and
   SBY runs) and then each proof on a bad input, where it must fail, and
   `make signoff` runs the same as its step `signoff-proofs`, with the log in
@@ -158,11 +217,11 @@ pictures, which the flow draws in `make place` and `make signoff`.
 
   | mutant | change | proof | what is proved |
   |---|---|---|---|
-  | 28 | `flush_point[2]` stuck at 1 in the aligner's full-beat compare | `flush_point.eqy` | every register input and output of the aligner equals the original's, because the compare differs only at a flush point of 8, where both arms give 0 |
-  | 108 | core reset stuck at 0 in the reset of the ring node's snapshot handshake | `snapshot_reset.sby`, tasks `handshake` and `outputs` | every output of the ring node equals the original's in every step from power-up, with the top's clock muxes and reset synchronizers in front of both nodes |
-  | 92 | `current_fresh` stuck at 1 as the load condition of `current_src` in the read engine | `age_order.sby` (34 tasks) and `event_source.sby`, task `source` | every output of the read engine equals the original's, and `event_src` does too in every cycle that sets an event, which is the only time the ring node reads it |
+  | 29 | `flush_point[2]` stuck at 1 in the aligner's full-beat compare | `flush_point.eqy` | every register input and output of the aligner equals the original's, because the compare differs only at a flush point of 8, where both arms give 0 |
+  | 107 | core reset stuck at 0 in the reset of the ring node's snapshot handshake | `snapshot_reset.sby`, tasks `handshake` and `outputs` | every output of the ring node equals the original's in every step from power-up, with the top's clock muxes and reset synchronizers in front of both nodes |
+  | 91 | `current_fresh` stuck at 1 as the load condition of `current_src` in the read engine | `age_order.sby` (34 tasks) and `event_source.sby`, task `source` | every output of the read engine equals the original's, and `event_src` does too in every cycle that sets an event, which is the only time the ring node reads it |
 
-  Mutant 108 lets the core side acknowledge snapshots during a core reset
+  Mutant 107 lets the core side acknowledge snapshots during a core reset
   that the ring side has not yet seen. The proof shows that the ring side
   never reads that acknowledge before its own reset, and never copies counts
   taken in that window. It rests on the specification's clocks and reset
@@ -173,7 +232,7 @@ pictures, which the flow draws in `make place` and `make signoff`.
   and with resets shorter than the minimum the proof fails (task
   `short_reset`).
 
-  Mutant 92 reloads `current_src` in every cycle instead of only during the
+  Mutant 91 reloads `current_src` in every cycle instead of only during the
   first fragment of a TLP. The proof shows that the tracker never reallocates
   the slot that the read engine is reading, so every reload gives the same
   source. It covers the tracker, the scheduler and both read engines from the
@@ -290,10 +349,11 @@ pictures, which the flow draws in `make place` and `make signoff`.
   from the mean clock arrival at the registers, which the SDC reads from
   the timing graph, and read before the parasitics that reference lacked
   the tree's wires (runs/trials_18bca25.rst).
-- RTL freeze: declared on the RTL of cdab1bf, which is release 1.0's. Release
-  1.1 changes `rtl/` only to repair the five faults of section Release 1.1,
-  each named with its failing test in its commit. An RTL change needs its
-  reason from a report, a review row or a failing test, named in its commit.
+- RTL freeze: declared on the RTL of cdab1bf (`rtl/` has not changed since).
+  With the synthesis of e7eae9a the placement meets its target without
+  further RTL changes (runs/place_syn_nf.rst). From here on an RTL change
+  needs its reason from a report, a review row or a failing test, named in
+  its commit.
 - Synthesis maps the core logic with ABC's `&nf` to a 750 ps target and the
   ring node apart (e7eae9a). Its final netlist passed sign-off's size,
   equivalence and gate-simulation checks in the fourth, fifth and sixth full
