@@ -127,7 +127,7 @@ figures.
 | static IR drop | at most 2.5% per rail | worst rail 1.95% (13.6 mV), 1.5 mW per SRAM, bumps at 50 um with 16 um pads (estimate); power 120.0 mW (estimate) | sign-off of runs/full_4d6cc70.rst |
 | detailed route | no violation | 0 after 8 iterations (52,378 after the first), 6,160 s for the stage, 46.2 GB peak; the database equal byte for byte to those of runs/full_970109c.rst and runs/full_e27702f.rst | runs/full_4d6cc70.rst |
 | routing check, DRC, LVS | clean | pass: no open, short or rule violation; DRC deck on 77 of 384 windows with no judged marker, GDS equal to the database; LVS traces metal to the cell pins (the kit has no device deck) | sign-off of runs/full_4d6cc70.rst (the ECO's reroute: 18 nets, 0 violations after 4 iterations) |
-| outline and utilization | 1.5:1 at 53%; die area 35,800 to 36,500 um2 (goal `die_area_um2`) | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um, 36,456 um2); 61.2% after routing | floorplan check, runs/place_syn_nf.rst; sign-off of runs/full_4d6cc70.rst |
+| outline and utilization | 1.5:1 at 53%; die area 35,800 to 37,200 um2 (goal `die_area_um2`) | 1.5:1, 53.09% at the floorplan (die 155.898 x 233.847 um, 36,456 um2); 61.2% after routing | floorplan check, runs/place_syn_nf.rst; sign-off of runs/full_4d6cc70.rst |
 | pin sides, macro orientation, layers, scan chains | as the plan | pass | floorplan check on the placement of runs/place_syn_nf.rst |
 | scan and reset | 16 chains shift; no control output unknown after reset | shift passes on the final netlist (flush and random); the four-state reset run and the skipped tx reset under the core reset pass with every control output known; tx_clk stopped through the core reset with the tx reset skipped, and core and tx resets skipped, fail as they must | tb/scan/scan.mk in `make signoff` of runs/full_4d6cc70.rst |
 | placed cells | the requirements' estimate: about 50,000; planned (specification, Size): about 100,000 before the clock tree at TLP_SLOTS 32 | 96,627 synthesized (100,682 in the hierarchical synthesis by unit), 106,337 placed before the tree, 125,839 after the tree, repair and routing | `make -f flow/flow.mk size`; runs/full_4d6cc70.rst (placement and routing) |
