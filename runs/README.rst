@@ -320,6 +320,18 @@ runs/rehearsal_d316227.rst), and the
      - 129,073; no verdict (24 checks passed, 8 not ended)
      - 17,133 synthesized, core 35,615
 
+   * - `layout_d213b40`_
+     - d213b40 (the patched tree at 53% with the read engine's release mend), 8 threads, empty build folder
+     - release 1.1 candidate at 53%: detailed route; the ECO stage was running at the session's close
+     - placement -54.5 before 477b949 and -4.0 after; +2.6 at global route; -38.2 on the extraction before the ECO
+     - placement -12,036.8 before 477b949 and -5.3 after; 0 at global route; -1,501.9 on the extraction
+     - -4.3 at global route; +29.8 on the extraction
+     - +9.6 core_clk at global route (SS and FF in one session); +3.9 on the extraction
+     - 0 at global route
+     - detailed route 0 after 8 iterations
+     - 108,024 placed, 127,811 at global route (98,022 synthesized)
+     - 17,143 synthesized, die 36,811 (53%)
+
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
 .. _place_12b7adc: place_12b7adc.rst
@@ -345,3 +357,4 @@ runs/rehearsal_d316227.rst), and the
 .. _full_4d6cc70: full_4d6cc70.rst
 .. _trial_1_1: trial_1_1.rst
 .. _full_52243f8: full_52243f8.rst
+.. _layout_d213b40: layout_d213b40.rst

@@ -27,8 +27,9 @@ the figures with `runs/signoff.csv`; not applicable: frozen, antenna,
 levels). Every figure below is from that run unless its row names
 another. The commits after 4d6cc70 add the run record, the
 `runs/signoff.csv` that the run wrote, documents, the testbench's cases
-for five faults found in release 1.0 since, and the release 1.1 change
-behind its setting (section Release 1.1 candidate).
+for five faults found in release 1.0 since, and the release 1.1 change,
+which holds the case for a sixth, behind its setting (section Release 1.1
+candidate).
 
 Closed at the release: every limit in the table below, from the
 requirements and the locked limits file, and every item of sign-off.
@@ -38,7 +39,7 @@ planned size (section Size) stands beside the measured one in the table.
 
 Open or not signed off, each written down where it is measured:
 
-- Five faults of the RTL, found after the release, break rules of the
+- Six faults of the RTL, found after the release, break rules of the
   interface and the pipeline table (section Release 1.1 candidate).
 - The register file has a typical Liberty view only. Every timing figure on
   a `core_clk` path through a macro, the power and the IR drop are
@@ -63,9 +64,10 @@ Open or not signed off, each written down where it is measured:
 
 ## Release 1.1 candidate
 
-Five faults of the release 1.0 RTL were found after its sign-off. Each has
-a case in the testbench that fails on release 1.0, and `tb/pending` lists
-the five runs that hold them and the checks that need every run to pass, so
+Six faults of the release 1.0 RTL were found after its sign-off. Each has
+a case in the testbench that fails on release 1.0 (the sixth case is part
+of the patch below, in the errors run), and `tb/pending` lists the five
+runs that hold them and the checks that need every run to pass, so
 sign-off reads SIGNOFF OPEN on main.
 
 | fault | rule | run and case |
@@ -75,35 +77,38 @@ sign-off reads SIGNOFF OPEN on main.
 | later TLPs of a class take every credit that the host returns while an older large TLP waits | a TLP starts once credits cover it (Interface, Ordering and selection) | starvation, `large_write_starvation` |
 | a one-beat TLP with 1 to 4 payload dwords writes the tx FIFO at E9 | no stage beyond the table (Specification, Pipeline and latency) | latency, `one_beat_latency` |
 | `xbar_np_ready` drops for a malformed TLP with class code 1 | 1 while the channel has a free entry (Interface, Non-posted TLPs) | credit_cases, `np_ready_malformed` |
+| a started cut-through TLP whose last beat came short is dropped with only the cells of its rows with data released, so the posted bank loses up to six cells at each such drop | a short TLP is nullified and every cell it reserved comes back (Interface, Crossbar write channels) | errors, `short_drop_cells` |
 
 The repairs, with the specification, interface and integration text that
-describes them, the functional SDC's reset comments and the floorplan's
-utilization, are one change, `release-1.1/change.patch`. It is off until a
-`make signoff` of the patched tree passes. The setting `RELEASE_1_1=1` runs
-any goal of the Makefile on a copy of the tree with the patch applied, in
-`build/release-1.1`, for example
+describes them, the functional SDC's reset comments, the floorplan at the
+requirements' 53% starting utilization (die 156.654 x 234.981 um, inside
+the die area goal of 35,800 to 37,200 um2 of the locked limits file) and
+the flow's repairs that the layout needed, are one change,
+`release-1.1/change.patch`. It is off until a `make signoff` of the patched
+tree passes. The setting `RELEASE_1_1=1` runs any goal of the Makefile on a
+copy of the tree with the patch applied, in `build/release-1.1`, for
+example
 
     make RELEASE_1_1=1 signoff THREADS=8
 
 The release commit applies the patch to the tree and drops the setting.
 
-Status of the candidate (2026-12-28): the patch now also holds the flow's
-repairs that its layout needed (the ECO stage's last hold repair on the
-extraction, detailed routing skipped when no net changed, and the stage
-`6_3_wires`, which gives back the wires that the ECO's incremental global
-route destroys on Vt-swapped cells) and the hand-off views of that layout.
-Its layout is routed with no violation, and the ECO stage met setup
-(+5.2 ps on the extraction, 12 threshold-voltage swaps) with hold +2.5 ps
-(runs/full_52243f8.rst). In `make signoff` of that tree every sign-off
-check that had ended when the session closed passed (lock, rebuilt,
-placement, size, structure, design, grid, macros, bench, coverage,
-equivalence, crossings, LVS, electrical, parasitics, slack, corners,
-power, IR drop, gate simulation, DRC, mutants, routing, rtl), and so did
-the project's checks (views, clock and lane checks, SLVT share, scan and
-reset simulations, the mutant proofs); the checks clocks, sdc,
-constrained, exceptions, levels, goals, faults and record had not ended, so there is no verdict yet and
-release 1.1 is not signed off. The table below still gives release 1.0's
-figures.
+Status of the candidate (2026-12-28): the layout of the patched tree at
+53% is in progress (runs/layout_d213b40.rst). A first placement at 53%
+read -54.5 ps on `core_clk`, because the placement repair spent its
+iterations on the lane ports, which have no forwarded-clock latency before
+the tree; with those ports left out of that repair, as every later repair
+already did, placement read -4.0 ps and global route +2.6 ps (`tx_clk`
+-4.3 ps at five endpoints, left to the ECO stage), with no overflow.
+Detailed routing ended with no violation after eight iterations, but
+on the extracted wires `core_clk` read -38.2 ps, and the ECO stage's
+first two setup passes reached -17.1 ps at 50 endpoints on the allocation
+paths into the tracker, where its swaps and sizing ran out. The layout
+therefore needs more work before sign-off, and no `make signoff` of it has
+run.
+Release 1.1 is not signed off, and the table below still gives release
+1.0's figures. The layout of the earlier candidate at 53.5%
+(runs/full_52243f8.rst) is replaced by this one.
 
 ## Targets and results
 
