@@ -58,9 +58,9 @@ export TIELO_CELL := TIELOx1_ASAP7_75t_L L
 export SLVT_MAX_PCT := 35
 
 # Floorplan
-# 53.5% keeps the die of release 1.0 (155.898 x 233.847 um), inside the die
-# area goal, for the larger RTL of release 1.1; 53% would give 36,811 um2.
-export CORE_UTILIZATION := 53.5
+# The requirements' starting utilization. The die, pins, macros and power
+# grid follow from it in floorplan.tcl, inside the die area goal of the limits.
+export CORE_UTILIZATION := 53
 export ASPECT_RATIO := 1.5
 export SCAN_AREA_PER_FLOP := 0.073
 export CORE_MARGIN := 1.08

@@ -143,7 +143,6 @@ module read_engine
     logic [7:0] payload_dwords;
     logic [5:0] data_credits;
     logic [5:0] first_cell;
-    logic [4:0] rows_written;
     logic       tail_seen;
     logic       error;
     logic       first_last;
@@ -174,7 +173,6 @@ module read_engine
   logic [7:0]               read_payload_dwords;
   logic [5:0]               read_data_credits;
   logic [5:0]               read_first_cell;
-  logic [4:0]               read_rows_written;
   logic                     read_tail_seen;
   logic                     read_error;
   logic                     first_last;
@@ -198,7 +196,6 @@ module read_engine
       slot_view[slot].payload_dwords = slot_payload_dwords[slot];
       slot_view[slot].data_credits = slot_data_credits[slot];
       slot_view[slot].first_cell = slot_first_cell[slot];
-      slot_view[slot].rows_written = slot_rows_written[slot];
       slot_view[slot].tail_seen = slot_tail_seen[slot];
       slot_view[slot].error = slot_error[slot];
       slot_view[slot].first_last = nonposted || slot_payload_dwords[slot] == '0 || one_row;
@@ -240,7 +237,6 @@ module read_engine
     read_payload_dwords = read_view.payload_dwords;
     read_data_credits = read_view.data_credits;
     read_first_cell = read_view.first_cell;
-    read_rows_written = read_view.rows_written;
     read_tail_seen = read_view.tail_seen;
     read_error = read_view.error;
     first_last = read_view.first_last;
@@ -308,15 +304,6 @@ module read_engine
     end else begin
       more_written = rows_beyond || read_tail_seen;
     end
-  end
-
-  // Cells to release: only those that rows have popped, which is fewer than reserved when a short TLP ends in an error.
-  logic [3:0] written_cells;
-  logic [3:0] release_count;
-
-  always_comb begin
-    written_cells = 4'((read_rows_written + 5'd1) >> 1);
-    release_count = written_cells < current_cells ? written_cells : current_cells;
   end
 
   // Room in the aligner. The last fragment's dwords come off the count one edge late, so the count is corrected here from
@@ -625,8 +612,10 @@ module read_engine
   logic [RELEASE_PLACES-1:0]     fill_added;
   logic [RELEASE_PLACES-1:0]     fill_next;
 
-  // A TLP has cells to release once it has reserved some and written a row, which is known well ahead of the issue decision.
-  assign release_owed = !tx_rst_in_core && current_cells != '0 && read_rows_written != '0;
+  // A TLP releases every cell that it reserved. At SENT all of its rows are written, and a tail error reaches the descriptor
+  // only with the last row of the TLP, after the pad rows that pop the cells of the rows that never came, so at DROP every
+  // reserved cell has been popped and linked as well.
+  assign release_owed = !tx_rst_in_core && current_cells != '0;
   assign release_push = release_owed && (issue_sent || issue_drop);
 
   assign release_room = !release_fill[RELEASE_PLACES-1] && !(release_pushed && release_fill[RELEASE_PLACES-2]);
@@ -661,7 +650,7 @@ module read_engine
       if (release_tail[place] && !release_fill[RELEASE_PLACES-1] && !release_pushed) begin
         release_place[place].tlp_class <= current_class;
         release_place[place].first_cell <= current_first_cell;
-        release_place[place].cells <= release_count;
+        release_place[place].cells <= current_cells;
       end
     end
   end
