@@ -521,7 +521,9 @@ Tail error before the start
 Tail error after the start
    The read engine finds the error before its next payload or tail read. It
    sends one zero dword with last and nullify, gives the credits back,
-   releases the cells and reports ``DROP``.
+   releases every cell that the TLP reserved and reports ``DROP``. The error
+   reaches the descriptor only with the TLP's last row, after any pad rows,
+   so all of those cells are linked by then (see Short TLP cut through).
 
 Underrun
    A cut-through TLP reaches a row that is not written. The engine ends it

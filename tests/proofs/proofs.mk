@@ -74,8 +74,8 @@ EVENT_SBY := tests/proofs/event_source.sby
 
 $(PROOF_DIR)/mutants/read_engine_mutant.sv: rtl/read_engine.sv tests/proofs/mutate.py
 	$(MUTATE) $< $@ --module read_engine read_engine_mutant \
-	  --change 430 "current_src <= read_src;" "" \
-	  --change 602 "event_src <= current_fresh ? read_src : current_src;" \
+	  --change 417 "current_src <= read_src;" "" \
+	  --change 589 "event_src <= current_fresh ? read_src : current_src;" \
 	  "event_src <= current_fresh ? read_src : current_src; current_src <= read_src;"
 
 $(PROOF_DIR)/faults/tlp_tracker.sv: rtl/tlp_tracker.sv tests/proofs/mutate.py
