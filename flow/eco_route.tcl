@@ -5,8 +5,10 @@
 # flow/eco.tcl wrote, with every repair move (Vt swap, sizing, buffering).
 # Cells that did not change stay locked where they are; new and resized
 # cells are legalized around them; every net whose pins changed or moved
-# loses its wires and is routed again, globally and then in detail, while
-# all other wires stay as routed. Fill goes back into the gaps last.
+# loses its wires and is routed again, globally and then in detail. Closing
+# the incremental global route also drops the wires of every net on a
+# Vt-swapped cell, which the next stage (6_3_wires) copies back from the
+# routed database. Fill goes back into the gaps last.
 #
 # The sequence follows the routed-block ECO of 'signoff help closing' (ECOs):
 # parasitics by read_spef -corner, remove_fillers, global_route
@@ -295,10 +297,10 @@ if {!$::env(ECO_REPAIR)} {
   puts "ECO: $new_cells new cells, $changed_cells cells resized or moved, $touched nets to route again"
 
   global_route -end_incremental -congestion_report_file $build/6_3_eco_congestion.rpt
-  # With no net to route (Vt swaps only keep every wire), the router would
-  # still build pin access and visit every worker of the die, about an
-  # hour here, to change nothing; sign-off's routing check judges the
-  # wires either way.
+  # With no net to route (Vt swaps only), the router would still build pin
+  # access and visit every worker of the die, about an hour here. The wires
+  # that the incremental route dropped on the swapped cells come back in
+  # 6_3_wires, and sign-off's routing check judges the wires either way.
   if {$touched > 0} {
     detailed_route -output_drc $build/6_3_eco_route_drc.rpt \
       -droute_end_iter $::env(DROUTE_END_ITERATION) -or_seed 1 -verbose 1

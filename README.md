@@ -13,7 +13,7 @@ buffered that the stream cannot run dry. It is one flat ASAP7 block,
 ## Release 1.1
 
 Release 1.1 is the RTL, flow, constraints and hand-off views of commit
-«COMMIT». It repairs five faults of the release 1.0 RTL, each with a case in
+«COMMIT». It repairs six faults of the release 1.0 RTL, each with a case in
 the testbench that fails on release 1.0 and passes on release 1.1:
 
 | fault of release 1.0 | rule | repair | run and case |
@@ -23,11 +23,13 @@ the testbench that fails on release 1.0 and passes on release 1.1:
 | later TLPs of a class take every credit that the host returns while an older large TLP waits | a TLP starts once credits cover it (Interface, Ordering and selection) | a ready slot short of credits holds back later slots of its class with payload | starvation, `large_write_starvation` |
 | a one-beat TLP with 1 to 4 payload dwords writes the tx FIFO at E9 | no stage beyond the table (Specification, Pipeline and latency) | such a payload is payload row 0, read with the header | latency, `one_beat_latency` |
 | `xbar_np_ready` drops for a malformed TLP with class code 1 | 1 while the channel has a free entry (Interface, Non-posted TLPs) | the count leaves a malformed TLP out from its first beat | credit_cases, `np_ready_malformed` |
+| a started cut-through TLP whose last beat came short is dropped with only the cells of its rows with data released, so the posted bank loses up to six cells at each such drop | every cell of a sent or dropped TLP comes back (Interface, Crossbar write channels) | the read engine releases every cell that the TLP reserved | errors, `short_drop_cells` |
 
 The functional SDC's reset comments now name every synchronizer that each
-reset reaches (values unchanged), and the floorplan starts at 53.5%
-utilization, which keeps release 1.0's die (155.898 x 233.847 um) inside
-the die area goal; 53% would give 36,811 um2 against 36,500.
+reset reaches (values unchanged). The floorplan starts at the requirements'
+53% utilization of the repaired RTL, which gives a die of 156.654 x
+234.981 um (36,811 um2) inside the die area goal of 35,800 to 37,200 um2,
+and the bump feeds of the IR drop check follow the new die.
 
 «SIGNOFF PARAGRAPH»
 
@@ -251,8 +253,10 @@ pictures, which the flow draws in `make place` and `make signoff`.
   cells are locked around `detailed_placement`, the wires of every net
   whose pins changed or whose cells are new, moved or resized are
   destroyed, and `global_route -end_incremental`, `detailed_route`, fill
-  and `global_connect` follow. A Vt flavour of the same cell keeps its
-  wires. Why the setup passes come first and are judged on the extraction,
+  and `global_connect` follow. Closing the incremental global route drops
+  the wires of the nets on Vt-swapped cells too, and the stage `6_3_wires`
+  (`scripts/restore_wires.py`) copies them back from the routed database
+  word for word, failing if any signal net is left without a wire. Why the setup passes come first and are judged on the extraction,
   and the errors met on the way (EST-0104, RSZ-0074), are in
   runs/trials_53561cf.rst: the resizer's own view read about 20 ps better
   than the routed wires on the paths it touched. In the run of 6309b40
