@@ -369,8 +369,11 @@ later, together with the macro read.
    row 0 (P of 9 to 12), the tail follows alone in the next fragment, because
    it shares its macros with the header row.
 
-Before each payload or tail read the engine checks the descriptor. An error
-ends the TLP with nullify. A row that is not yet written, while the tail has
+Before each later payload or tail read the engine checks the descriptor. An
+error ends the TLP with nullify. The first fragment does not wait for the
+error bit: a TLP that was started before its tail error showed still sends
+its header and payload row 0, as not last, and the nullify dword follows.
+A row that is not yet written, while the tail has
 not been seen, is an underrun. Otherwise a cut-through TLP waits for pacing
 tokens, and every TLP waits until the fragment fits in the aligner. The engine
 counts the aligner's free places (``ALIGNER_DWORDS``, 32) and adds back
