@@ -331,6 +331,17 @@ runs/rehearsal_d316227.rst), and the
      - detailed route 0 after 8 iterations
      - 108,024 placed, 127,811 at global route (98,022 synthesized)
      - 17,143 synthesized, die 36,811 (53%)
+   * - `eco_96e25dd`_
+     - 96e25dd's ECO stage on the routed database of layout_d213b40, 8 threads
+     - release 1.1 candidate: setup closed on the extraction, reroute stopped on DRT-1231 at untouched scan-enable pins
+     - -38.2 on the extraction before repair; +5.0 after the repair with 50 registers in SLVT (extraction read again, resized cells estimated)
+     - -1,501.9 before repair
+     - not timed after the repair
+     - +3.3 after the repair (SS and FF in one session)
+     - not measured
+     - reroute not ended
+     - 9 new and 26 resized cells in the ECO
+     - die 36,811 (53%)
 
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
@@ -358,3 +369,4 @@ runs/rehearsal_d316227.rst), and the
 .. _trial_1_1: trial_1_1.rst
 .. _full_52243f8: full_52243f8.rst
 .. _layout_d213b40: layout_d213b40.rst
+.. _eco_96e25dd: eco_96e25dd.rst

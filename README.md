@@ -103,8 +103,14 @@ already did, placement read -4.0 ps and global route +2.6 ps (`tx_clk`
 Detailed routing ended with no violation after eight iterations, but
 on the extracted wires `core_clk` read -38.2 ps, and the ECO stage's
 first two setup passes reached -17.1 ps at 50 endpoints on the allocation
-paths into the tracker, where its swaps and sizing ran out. The layout
-therefore needs more work before sign-off, and no `make signoff` of it has
+paths into the tracker, where its swaps and sizing ran out. The ECO stage
+now also sizes up and gives the registers at both ends of the paths still
+short of its margin their SLVT flavour where hold allows; on the same
+routed database its passes reached +5.0 ps on the extraction with 50
+registers swapped (runs/eco_96e25dd.rst). Its reroute has not ended: the
+router stops on DRT-1231 (no access point) at the scan-enable pins of
+registers that the ECO did not touch, and opening each such pin's net
+only moves the stop to the next one. No `make signoff` of the layout has
 run.
 Release 1.1 is not signed off, and the table below still gives release
 1.0's figures. The layout of the earlier candidate at 53.5%
