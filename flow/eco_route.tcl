@@ -120,11 +120,86 @@ if {!$::env(ECO_REPAIR)} {
     }
     return $masters
   }
+  # The resizer never changes a register. On the routed database of layout
+  # d213b40 its passes stopped at -17.1 ps on paths from the ingress
+  # channels' front registers to the tracker's age matrix, every cell
+  # between them already SLVT and the registers at both ends LVT (clock to
+  # QN 71.7 ps at SS, where SDFHx1's SLVT flavour takes about 57 ps). So,
+  # with ECO_FLOP_VT set, the registers at both ends of every path still
+  # short of the setup margin take the SLVT flavour of their master, which
+  # has the same outline and pins, so that their wires stay as routed. A
+  # register keeps it only while every hold path from it and into it keeps
+  # ECO_HOLD_MARGIN_PS, judged with scan_en free as well: a scan path
+  # within one clock tree is timed then as in shift mode (the same tree
+  # below the root mux, the same 8 ps hold uncertainty and derates), so a
+  # faster clock to QN cannot take a chain's hop below the margin.
+  proc hold_slack_at {cell} {
+    set slack 1e9
+    foreach dir {-from -to} {
+      foreach path_end [find_timing_paths -path_delay min $dir $cell -group_path_count 1 -endpoint_path_count 1] {
+        set slack [expr {min($slack, [get_property $path_end slack])}]
+      }
+    }
+    return $slack
+  }
+  proc swap_flops_to_slvt {block} {
+    set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SETUP_MARGIN_PS)]
+    set cells {}
+    foreach path_end $paths {
+      foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+        # A port at either end has no cell.
+        if {[catch {get_cells -quiet -of_objects $pin} cell]} {
+          set cell ""
+        }
+        if {$cell ne ""} {
+          dict set cells [get_full_name $cell] $cell
+        }
+      }
+    }
+    set swapped {}
+    dict for {name cell} $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || $inst eq ""} {
+        error "ECO: the register $name of a setup path is not in the database"
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(SDFH\w*_ASAP7_75t)_(L|R)$} $master -> base]} {
+        continue
+      }
+      set fast [[ord::get_db] findMaster ${base}_SL]
+      if {$fast eq "NULL"} {
+        error "ECO: no SLVT flavour of $master"
+      }
+      lappend swapped [list $inst [$inst getMaster] $cell]
+      $inst swapMaster $fast
+    }
+    # Hold, judged with the scan paths timed as well
+    unset_case_analysis [get_ports scan_en]
+    set kept 0
+    set undone 0
+    foreach pair $swapped {
+      lassign $pair inst old_master cell
+      set slack [hold_slack_at $cell]
+      if {$slack < $::env(ECO_HOLD_MARGIN_PS)} {
+        $inst swapMaster $old_master
+        incr undone
+      } else {
+        incr kept
+      }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    puts "ECO: [dict size $cells] registers at the ends of paths short of the margin; $kept take SLVT, $undone stay for hold"
+  }
   set masters_before [cell_masters $block]
   for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
       -max_iterations $::env(GRT_REPAIR_ITERATIONS) -sequence $::env(ECO_SEQUENCE) \
       -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+    if {$::env(ECO_FLOP_VT)} {
+      swap_flops_to_slvt $block
+      puts [format "ECO: pass %d: worst setup %.1f ps after the register swaps" $pass [worst max]]
+    }
     # Hold that the setup moves may have taken below the margin
     if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose} message]} {
       puts "hold repair stopped: $message"

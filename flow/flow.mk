@@ -179,9 +179,17 @@ export ECO_SLEW_LIMIT_PS := 320
 # those nets' resistance, and the estimate has no vias. Measure again with
 # make -f flow/checks.mk wire-rc when the routed database changes.
 export ECO_SLEW_WIRE_RES_SCALE := 4.4
-# Moves of the ECO's setup passes: threshold-voltage swaps, with the
-# resizer's last-gasp sizing (repair_timing -sequence)
-export ECO_SEQUENCE := vt_swap
+# Moves of the ECO's setup passes (repair_timing -sequence): threshold-
+# voltage swaps, then upsizing, with the resizer's last-gasp sizing. Vt swaps
+# alone stopped at -17.1 ps on the routed database of layout d213b40
+# (runs/layout_d213b40.rst): the worst paths there run through cells whose
+# routed load is far over their estimate (a NAND2x1 at 25.3 fF and 282 ps of
+# slew on the tx reset's fanout), which only a larger cell mends.
+export ECO_SEQUENCE := vt_swap,sizeup
+# With 1, each setup pass also gives the registers at both ends of the paths
+# still short of the margin the SLVT flavour of their master, where hold
+# allows (flow/eco_route.tcl): the resizer changes no register.
+export ECO_FLOP_VT := 1
 export GDS_CELL_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Stamps: each stage keeps a hash of its input files and settings, and
@@ -368,7 +376,7 @@ $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 # Engineering change on the routed database: repair on the extraction and
 # incremental route of the changed nets (a database with no miss stays as it is)
 $(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl FORCE
-	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_PASSES ECO_SEQUENCE ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SLEW_LIMIT_PS ECO_SLEW_WIRE_RES_SCALE ECO_REPAIR)
+	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_PASSES ECO_SEQUENCE ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SLEW_LIMIT_PS ECO_SLEW_WIRE_RES_SCALE ECO_REPAIR ECO_FLOP_VT)
 
 $(B)/6_3_eco.odb: $(B)/6_3_eco.hash
 	$(call route_memory_check,6_3_eco)

@@ -244,9 +244,12 @@ pictures, which the flow draws in `make place` and `make signoff`.
   extraction and routes the changed nets again, in the sequence of the
   routed-block ECO of `signoff help closing`: fill out, the session's
   global route and parasitics (placement estimates for the nets that the
-  repair changes), then setup in passes of `repair_timing -sequence vt_swap`
-  with the resizer's last-gasp sizing (5 ps margin, `ECO_PASSES` 4), each
-  judged with the extraction read again; then slew, with `repair_design`
+  repair changes), then setup in passes of `repair_timing -sequence
+  vt_swap,sizeup` with the resizer's last-gasp sizing (5 ps margin,
+  `ECO_PASSES` 4), each followed by the SLVT flavour for the registers at
+  both ends of the paths still short of the margin where hold, scan paths
+  included, keeps its 2 ps margin (`ECO_FLOP_VT`; the resizer changes no
+  register), and each judged with the extraction read again; then slew, with `repair_design`
   (10% margin) on a fresh global route, open only to the nets with a load
   within that margin of the limit (every other signal net dont_touch for
   the call, 568ad1a); then hold (2 ps margin). The unchanged
