@@ -185,12 +185,14 @@ if {!$::env(ECO_REPAIR)} {
         $inst swapMaster $old_master
         incr undone
       } else {
+        lappend ::flop_swaps [list $inst $old_master [$inst getMaster]]
         incr kept
       }
     }
     set_case_analysis 0 [get_ports scan_en]
     puts "ECO: [dict size $cells] registers at the ends of paths short of the margin; $kept take SLVT, $undone stay for hold"
   }
+  set ::flop_swaps {}
   set masters_before [cell_masters $block]
   for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
@@ -318,14 +320,23 @@ if {!$::env(ECO_REPAIR)} {
   }
   puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps after repair" [worst max] [worst min]]
 
-  # Legalize new and resized cells around the locked unchanged ones
+  # Legalize new and resized cells around the locked unchanged ones. They
+  # keep a site clear on either side: abutting a locked cell, one of them
+  # left ingress[1].u_ingress.carry[35]_reg/SE without an access point in
+  # the router's pin patterns (DRT-1231) in two runs.
   set locked {}
+  set moving {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists state_before($name)] && $state_before($name) eq [inst_state $inst]} {
       lappend locked [list $inst [$inst getPlacementStatus]]
       $inst setPlacementStatus LOCKED
+    } elseif {![$inst isFixed]} {
+      lappend moving $name
     }
+  }
+  if {$moving ne ""} {
+    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
   }
   detailed_placement
   foreach pair $locked {
@@ -371,16 +382,76 @@ if {!$::env(ECO_REPAIR)} {
   }
   puts "ECO: $new_cells new cells, $changed_cells cells resized or moved, $touched nets to route again"
 
+  # The swapped registers go back to their own masters for the reroute and
+  # take the SLVT flavour again after it. With them in SLVT the router
+  # stopped on DRT-1231 (ingress[1].u_ingress.carry[35]_reg/SE without an
+  # access point) in the first pass; the flavours have the same outline
+  # and pins, so the wires routed for one serve the other.
+  foreach swap $::flop_swaps {
+    lassign $swap inst old_master new_master
+    $inst swapMaster $old_master
+  }
+  puts "ECO: [llength $::flop_swaps] registers take the SLVT flavour: [lsort [lmap swap $::flop_swaps {[lindex $swap 0] getName}]]"
   global_route -end_incremental -congestion_report_file $build/6_3_eco_congestion.rpt
+  write_db $build/6_3_eco_placed.odb
   # With no net to route (Vt swaps only), the router would still build pin
   # access and visit every worker of the die, about an hour here. The wires
   # that the incremental route dropped on the swapped cells come back in
   # 6_3_wires, and sign-off's routing check judges the wires either way.
+  # A routed block's ECO route can stop on DRT-1231 (a pin without an access
+  # point) on a net that the script did not open ('signoff help closing',
+  # ECOs): the nets of the named pins then lose their wires too, and the
+  # route runs again, at most ECO_ROUTE_RETRIES times.
+  proc access_failures {log_file} {
+    set pins {}
+    set log_in [open $log_file]
+    while {[gets $log_in line] >= 0} {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        dict set pins $pin 1
+      }
+    }
+    close $log_in
+    return [dict keys $pins]
+  }
   if {$touched > 0} {
-    detailed_route -output_drc $build/6_3_eco_route_drc.rpt \
-      -droute_end_iter $::env(DROUTE_END_ITERATION) -or_seed 1 -verbose 1
+    set opened {}
+    for {set attempt 0} {1} {incr attempt} {
+      if {![catch {detailed_route -output_drc $build/6_3_eco_route_drc.rpt \
+        -droute_end_iter $::env(DROUTE_END_ITERATION) -or_seed 1 -verbose 1} message]} {
+        break
+      }
+      set pins [access_failures $::env(ECO_ROUTE_LOG)]
+      set new_pins {}
+      foreach pin $pins {
+        if {[lsearch -exact $opened $pin] < 0} {
+          lappend new_pins $pin
+        }
+      }
+      if {$attempt >= $::env(ECO_ROUTE_RETRIES) || $new_pins eq ""} {
+        error "ECO: detailed routing stopped: $message (pins without access: $pins)"
+      }
+      foreach pin $new_pins {
+        lappend opened $pin
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+          set iterm [$block findITerm [string map {\\ {}} $pin]]
+        }
+        if {$iterm eq "NULL"} {
+          error "ECO: the pin $pin of DRT-1231 is not in the database"
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        puts "ECO: DRT-1231 on $pin: the wires of [$net getName] are removed and the route runs again"
+      }
+    }
   } else {
     puts "ECO: no net to route again, so detailed routing is skipped"
+  }
+  foreach swap $::flop_swaps {
+    lassign $swap inst old_master new_master
+    $inst swapMaster $new_master
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
