@@ -14,7 +14,9 @@
 # parasitics by read_spef -corner, remove_fillers, global_route
 # -start_incremental, the repair, detailed_placement with unchanged cells
 # locked, odb::dbWire_destroy on each touched net, global_route
-# -end_incremental, detailed_route, fill, global_connect. The Vt-swap-only
+# -end_incremental, then, in flow/eco_detail_route.tcl, which reads the
+# database that this session writes (6_3_eco_placed.odb), detailed_route,
+# fill and global_connect. The Vt-swap-only
 # stage that this replaces could not close the seventh run: 34 swaps left
 # -4.1 ps at SS, and the slew misses on two high-fanout nets need buffers
 # (runs/full_970109c.rst).
@@ -94,6 +96,9 @@ puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps before repair" [worst
 
 if {!$::env(ECO_REPAIR)} {
   puts "ECO: repair is off (ECO_REPAIR = 0), so the database is unchanged"
+  set plan [open $build/6_3_eco_plan.txt w]
+  puts $plan "touched 0"
+  close $plan
 } else {
   # The incremental global route opens before the repair, so that it
   # catches every net that the repair and the legalizer change.
@@ -321,9 +326,9 @@ if {!$::env(ECO_REPAIR)} {
   puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps after repair" [worst max] [worst min]]
 
   # Legalize new and resized cells around the locked unchanged ones. They
-  # keep a site clear on either side: abutting a locked cell, one of them
-  # left ingress[1].u_ingress.carry[35]_reg/SE without an access point in
-  # the router's pin patterns (DRT-1231) in two runs.
+  # keep a site clear on either side, so that none abuts a locked cell. This
+  # was put in against a DRT-1231 stop, which it did not cure: the pin there
+  # has no changed cell within a micron (flow/eco_detail_route.tcl).
   set locked {}
   set moving {}
   foreach inst [$block getInsts] {
@@ -382,80 +387,23 @@ if {!$::env(ECO_REPAIR)} {
   }
   puts "ECO: $new_cells new cells, $changed_cells cells resized or moved, $touched nets to route again"
 
-  # The swapped registers go back to their own masters for the reroute and
-  # take the SLVT flavour again after it. With them in SLVT the router
-  # stopped on DRT-1231 (ingress[1].u_ingress.carry[35]_reg/SE without an
-  # access point) in the first pass; the flavours have the same outline
-  # and pins, so the wires routed for one serve the other.
+  # The swapped registers go back to their own masters for the reroute, so
+  # that the router meets the masters it routed, and take the SLVT flavour
+  # again after it. The flavours have the same outline and pins, so the
+  # wires routed for one serve the other.
   foreach swap $::flop_swaps {
     lassign $swap inst old_master new_master
     $inst swapMaster $old_master
   }
   puts "ECO: [llength $::flop_swaps] registers take the SLVT flavour: [lsort [lmap swap $::flop_swaps {[lindex $swap 0] getName}]]"
   global_route -end_incremental -congestion_report_file $build/6_3_eco_congestion.rpt
-  write_db $build/6_3_eco_placed.odb
-  # With no net to route (Vt swaps only), the router would still build pin
-  # access and visit every worker of the die, about an hour here. The wires
-  # that the incremental route dropped on the swapped cells come back in
-  # 6_3_wires, and sign-off's routing check judges the wires either way.
-  # A routed block's ECO route can stop on DRT-1231 (a pin without an access
-  # point) on a net that the script did not open ('signoff help closing',
-  # ECOs): the nets of the named pins then lose their wires too, and the
-  # route runs again, at most ECO_ROUTE_RETRIES times.
-  proc access_failures {log_file} {
-    set pins {}
-    set log_in [open $log_file]
-    while {[gets $log_in line] >= 0} {
-      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-        dict set pins $pin 1
-      }
-    }
-    close $log_in
-    return [dict keys $pins]
-  }
-  if {$touched > 0} {
-    set opened {}
-    for {set attempt 0} {1} {incr attempt} {
-      if {![catch {detailed_route -output_drc $build/6_3_eco_route_drc.rpt \
-        -droute_end_iter $::env(DROUTE_END_ITERATION) -or_seed 1 -verbose 1} message]} {
-        break
-      }
-      set pins [access_failures $::env(ECO_ROUTE_LOG)]
-      set new_pins {}
-      foreach pin $pins {
-        if {[lsearch -exact $opened $pin] < 0} {
-          lappend new_pins $pin
-        }
-      }
-      if {$attempt >= $::env(ECO_ROUTE_RETRIES) || $new_pins eq ""} {
-        error "ECO: detailed routing stopped: $message (pins without access: $pins)"
-      }
-      foreach pin $new_pins {
-        lappend opened $pin
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-          set iterm [$block findITerm [string map {\\ {}} $pin]]
-        }
-        if {$iterm eq "NULL"} {
-          error "ECO: the pin $pin of DRT-1231 is not in the database"
-        }
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        puts "ECO: DRT-1231 on $pin: the wires of [$net getName] are removed and the route runs again"
-      }
-    }
-  } else {
-    puts "ECO: no net to route again, so detailed routing is skipped"
-  }
+  # The route runs in a session of its own (flow/eco_detail_route.tcl), which
+  # reads what this one opened and swapped
+  set plan [open $build/6_3_eco_plan.txt w]
+  puts $plan "touched $touched"
   foreach swap $::flop_swaps {
-    lassign $swap inst old_master new_master
-    $inst swapMaster $new_master
+    puts $plan "slvt [[lindex $swap 0] getName]"
   }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  check_antennas -report_file $build/6_3_eco_antennas.rpt
+  close $plan
 }
-write_db $build/6_3_eco.odb
+write_db $build/6_3_eco_placed.odb

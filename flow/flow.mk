@@ -190,11 +190,11 @@ export ECO_SEQUENCE := vt_swap,sizeup
 # still short of the margin the SLVT flavour of their master, where hold
 # allows (flow/eco_route.tcl): the resizer changes no register.
 export ECO_FLOP_VT := 1
-# Detailed routing of the ECO runs again at most this many times after a
-# DRT-1231 stop, with the named pins' nets opened (flow/eco_route.tcl),
-# which reads the stage's log for them
-export ECO_ROUTE_RETRIES := 3
-export ECO_ROUTE_LOG := $(BUILD_DIR)/6_3_eco_route.log
+# Nets whose wires the ECO's detailed route removes and routes again,
+# beside those that the repair changed: the router stopped on DRT-1231 at
+# ingress[1].u_ingress.carry[35]_reg/SE of net18683 in three runs on the
+# routed database of layout d213b40 (flow/eco_detail_route.tcl)
+export ECO_OPEN_NETS := net18683
 export GDS_CELL_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Stamps: each stage keeps a hash of its input files and settings, and
@@ -380,14 +380,16 @@ $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 
 # Engineering change on the routed database: repair on the extraction and
 # incremental route of the changed nets (a database with no miss stays as it is)
-$(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl FORCE
-	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_PASSES ECO_SEQUENCE ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SLEW_LIMIT_PS ECO_SLEW_WIRE_RES_SCALE ECO_REPAIR ECO_FLOP_VT ECO_ROUTE_RETRIES)
+$(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_detail_route.tcl FORCE
+	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_detail_route.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_PASSES ECO_SEQUENCE ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SLEW_LIMIT_PS ECO_SLEW_WIRE_RES_SCALE ECO_REPAIR ECO_FLOP_VT ECO_OPEN_NETS)
 
 $(B)/6_3_eco.odb: $(B)/6_3_eco.hash
 	$(call route_memory_check,6_3_eco)
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco.time $(OPENROAD) -log $(B)/6_3_eco.log $(FLOW_DIR)/eco.tcl
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco_route.time $(OPENROAD) -log $(B)/6_3_eco_route.log \
 	  $(FLOW_DIR)/eco_route.tcl
+	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco_detail_route.time $(OPENROAD) -log $(B)/6_3_eco_detail_route.log \
+	  $(FLOW_DIR)/eco_detail_route.tcl
 
 # Wires back on the nets of Vt-swapped cells. Closing the ECO's incremental
 # global route destroys the detailed wires of every net on a swapped cell,

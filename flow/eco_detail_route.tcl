@@ -1,0 +1,66 @@
+# Engineering change on the routed database, third session: detailed route
+# of the nets that flow/eco_route.tcl opened, the registers' SLVT flavour,
+# fill and checks
+set ::clock_tree_built 1
+set input_db $::env(BUILD_DIR)/6_3_eco_placed.odb
+source $::env(FLOW_DIR)/setup.tcl
+set build $::env(BUILD_DIR)
+set block [ord::get_db_block]
+
+# What the repair session opened and swapped
+set touched ""
+set slvt {}
+set plan [open $build/6_3_eco_plan.txt]
+while {[gets $plan line] >= 0} {
+  if {[regexp {^touched (\d+)$} $line -> count]} {
+    set touched $count
+  } elseif {[regexp {^slvt (\S+)$} $line -> name]} {
+    lappend slvt $name
+  } else {
+    error "ECO: unread line in 6_3_eco_plan.txt: $line"
+  }
+}
+close $plan
+if {$touched eq ""} {
+  error "ECO: 6_3_eco_plan.txt gives no count of opened nets"
+}
+
+if {$touched > 0} {
+  # The router stopped on DRT-1231 on untouched nets of this layout, three
+  # runs on ingress[1].u_ingress.carry[35]_reg/SE of net18683, which has no
+  # changed cell within a micron. As 'signoff help closing' (ECOs) advises,
+  # the nets in ECO_OPEN_NETS lose their wires and are routed again too.
+  foreach name $::env(ECO_OPEN_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: ECO_OPEN_NETS names $name, which is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $build/6_3_eco_route_drc.rpt \
+    -droute_end_iter $::env(DROUTE_END_ITERATION) -or_seed 1 -verbose 1
+} else {
+  # With no net to route (Vt swaps only), the router would still build pin
+  # access and visit every worker of the die, about an hour here. The wires
+  # that the incremental route dropped on the swapped cells come back in
+  # 6_3_wires, and sign-off's routing check judges the wires either way.
+  puts "ECO: no net to route again, so detailed routing is skipped"
+}
+
+# Registers to their SLVT flavour
+foreach name $slvt {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^(SDFH\w*_ASAP7_75t)_(L|R)$} [[$inst getMaster] getName] -> base]} {
+    error "ECO: $name is not a register that can take the SLVT flavour"
+  }
+  $inst swapMaster [[ord::get_db] findMaster ${base}_SL]
+}
+puts "ECO: [llength $slvt] registers in SLVT"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file $build/6_3_eco_antennas.rpt
+write_db $build/6_3_eco.odb
