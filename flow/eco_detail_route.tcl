@@ -26,18 +26,21 @@ if {$touched eq ""} {
 }
 
 if {$touched > 0} {
-  # The router stopped on DRT-1231 on untouched nets of this layout, three
-  # runs on ingress[1].u_ingress.carry[35]_reg/SE of net18683, which has no
-  # changed cell within a micron. As 'signoff help closing' (ECOs) advises,
-  # the nets in ECO_OPEN_NETS lose their wires and are routed again too.
-  foreach name $::env(ECO_OPEN_NETS) {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "ECO: ECO_OPEN_NETS names $name, which is not in the database"
+  # The router stopped on DRT-1231 (no access point) at scan-enable pins of
+  # untouched nets, with no changed cell within a micron. As 'signoff help
+  # closing' (ECOs) advises, the nets of the pins in ECO_OPEN_PINS lose
+  # their wires and are routed again too.
+  # Split on blanks, since the names hold backslashes that a Tcl list drops
+  foreach name [lsearch -all -inline -not -exact [split $::env(ECO_OPEN_PINS) " "] ""] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: ECO_OPEN_PINS names $name, which is not a connected pin of the database"
     }
+    set net [$iterm getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    puts "ECO: [$net getName] at $name is routed again"
   }
   detailed_route -output_drc $build/6_3_eco_route_drc.rpt \
     -droute_end_iter $::env(DROUTE_END_ITERATION) -or_seed 1 -verbose 1

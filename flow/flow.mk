@@ -190,11 +190,11 @@ export ECO_SEQUENCE := vt_swap,sizeup
 # still short of the margin the SLVT flavour of their master, where hold
 # allows (flow/eco_route.tcl): the resizer changes no register.
 export ECO_FLOP_VT := 1
-# Nets whose wires the ECO's detailed route removes and routes again,
-# beside those that the repair changed: the router stopped on DRT-1231 at
-# ingress[1].u_ingress.carry[35]_reg/SE of net18683 in three runs on the
-# routed database of layout d213b40 (flow/eco_detail_route.tcl)
-export ECO_OPEN_NETS := net18683
+# Pins whose nets the ECO's detailed route strips and routes again, beside
+# those that the repair changed: on the routed database of layout d213b40
+# the router stopped on DRT-1231 (no access point) at each of them in turn
+# (flow/eco_detail_route.tcl)
+export ECO_OPEN_PINS := ingress\[1\].u_ingress.carry\[35\]_reg/SE u_read_engine.next_slot\[1\]_reg/SE
 export GDS_CELL_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Stamps: each stage keeps a hash of its input files and settings, and
@@ -381,7 +381,7 @@ $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 # Engineering change on the routed database: repair on the extraction and
 # incremental route of the changed nets (a database with no miss stays as it is)
 $(B)/6_3_eco.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_detail_route.tcl FORCE
-	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_detail_route.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_PASSES ECO_SEQUENCE ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SLEW_LIMIT_PS ECO_SLEW_WIRE_RES_SCALE ECO_REPAIR ECO_FLOP_VT ECO_OPEN_NETS)
+	$(call stamp,$(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_detail_route.tcl,$(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ECO_SETUP_MARGIN_PS ECO_PASSES ECO_SEQUENCE ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SLEW_LIMIT_PS ECO_SLEW_WIRE_RES_SCALE ECO_REPAIR ECO_FLOP_VT ECO_OPEN_PINS)
 
 $(B)/6_3_eco.odb: $(B)/6_3_eco.hash
 	$(call route_memory_check,6_3_eco)
