@@ -193,8 +193,11 @@ export ECO_FLOP_VT := 1
 # Pins whose nets the ECO's detailed route strips and routes again, beside
 # those that the repair changed: on the routed database of layout d213b40
 # the router stopped on DRT-1231 (no access point) at each of them in turn
-# (flow/eco_detail_route.tcl)
-export ECO_OPEN_PINS := ingress\[1\].u_ingress.carry\[35\]_reg/SE u_read_engine.next_slot\[1\]_reg/SE
+# (flow/eco_detail_route.tcl). Every one is the scan-enable pin of an
+# untouched register, and the list is not known to be complete: the run
+# with the first two stopped at the third (runs/eco_96e25dd.rst).
+export ECO_OPEN_PINS := ingress\[1\].u_ingress.carry\[35\]_reg/SE u_read_engine.next_slot\[1\]_reg/SE \
+  u_dword_aligner.waiting_beat\[2\].stored\[194\]_reg/SE
 export GDS_CELL_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Stamps: each stage keeps a hash of its input files and settings, and
