@@ -109,9 +109,14 @@ in the flow, since the placed database was made with them. The route
 retry that read the pins from the session's log did not work, because the
 log did not yet hold the error when it was read, and is gone.
 
-Left for the next run: find why the router loses these pins' access points
-(the pin access that the routed database stores for them against what this
-router computes), or open every scan-enable net (about 330, from 23,530 flops at about 72
+The preferred access points that the databases store for the three pins
+are the same in ``6_2_detail_route.odb`` and ``6_3_eco_placed.odb``, one
+each on the right-hand M1 piece of the pin, and 11,790 of the 23,530
+scan-enable pins have that same access point (on 401 nets), so the stored
+pin access does not single them out. Left for the next run: find why the
+router finds no access point at these pins when it rips up their nets
+(each stop came in a pass with violations to repair), or open every
+scan-enable net (about 330, from 23,530 flops at about 72
 a net), and
 measure what that costs the reroute and the timing. ``ECO_OPEN_PINS``
 holds the three pins met so far.
