@@ -114,8 +114,8 @@ are the same in ``6_2_detail_route.odb`` and ``6_3_eco_placed.odb``, one
 each on the right-hand M1 piece of the pin, and 11,790 of the 23,530
 scan-enable pins have that same access point (on 401 nets), so the stored
 pin access does not single them out. Left for the next run: find why the
-router finds no access point at these pins when it rips up their nets
-(each stop came in a pass with violations to repair), or open every
+router finds no access point at these pins when it rips up their nets,
+or open every
 scan-enable net (about 330, from 23,530 flops at about 72
 a net), and
 measure what that costs the reroute and the timing. ``ECO_OPEN_PINS``
