@@ -15,7 +15,7 @@ test:
 model:
 	$(MAKE) -f model/murphi/model.mk model
 
-# testbench runs for debugging; sign-off runs its own
+# the twelve testbench runs of design.json, for debugging
 bench:
 	$(MAKE) -f tb/bench.mk bench
 

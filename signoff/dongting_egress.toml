@@ -475,6 +475,11 @@ fails = "bench:run/test=credit_cases"
 patch = "tests/cases/nonposted_credit_blocks_all.patch"
 fails = "bench:run/test=credit_cases"
 
+# Room for a non-posted first beat counted while both entries are in use
+[[fault]]
+patch = "tests/cases/np_room_full.patch"
+fails = "bench:run/test=credit_cases"
+
 # The read engine's drop releasing only the cells of rows with data
 [[fault]]
 patch = "tests/cases/drop_releases_written_cells.patch"

@@ -165,7 +165,7 @@ constraints and taps on the stitched database. Other targets:
 | `make -f flow/checks.mk wire-rc` | extracted wire R and C against the resizer's estimate on a routed database, which gives `ECO_SLEW_WIRE_RES_SCALE` |
 | `make signoff` | from a clean checkout to GDS, then the views, `signoff run` and, side by side, the project's own checks (clock insertion and skew, lane windows, SLVT share, scan shift and four-state reset simulations, the mutant proofs), each with its log in `build/signoff`; it fails at the end if any of them failed. Detailed routing and the ECO stage first check for 50 GiB of RAM and swap together (below) |
 | `signoff run signoff/dongting_egress.toml --release --out build/signoff/release` | the release bars on a finished `make signoff` build (about 70 minutes); nothing may be open |
-| `make bench` | the testbench's eleven tests in Verilator from a start of zeros, for debugging (sign-off's bench check makes twelve runs, three of them reset runs from random starts, as `design.json` lists) |
+| `make bench` | the testbench's twelve runs in Verilator with the plusargs that `design.json` lists, as sign-off's bench check makes them (three are reset runs from random starts), for debugging; it prints each run's verdict and fails if any run fails |
 | `make proofs` | the equivalence proofs of three surviving mutants and their bad inputs (about 30 minutes on four threads) |
 | `make test` | the reference model's unit tests |
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
