@@ -367,8 +367,8 @@ pictures, which the flow draws in `make place` and `make signoff`.
   the timing graph, and read before the parasitics that reference lacked
   the tree's wires (runs/trials_18bca25.rst).
 - RTL freeze: declared on the RTL of cdab1bf, which is release 1.0's. Release
-  1.1 changes `rtl/` only to repair the five faults of section Release 1.1,
-  each named with its failing test in its commit. An RTL change needs its
+  1.1 changes `rtl/` only to repair the six faults of release 1.0 in the
+  table of section Status, each named with its failing test in its commit. An RTL change needs its
   reason from a report, a review row or a failing test, named in its commit.
 - Synthesis maps the core logic with ABC's `&nf` to a 750 ps target and the
   ring node apart (e7eae9a). Its final netlist passed sign-off's size,
