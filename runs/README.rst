@@ -353,6 +353,17 @@ runs/rehearsal_d316227.rst), and the
      - detailed route 0 after 8 iterations; ECO route 0 after 5
      - 127,811 at global route (98,022 synthesized); 9 new and 26 resized cells in the ECO
      - 17,143 synthesized, die 36,811 (53%)
+   * - `layout_2dd6452`_
+     - 2dd6452 (the stage inputs of a479c20), 8 threads, empty build folder
+     - release 1.1 RTL on main: detailed route; the ECO stage had just started at the session's close
+     - -4.0 at placement; +2.6 at global route
+     - -5.3 at placement; 0 at global route
+     - -4.3 at global route
+     - +9.6 core_clk at global route (SS and FF in one session)
+     - 0 at global route
+     - detailed route 0 after 8 iterations
+     - 108,024 placed, 127,811 at global route (98,022 synthesized)
+     - 17,143 synthesized, die 36,811 (53%)
 
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
@@ -382,3 +393,4 @@ runs/rehearsal_d316227.rst), and the
 .. _layout_d213b40: layout_d213b40.rst
 .. _eco_96e25dd: eco_96e25dd.rst
 .. _layout_cdd17af: layout_cdd17af.rst
+.. _layout_2dd6452: layout_2dd6452.rst

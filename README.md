@@ -42,21 +42,20 @@ the release 1.1 layout from the committed files, and until that layout is
 finished and its views are committed, its `rebuilt` check compares the
 new views with release 1.0's and cannot pass.
 
-Where the layout of this RTL stands: it ran again from an empty build
-folder on 2026-12-28 (runs/layout_cdd17af.rst) and repeated the earlier
-run figure for figure up to the ECO stage: global route `core_clk` +2.6
-ps with no overflow, detailed route with no violation, and `core_clk`
--38.2 ps on the extracted wires (runs/layout_d213b40.rst). The ECO's
-setup passes, with Vt swaps, size-ups and the SLVT flavour for 50
-registers, reached +5.0 ps on the extraction (the resizer's figure, with
-estimates for the changed nets), as in runs/eco_96e25dd.rst, where the
-reroute had stopped on DRT-1231 at scan-enable pins of untouched
-registers. With the fill placed before the reroute, the reroute of this
-run ended with no violation and no such stop, and the stage then failed
-on a second copy of the fill, which a479c20 mends; the stage's rerun had
-not ended when this commit was made. The wire restore, the final stage,
-the views, sign-off and the project's checks have not run on this RTL, and
-no `make signoff` of it has finished.
+Where the layout of this RTL stands: the build folder of the earlier runs
+was gone, and the layout ran a third time from an empty build folder on
+2026-12-29 (runs/layout_2dd6452.rst). It repeated runs/layout_cdd17af.rst
+figure for figure to the routed database: global route `core_clk` +2.6
+ps with no overflow, and detailed route with no violation after 8
+iterations. Its ECO stage had just started when this commit was made. The
+ECO stage is where the run of 2026-12-28 (runs/layout_cdd17af.rst) stopped: its repair
+reached `core_clk` +5.0 ps on the extraction (the resizer's figure, with
+estimates for the changed nets), and its reroute with the fill placed
+first ended with no violation and no DRT-1231 stop before the stage
+failed on a second copy of the fill, which a479c20 mends. The ECO stage
+with that mend, the wire restore, the final stage, the views, sign-off and
+the project's checks have not run to their end on this RTL, and no `make
+signoff` of it has finished.
 
 ## Release 1.0
 
