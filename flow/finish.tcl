@@ -1,6 +1,7 @@
 # Final database, DEF, netlist, SPEF and reports
 set ::clock_tree_built 1
-set input_db $::env(BUILD_DIR)/6_3_wires.odb
+# 6_3_wires.odb, or 6_4_vt.odb with ECO_FINAL_VT = 1 (flow/flow.mk)
+set input_db $::env(BUILD_DIR)/$::env(FINAL_INPUT).odb
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
 set build $::env(BUILD_DIR)

@@ -425,8 +425,28 @@ $(B)/6_3_wires.odb: $(B)/6_3_wires.hash
 	$(OPENROAD_PY) scripts/restore_wires.py --routed $(B)/6_2_detail_route.odb --out $@ $(B)/6_3_eco.odb \
 	  | tee $(B)/6_3_wires.log
 
-$(B)/6_final.hash: $(B)/6_3_wires.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh FORCE
-	$(call stamp,$(B)/6_3_wires.odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh,$(CTS_REPAIR_VARS) GDS_CELL_FILES)
+# Vt swaps after the ECO's reroute (ECO_FINAL_VT = 1): cells on the paths
+# still short of ECO_SETUP_MARGIN_PS on the extraction of the rerouted
+# database take a faster flavour of themselves, which changes no wire
+# (flow/eco_vt.tcl chooses them, flow/eco_vt_apply.tcl applies them to the
+# routed database). Off by default until a make signoff with it passes.
+ECO_FINAL_VT ?= 0
+ifeq ($(ECO_FINAL_VT),1)
+FINAL_INPUT := 6_4_vt
+else
+FINAL_INPUT := 6_3_wires
+endif
+export FINAL_INPUT
+
+$(B)/6_4_vt.hash: $(B)/6_3_wires.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/eco_vt_apply.tcl FORCE
+	$(call stamp,$(B)/6_3_wires.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/eco_vt_apply.tcl,$(SETUP_VARS) CTS_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_PASSES THREADS)
+
+$(B)/6_4_vt.odb: $(B)/6_4_vt.hash
+	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_4_vt.time $(OPENROAD) -log $(B)/6_4_vt.log $(FLOW_DIR)/eco_vt.tcl
+	$(OPENROAD) -log $(B)/6_4_vt_apply.log $(FLOW_DIR)/eco_vt_apply.tcl
+
+$(B)/6_final.hash: $(B)/$(FINAL_INPUT).odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh FORCE
+	$(call stamp,$(B)/$(FINAL_INPUT).odb $(TIMING) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.sh,$(CTS_REPAIR_VARS) GDS_CELL_FILES FINAL_INPUT)
 
 $(B)/6_final.odb: $(B)/6_final.hash
 	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_final.time $(OPENROAD) -log $(B)/6_final.log $(FLOW_DIR)/finish.tcl
@@ -434,6 +454,19 @@ $(B)/6_final.odb: $(B)/6_final.hash
 	IMAGE_STAGE=6_final xvfb-run -a -s "-screen 0 1600x1200x24" $(OPENROAD) -gui $(FLOW_DIR)/images.tcl \
 	  > $(B)/6_final_images.log 2>&1
 	cat $(B)/6_final_summary.rpt
+
+# The Vt apply on a bad list: a line whose new master is another cell, not
+# a Vt flavour of the old one, must stop the session before it writes a
+# database.
+check-vt-apply-case: $(B)/6_3_wires.odb $(B)/6_4_vt.odb
+	@rm -rf $(B)/cases/vt_apply && mkdir -p $(B)/cases/vt_apply
+	ln -s $(abspath $(B)/6_3_wires.odb) $(B)/cases/vt_apply/6_3_wires.odb
+	head -n 1 $(B)/6_4_vt_swaps.txt | awk '{ $$3 = "TIEHIx1_ASAP7_75t_SL"; print }' \
+	  > $(B)/cases/vt_apply/6_4_vt_swaps.txt
+	! BUILD_DIR=$(B)/cases/vt_apply $(OPENROAD) $(FLOW_DIR)/eco_vt_apply.tcl > $(B)/cases/vt_apply/apply.log 2>&1
+	grep "is not a Vt flavour of" $(B)/cases/vt_apply/apply.log
+	test ! -e $(B)/cases/vt_apply/6_4_vt.odb
+	@echo "vt apply: the bad list stopped the session as it must"
 
 # The wire restore on a net whose wire is cut: it gives the wire back from
 # the routed database, and fails where that database has no wires.
