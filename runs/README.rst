@@ -354,15 +354,15 @@ runs/rehearsal_d316227.rst), and the
      - 127,811 at global route (98,022 synthesized); 9 new and 26 resized cells in the ECO
      - 17,143 synthesized, die 36,811 (53%)
    * - `layout_2dd6452`_
-     - 2dd6452 (the stage inputs of a479c20), 8 threads, empty build folder
-     - release 1.1 RTL on main: detailed route; the ECO stage had just started at the session's close
-     - -4.0 at placement; +2.6 at global route
-     - -5.3 at placement; 0 at global route
-     - -4.3 at global route
-     - +9.6 core_clk at global route (SS and FF in one session)
+     - 2dd6452 (the stage inputs of a479c20) to the ECO stage, then the Vt stage of the next commit with ``ECO_FINAL_VT=1``; 8 threads, empty build folder
+     - release 1.1 RTL on main: final database and GDS; views and sign-off not run
+     - -4.0 at placement; +2.6 at global route; -2.9 after the ECO's reroute; +5.2 at the final stage after 60 Vt swaps
+     - -5.3 at placement; -18.2 after the ECO's reroute; 0 at the final stage
+     - -4.3 at global route; +30.0 at the final stage
+     - +3.4 core_clk at the final stage (SS and FF in one session)
      - 0 at global route
-     - detailed route 0 after 8 iterations
-     - 108,024 placed, 127,811 at global route (98,022 synthesized)
+     - detailed route 0 after 8 iterations; ECO route 0 after 5
+     - 108,024 placed, 127,811 at global route, 128,251 final (98,022 synthesized)
      - 17,143 synthesized, die 36,811 (53%)
 
 .. _place_76d8c1a: place_76d8c1a.rst

@@ -10,7 +10,7 @@ buffered that the stream cannot run dry. It is one flat ASAP7 block,
 
 <img src="runs/final_4d6cc70.png" width="200" alt="routed dongting_egress with fill, ten register-file macros in three rows">
 
-## Status: release 1.1 RTL on main, its layout not finished
+## Status: release 1.1 RTL on main, its layout not signed off
 
 The RTL, testbench, documents and constraints on main are those of release
 1.1. They repair six faults of the release 1.0 RTL, each with a case in the
@@ -32,30 +32,31 @@ reset reaches (values unchanged). The floorplan starts at the requirements'
 of the locked limits file, and the bump feeds of the IR drop check follow
 the new die.
 
-**The layout of this RTL has not finished, and release 1.1 is not signed
-off.** The last finished and signed-off layout is release 1.0's, commit
-4d6cc70 (section Release 1.0). The hand-off views in `views/` and every
-figure of the table under Targets and results are those of that layout,
-which is not a layout of the RTL on main: they describe the release 1.0
-RTL at its own die (155.898 x 233.847 um). `make signoff` on main builds
-the release 1.1 layout from the committed files, and until that layout is
-finished and its views are committed, its `rebuilt` check compares the
-new views with release 1.0's and cannot pass.
+**Release 1.1 is not signed off.** The layout of this RTL reached its
+final database and GDS (below), but its views, `make signoff` and the
+project's checks have not run on it. The last signed-off layout is
+release 1.0's, commit 4d6cc70 (section Release 1.0). The hand-off views
+in `views/` and every figure of the table under Targets and results are
+those of that layout, which is not a layout of the RTL on main: they
+describe the release 1.0 RTL at its own die (155.898 x 233.847 um).
+`make signoff` on main builds the release 1.1 layout from the committed
+files, and until its views are committed, its `rebuilt` check compares
+the new views with release 1.0's and cannot pass.
 
-Where the layout of this RTL stands: the build folder of the earlier runs
-was gone, and the layout ran a third time from an empty build folder on
-2026-12-29 (runs/layout_2dd6452.rst). It repeated runs/layout_cdd17af.rst
-figure for figure to the routed database: global route `core_clk` +2.6
-ps with no overflow, and detailed route with no violation after 8
-iterations. Its ECO stage had just started when this commit was made. The
-ECO stage is where the run of 2026-12-28 (runs/layout_cdd17af.rst) stopped: its repair
-reached `core_clk` +5.0 ps on the extraction (the resizer's figure, with
-estimates for the changed nets), and its reroute with the fill placed
-first ended with no violation and no DRT-1231 stop before the stage
-failed on a second copy of the fill, which a479c20 mends. The ECO stage
-with that mend, the wire restore, the final stage, the views, sign-off and
-the project's checks have not run to their end on this RTL, and no `make
-signoff` of it has finished.
+Where the layout of this RTL stands: the layout of the RTL on main ran
+from an empty build folder from 2026-12-29 to 2026-12-30 and reached the
+final database and GDS (runs/layout_2dd6452.rst). Detailed routing ended
+with no violation after 8 iterations; the ECO stage's repair read
+`core_clk` +5.0 ps on the extraction, and its reroute of 80 nets ended
+with no violation, but the final stage read `core_clk` setup -2.9 ps at
+SS (9 endpoints, from a register file's read data into the tx FIFO). A
+new stage after the reroute, `ECO_FINAL_VT` (off by default until a `make
+signoff` with it passes), gives 60 cells on those paths the SLVT flavour
+of their master, which changes no wire; with it the final stage read
+`core_clk` setup +5.2 ps and hold +3.4 ps, `tx_clk` setup +30.0 ps,
+128,251 cells, SLVT 2.6% (the flow's figures, SS and FF in one session).
+The views, sign-off and the project's checks have not run on this layout,
+and no `make signoff` of this RTL has finished.
 
 ## Release 1.0
 
@@ -74,7 +75,7 @@ the figures with `runs/signoff.csv`; not applicable: frozen, antenna,
 levels). Every figure below is from that run unless its row names
 another. The commits after 4d6cc70 add the run record, the
 `runs/signoff.csv` that the run wrote, documents, and the release 1.1 RTL
-with its testbench cases and flow repairs, whose layout has not finished
+with its testbench cases and flow repairs, whose layout is not signed off
 (section Status).
 
 Closed at the release: every limit in the table below, from the
@@ -87,7 +88,7 @@ Open or not signed off, each written down where it is measured:
 
 - Six faults of the release 1.0 RTL, found after the release, break rules
   of the interface and the pipeline table. They are repaired in the RTL on
-  main (section Status), whose layout has not finished.
+  main (section Status), whose layout is not signed off.
 - The register file has a typical Liberty view only. Every timing figure on
   a `core_clk` path through a macro, the power and the IR drop are
   estimates; the flow and sign-off derate the macros by 10%.
@@ -157,7 +158,7 @@ constraints and taps on the stitched database. Other targets:
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement in `build/flow`, with reports and pictures |
-| `make -f flow/flow.mk final` | the rest of the flow: clock trees, lanes, repair, routing, the ECO stage (setup, slew and hold repair on the extracted wires and an incremental reroute of the changed nets; `ECO_REPAIR`), the final database and GDS |
+| `make -f flow/flow.mk final` | the rest of the flow: clock trees, lanes, repair, routing, the ECO stage (setup, slew and hold repair on the extracted wires and an incremental reroute of the changed nets; `ECO_REPAIR`), with `ECO_FINAL_VT=1` Vt swaps on the rerouted database that change no wire (`make -f flow/flow.mk check-vt-apply-case` shows its apply step failing on a bad list), the final database and GDS |
 | `make views` | hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and stand-alone SDC by mode, each read back and checked (SDC in a fresh OpenSTA on the view netlist, LEF pin sides, supplies and obstructions, Liberty against the flat timing of the layout) |
 | `make views-release` | `make views`, then a copy of the LEF, Liberty and SDC views into `views/`, which sign-off's `rebuilt` check compares with the built ones; `make -f flow/flow.mk views-check-cases` shows each view check failing on its bad case |
 | `make -f flow/flow.mk size` | cells, flops and area by unit, from a synthesis that keeps the hierarchy |
