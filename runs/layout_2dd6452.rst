@@ -102,7 +102,7 @@ whose buffer ``place16234`` took 113.1 ps at SS on its routed input wire.
 Vt swaps after the reroute (``ECO_FINAL_VT = 1``)
 ------------------------------------------------
 
-The new stage 6_4_vt (``flow/eco_vt.tcl`` and ``flow/eco_vt_apply.tcl``,
+The new stage 6_4_vt of 1b79807 (``flow/eco_vt.tcl`` and ``flow/eco_vt_apply.tcl``,
 off by default) extracts ``6_3_wires.odb`` and gives every combinational
 cell on the paths short of ``ECO_SETUP_MARGIN_PS`` (5 ps) the SLVT
 flavour of its master, judged with the extraction read again; a flavour
@@ -145,19 +145,35 @@ These are the flow's figures; sign-off has not timed this layout.
 The final database with fill (``6_final.png``), ten register files in
 three rows.
 
+Views
+-----
+
+The views build was first stopped: a check target started by hand at 2
+threads in the same build folder (the thread count is a stamp input)
+rewrote the stamps of the placement, tree and tree-repair stages, and
+with a views make beside it, placement began again. Both were ended; the
+placement and the first tree stage were built again at 8 threads, and
+the stamps of the stages after them, which hash those databases, held,
+so their content is the earlier one's; the tree-repair database was kept
+(its stamp inputs are unchanged). ``make views-release THREADS=8
+ECO_FINAL_VT=1`` then built the views of this layout from ``6_final.odb``
+(abstract, netlists and parasitics in 277 s, then the SDC and Liberty
+views), and every view check of ``flow/views.mk`` passed: both SDC views
+read on the view netlist with no warning, the LEF (block of 156.654 x
+234.981 um, 1,628 signal pins on their edges, VDD and VSS on M8 and M9,
+M1 to M7 blocked), and the Liberty models at SS, TT and FF against the
+flat layout with 0 problems. Those views are not committed to main,
+whose ``views/`` stays release 1.0's until a ``make signoff`` of this
+layout passes.
+
 Not run
 -------
 
-The views, ``make signoff`` and the project's checks on this layout.
-The views build started after the final stage and was stopped: a check
-target started by hand at 2 threads in the same build folder (the thread
-count is a stamp input) rewrote the stamps of the placement, tree and
-repair stages, and the two makes began to place again. Both were ended;
-the placement and the first tree stage were built again at 8 threads,
-and the later stage databases of this run were kept, since their
-stamps' inputs are unchanged. The next step is ``make views-release
-THREADS=8 ECO_FINAL_VT=1`` on this build folder, then one ``make signoff
-ECO_FINAL_VT=1 SIGNOFF_ARGS=--record THREADS=8`` from a clean checkout
-with the views committed. Detailed routing took 12,110 s and the ECO
-route 5,936 s on this machine, so the layout from an empty build folder
-takes about 8 hours here, more than one session.
+``make signoff`` (with ``ECO_FINAL_VT=1``, from a clean checkout with
+these views committed), and with it sign-off's timing, electrical, DRC,
+LVS, IR drop, ``rebuilt`` and the project's clock, lane, scan, reset and
+proof checks on this layout. Sign-off has not timed any database of it;
+every timing figure above is the flow's. Detailed routing took 12,110 s
+and the ECO route 5,936 s on this machine, so the layout from an empty
+build folder takes about 8 hours here, more than one session; with this
+build folder, ``make signoff`` starts at the views, whose stamps hold.

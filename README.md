@@ -33,7 +33,7 @@ of the locked limits file, and the bump feeds of the IR drop check follow
 the new die.
 
 **Release 1.1 is not signed off.** The layout of this RTL reached its
-final database and GDS (below), but its views, `make signoff` and the
+final database, GDS and views (below), but `make signoff` and the
 project's checks have not run on it. The last signed-off layout is
 release 1.0's, commit 4d6cc70 (section Release 1.0). The hand-off views
 in `views/` and every figure of the table under Targets and results are
@@ -55,8 +55,9 @@ signoff` with it passes), gives 60 cells on those paths the SLVT flavour
 of their master, which changes no wire; with it the final stage read
 `core_clk` setup +5.2 ps and hold +3.4 ps, `tx_clk` setup +30.0 ps,
 128,251 cells, SLVT 2.6% (the flow's figures, SS and FF in one session).
-The views, sign-off and the project's checks have not run on this layout,
-and no `make signoff` of this RTL has finished.
+Its views were built and passed the view checks of `make views`, but are
+not committed; sign-off and the project's checks have not run on this
+layout, and no `make signoff` of this RTL has finished.
 
 ## Release 1.0
 
