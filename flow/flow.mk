@@ -12,6 +12,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 THREADS ?= 8
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+# Threads of the two detailed-routing stages (the route and the ECO's
+# reroute). Either takes nearly all of the machine's memory, so no other run
+# goes beside it, and the cores that other stages leave to a second run serve
+# the router instead. The same as THREADS unless set; a stamp input of both.
+DRT_THREADS ?= $(THREADS)
+OPENROAD_DRT := openroad -no_init -no_splash -threads $(DRT_THREADS) -exit
 OPENROAD_PY := openroad -python -no_splash -exit
 YOSYS := yosys
 TIME := /usr/bin/time -f "%e s %M kB"
@@ -237,7 +243,7 @@ CTS_VARS := $(SETUP_VARS) CTS_CORNERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_TRUNK_BUFF
   MACRO_NAME THREADS
 CTS_REPAIR_VARS := $(SETUP_VARS) CTS_CORNERS HOLD_MARGIN_PS SETUP_MARGIN_PS CTS_REPAIR_ITERATIONS THREADS
 GRT_VARS := $(CTS_REPAIR_VARS) GRT_SETUP_MARGIN_PS GRT_SLEW_MARGIN_PCT GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
-DRT_VARS := $(SETUP_VARS) FILL_CELLS DROUTE_END_ITERATION THREADS
+DRT_VARS := $(SETUP_VARS) FILL_CELLS DROUTE_END_ITERATION DRT_THREADS
 FLOORPLAN_CHECK = $(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(B)/3_pdn.odb
 
 .PHONY: synth size floorplan pdn global_place place cts route eco final ci check-floorplan \
@@ -383,7 +389,7 @@ $(B)/6_2_detail_route.hash: $(B)/6_1_shift_hold.odb $(SETUP) $(FLOW_DIR)/detail_
 
 $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 	$(call route_memory_check,6_2_detail_route)
-	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_2_detail_route.time $(OPENROAD) -log $(B)/6_2_detail_route.log \
+	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_2_detail_route.time $(OPENROAD_DRT) -log $(B)/6_2_detail_route.log \
 	  $(FLOW_DIR)/detail_route.tcl
 
 # Engineering change on the routed database: repair on the extraction
@@ -392,7 +398,7 @@ $(B)/6_2_detail_route.odb: $(B)/6_2_detail_route.hash
 # the changed nets (flow/eco_detail_route.tcl) as a stage of its own, so that
 # a change to the route does not repeat the repair. A database with no miss
 # stays as it is.
-ECO_REPAIR_VARS := $(DRT_VARS) GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER \
+ECO_REPAIR_VARS := $(DRT_VARS) THREADS GRT_REPAIR_ITERATIONS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER \
   ECO_SETUP_MARGIN_PS ECO_PASSES ECO_SEQUENCE ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SLEW_LIMIT_PS \
   ECO_SLEW_WIRE_RES_SCALE ECO_REPAIR ECO_FLOP_VT
 $(B)/6_3_eco_placed.hash: $(B)/6_2_detail_route.odb $(TIMING) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl FORCE
@@ -409,7 +415,7 @@ $(B)/6_3_eco.hash: $(B)/6_3_eco_placed.odb $(SETUP) $(FLOW_DIR)/eco_detail_route
 
 $(B)/6_3_eco.odb: $(B)/6_3_eco.hash
 	$(call route_memory_check,6_3_eco_detail_route)
-	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco_detail_route.time $(FLOW_DIR)/eco_detail_route.sh $(B) $(OPENROAD)
+	CORNERS="$(CTS_CORNERS)" $(TIME) -o $(B)/6_3_eco_detail_route.time $(FLOW_DIR)/eco_detail_route.sh $(B) $(OPENROAD_DRT)
 
 # Wires back on the nets of Vt-swapped cells. Closing the ECO's incremental
 # global route destroys the detailed wires of every net on a swapped cell,

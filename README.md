@@ -176,9 +176,13 @@ flow stage reruns only when the content of its inputs changes.
 
 From a fresh clone, with the tools below installed: the flow reads the ASAP7
 platform under `FLOW_HOME` (default `/opt/orfs/flow`, the `flow` folder of
-OpenROAD-flow-scripts) and runs OpenROAD on `THREADS` threads (default 8).
+OpenROAD-flow-scripts) and runs OpenROAD on `THREADS` threads (default 8),
+and the two detailed-routing stages (the route and the ECO's reroute) on
+`DRT_THREADS` (default `THREADS`): each of those takes nearly all of the
+memory, so nothing else runs beside it and it can have the idle cores.
 Placement, the trees and routing repeat byte for byte only at the same
-thread count, so every run record names its count; the closure run used 8.
+thread counts, so every run record names them; the closure run used 8, and
+a finished build is reused only by a make with the same counts.
 On this machine (15 cores, 47 GB of RAM and a 48 GB swap file), `make ci`
 took 1,331 s at `THREADS=4` in a fresh clone of 4d6cc70, and
 `make signoff THREADS=8` took 5.7 h (20,472 s) in the closure run: about 1.4 h to
