@@ -158,6 +158,19 @@ foreach swap $swapped {
 set_case_analysis 0 [get_ports scan_en]
 puts "VT: [llength $swapped] registers at the ends of paths short of the margin; $kept take SLVT"
 
+# Bad input of the check below (make -f flow/flow.mk check-vt-cases only;
+# the flow never sets ECO_VT_CASE): one buffer takes another drive
+# strength, which is not a Vt flavour of its master
+if {[info exists ::env(ECO_VT_CASE)] && $::env(ECO_VT_CASE) eq "foreign"} {
+  foreach inst [$block getInsts] {
+    if {[regexp {^BUFx2_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx3_ASAP7_75t_$vt]
+      puts "VT case: [$inst getName] takes BUFx3_ASAP7_75t_$vt"
+      break
+    }
+  }
+}
+
 # Every change must be a Vt flavour of the same cell
 set swaps {}
 set count 0
@@ -184,6 +197,12 @@ foreach corner $::env(CORNERS) {
 }
 reread_sdc
 set_false_path -to [get_ports {tx_data[*] tx_ctl[*]}]
+# Bad input of the slack check (make -f flow/flow.mk check-vt-cases only):
+# a nanosecond of setup uncertainty on core_clk
+if {[info exists ::env(ECO_VT_CASE)] && $::env(ECO_VT_CASE) eq "slack"} {
+  set_clock_uncertainty -setup 1000 [get_clocks core_clk]
+  puts "VT case: 1000 ps of setup uncertainty on core_clk"
+}
 set setup [worst max]
 set hold [worst min]
 unset_case_analysis [get_ports scan_en]

@@ -247,7 +247,7 @@ DRT_VARS := $(SETUP_VARS) FILL_CELLS DROUTE_END_ITERATION DRT_THREADS
 FLOORPLAN_CHECK = $(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(B)/3_pdn.odb
 
 .PHONY: synth size floorplan pdn global_place place cts route eco final ci check-floorplan \
-  check-floorplan-cases check-route-memory-case check-restore-wires-case clean-flow FORCE
+  check-floorplan-cases check-route-memory-case check-restore-wires-case check-vt-cases clean-flow FORCE
 FORCE:
 
 synth: $(B)/1_synth.v
@@ -473,6 +473,27 @@ check-vt-apply-case: $(B)/6_3_wires.odb $(B)/6_4_vt.odb
 	grep "is not a Vt flavour of" $(B)/cases/vt_apply/apply.log
 	test ! -e $(B)/cases/vt_apply/6_4_vt.odb
 	@echo "vt apply: the bad list stopped the session as it must"
+
+# The Vt stage's own checks on bad input, each in a folder of its own with
+# the rerouted database: a buffer given another drive strength must stop
+# the session as not a Vt flavour (without swap passes), and a nanosecond
+# of setup uncertainty on core_clk after the swaps as negative slack. Each
+# case extracts the wires as the stage does.
+VT_CASES := foreign slack
+VT_CASE_MESSAGE_foreign := not a Vt flavour
+VT_CASE_MESSAGE_slack := negative slack remains after the swaps
+VT_CASE_PASSES_foreign := 0
+VT_CASE_PASSES_slack := $(ECO_PASSES)
+check-vt-cases: $(foreach case,$(VT_CASES),check-vt-case-$(case))
+	@echo "vt: each bad case stopped the session as it must"
+check-vt-case-%: $(B)/6_3_wires.odb
+	@rm -rf $(B)/cases/vt_$* && mkdir -p $(B)/cases/vt_$*
+	ln -s $(abspath $(B)/6_3_wires.odb) $(B)/cases/vt_$*/6_3_wires.odb
+	! BUILD_DIR=$(B)/cases/vt_$* ECO_PASSES=$(VT_CASE_PASSES_$*) ECO_VT_CASE=$* CORNERS="$(CTS_CORNERS)" \
+	  $(OPENROAD) -log $(B)/cases/vt_$*/vt.log $(FLOW_DIR)/eco_vt.tcl > /dev/null 2>&1
+	grep "VT case: " $(B)/cases/vt_$*/vt.log
+	grep "$(VT_CASE_MESSAGE_$*)" $(B)/cases/vt_$*/vt.log
+	@echo "vt case $*: the session stopped as it must"
 
 # The wire restore on a net whose wire is cut: it gives the wire back from
 # the routed database, and fails where that database has no wires.

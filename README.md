@@ -159,7 +159,7 @@ constraints and taps on the stitched database. Other targets:
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement in `build/flow`, with reports and pictures |
-| `make -f flow/flow.mk final` | the rest of the flow: clock trees, lanes, repair, routing, the ECO stage (setup, slew and hold repair on the extracted wires and an incremental reroute of the changed nets; `ECO_REPAIR`), with `ECO_FINAL_VT=1` Vt swaps on the rerouted database that change no wire (`make -f flow/flow.mk check-vt-apply-case` shows its apply step failing on a bad list), the final database and GDS |
+| `make -f flow/flow.mk final` | the rest of the flow: clock trees, lanes, repair, routing, the ECO stage (setup, slew and hold repair on the extracted wires and an incremental reroute of the changed nets; `ECO_REPAIR`), with `ECO_FINAL_VT=1` Vt swaps on the rerouted database that change no wire (`make -f flow/flow.mk check-vt-apply-case` runs its apply step on a bad list, and `check-vt-cases` its choice of swaps on a foreign master and on negative slack, each of which must stop the session), the final database and GDS |
 | `make views` | hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and stand-alone SDC by mode, each read back and checked (SDC in a fresh OpenSTA on the view netlist, LEF pin sides, supplies and obstructions, Liberty against the flat timing of the layout) |
 | `make views-release` | `make views`, then a copy of the LEF, Liberty and SDC views into `views/`, which sign-off's `rebuilt` check compares with the built ones; `make -f flow/flow.mk views-check-cases` shows each view check failing on its bad case |
 | `make -f flow/flow.mk size` | cells, flops and area by unit, from a synthesis that keeps the hierarchy |
