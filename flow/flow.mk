@@ -490,9 +490,9 @@ check-vt-case-%: $(B)/6_3_wires.odb
 	@rm -rf $(B)/cases/vt_$* && mkdir -p $(B)/cases/vt_$*
 	ln -s $(abspath $(B)/6_3_wires.odb) $(B)/cases/vt_$*/6_3_wires.odb
 	! BUILD_DIR=$(B)/cases/vt_$* ECO_PASSES=$(VT_CASE_PASSES_$*) ECO_VT_CASE=$* CORNERS="$(CTS_CORNERS)" \
-	  $(OPENROAD) -log $(B)/cases/vt_$*/vt.log $(FLOW_DIR)/eco_vt.tcl > /dev/null 2>&1
+	  $(OPENROAD) -log $(B)/cases/vt_$*/vt.log $(FLOW_DIR)/eco_vt.tcl > $(B)/cases/vt_$*/vt.out 2>&1
 	grep "VT case: " $(B)/cases/vt_$*/vt.log
-	grep "$(VT_CASE_MESSAGE_$*)" $(B)/cases/vt_$*/vt.log
+	grep "$(VT_CASE_MESSAGE_$*)" $(B)/cases/vt_$*/vt.out
 	@echo "vt case $*: the session stopped as it must"
 
 # The wire restore on a net whose wire is cut: it gives the wire back from
