@@ -539,18 +539,18 @@ leaves a chain of odd length inverted.
      - domain
      - flops each
      - scan_out against scan_in
-   * - 0
+   * - 0 to 6, 8
      - ``core_clk``
-     - 1,539
+     - 1,531
      - inverted
-   * - 1 to 6, 8 to 14
+   * - 9 to 14
      - ``core_clk``
-     - 1,538
+     - 1,530
      - true
    * - 7
      - ``ring_clk``
-     - 1,072
-     - true
+     - 1,065
+     - inverted
    * - 15
      - ``tx_clk``
      - 925

@@ -15,9 +15,8 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 # Threads of the two detailed-routing stages (the route and the ECO's
 # reroute). Either takes nearly all of the machine's memory, so no other run
 # goes beside it, and the cores that other stages leave to a second run serve
-# the router instead. A stamp input of both; the release layout was routed
-# at 14.
-DRT_THREADS ?= 14
+# the router instead. The same as THREADS unless set; a stamp input of both.
+DRT_THREADS ?= $(THREADS)
 OPENROAD_DRT := openroad -no_init -no_splash -threads $(DRT_THREADS) -exit
 OPENROAD_PY := openroad -python -no_splash -exit
 YOSYS := yosys
@@ -436,9 +435,8 @@ $(B)/6_3_wires.odb: $(B)/6_3_wires.hash
 # still short of ECO_SETUP_MARGIN_PS on the extraction of the rerouted
 # database take a faster flavour of themselves, which changes no wire
 # (flow/eco_vt.tcl chooses them, flow/eco_vt_apply.tcl applies them to the
-# routed database). The release layout needs it; ECO_FINAL_VT=0 leaves the
-# stage out.
-ECO_FINAL_VT ?= 1
+# routed database). Off by default until a make signoff with it passes.
+ECO_FINAL_VT ?= 0
 ifeq ($(ECO_FINAL_VT),1)
 FINAL_INPUT := 6_4_vt
 else

@@ -65,32 +65,32 @@ set_load 5 [get_ports {scan_out[*] xbar_np_ready[*] xbar_tready[*] ring_out_vali
 # Port budgets count from the mean clock arrival at the registers.
 
 # Crossbar channels
-# Budget 400 ps, counted from core_clk at u_tx_fifo.fifo_entry[4].data[144]_reg/CLK, the register nearest the mean: late arrival 287.83 ps at SS (TT 223.88, FF 188.22)
-set_input_delay -clock core_clk -max 687.83 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
+# Budget 400 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: late arrival 284.93 ps at SS (TT 221.56, FF 186.02)
+set_input_delay -clock core_clk -max 684.93 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
   xbar_tclass[*] xbar_terr[*]}]
-# Budget 0 ps, counted from core_clk at u_tx_fifo.fifo_entry[4].data[144]_reg/CLK, the register nearest the mean: early arrival 244.77 ps at SS (TT 190.93, FF 161.05)
-set_input_delay -clock core_clk -min 244.77 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
+# Budget 0 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: early arrival 242.43 ps at SS (TT 189.02, FF 159.23)
+set_input_delay -clock core_clk -min 242.43 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
   xbar_tclass[*] xbar_terr[*]}]
-# Budget 450 ps, counted from core_clk at u_tx_fifo.fifo_entry[4].data[144]_reg/CLK, the register nearest the mean: late arrival 287.83 ps at SS (TT 223.88, FF 188.22)
-set_output_delay -clock core_clk -max 162.17 [get_ports {xbar_tready[*] xbar_np_ready[*]}]
-# Budget 0 ps, counted from core_clk at u_tx_fifo.fifo_entry[4].data[144]_reg/CLK, the register nearest the mean: early arrival 244.77 ps at SS (TT 190.93, FF 161.05)
-set_output_delay -clock core_clk -min -244.77 [get_ports {xbar_tready[*] xbar_np_ready[*]}]
+# Budget 450 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: late arrival 284.93 ps at SS (TT 221.56, FF 186.02)
+set_output_delay -clock core_clk -max 165.07 [get_ports {xbar_tready[*] xbar_np_ready[*]}]
+# Budget 0 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: early arrival 242.43 ps at SS (TT 189.02, FF 159.23)
+set_output_delay -clock core_clk -min -242.43 [get_ports {xbar_tready[*] xbar_np_ready[*]}]
 
 # Host credits
-# Budget 450 ps, counted from tx_clk at u_lane_launch.lane_data[62]_reg/CLK, the register nearest the mean: late arrival 197.16 ps at SS (TT 149.75, FF 124.36)
-set_input_delay -clock tx_clk -max 647.16 [get_ports {crd_ph[*] crd_pd[*] crd_nph[*] crd_npd[*] crd_cplh[*] crd_cpld[*] crd_hold}]
-# Budget 0 ps, counted from tx_clk at u_lane_launch.lane_data[62]_reg/CLK, the register nearest the mean: early arrival 167.77 ps at SS (TT 127.89, FF 106.58)
-set_input_delay -clock tx_clk -min 167.77 [get_ports {crd_ph[*] crd_pd[*] crd_nph[*] crd_npd[*] crd_cplh[*] crd_cpld[*] crd_hold}]
+# Budget 450 ps, counted from tx_clk at u_credit_sync.limits[53]_reg/CLK, the register nearest the mean: late arrival 193.23 ps at SS (TT 146.12, FF 121.41)
+set_input_delay -clock tx_clk -max 643.23 [get_ports {crd_ph[*] crd_pd[*] crd_nph[*] crd_npd[*] crd_cplh[*] crd_cpld[*] crd_hold}]
+# Budget 0 ps, counted from tx_clk at u_credit_sync.limits[53]_reg/CLK, the register nearest the mean: early arrival 165.14 ps at SS (TT 125.44, FF 104.63)
+set_input_delay -clock tx_clk -min 165.14 [get_ports {crd_ph[*] crd_pd[*] crd_nph[*] crd_npd[*] crd_cplh[*] crd_cpld[*] crd_hold}]
 
 # Register ring
-# Budget 4500 ps, counted from ring_clk at u_ring_node.error_count_copy[24]_reg/CLK, the register nearest the mean: late arrival 174.98 ps at SS (TT 132.41, FF 109.18)
-set_input_delay -clock ring_clk -max 4674.98 [get_ports {ring_in_valid ring_in_word[*]}]
-# Budget 0 ps, counted from ring_clk at u_ring_node.error_count_copy[24]_reg/CLK, the register nearest the mean: early arrival 147.32 ps at SS (TT 112.13, FF 92.98)
-set_input_delay -clock ring_clk -min 147.32 [get_ports {ring_in_valid ring_in_word[*]}]
-# Budget 4500 ps, counted from ring_clk at u_ring_node.error_count_copy[24]_reg/CLK, the register nearest the mean: late arrival 174.98 ps at SS (TT 132.41, FF 109.18)
-set_output_delay -clock ring_clk -max 4325.02 [get_ports {ring_out_valid ring_out_word[*]}]
-# Budget 0 ps, counted from ring_clk at u_ring_node.error_count_copy[24]_reg/CLK, the register nearest the mean: early arrival 147.32 ps at SS (TT 112.13, FF 92.98)
-set_output_delay -clock ring_clk -min -147.32 [get_ports {ring_out_valid ring_out_word[*]}]
+# Budget 4500 ps, counted from ring_clk at u_ring_node.tlp_count_copy[250]_reg/CLK, the register nearest the mean: late arrival 175.93 ps at SS (TT 133.21, FF 110.25)
+set_input_delay -clock ring_clk -max 4675.93 [get_ports {ring_in_valid ring_in_word[*]}]
+# Budget 0 ps, counted from ring_clk at u_ring_node.tlp_count_copy[250]_reg/CLK, the register nearest the mean: early arrival 147.75 ps at SS (TT 112.48, FF 93.66)
+set_input_delay -clock ring_clk -min 147.75 [get_ports {ring_in_valid ring_in_word[*]}]
+# Budget 4500 ps, counted from ring_clk at u_ring_node.tlp_count_copy[250]_reg/CLK, the register nearest the mean: late arrival 175.93 ps at SS (TT 133.21, FF 110.25)
+set_output_delay -clock ring_clk -max 4324.07 [get_ports {ring_out_valid ring_out_word[*]}]
+# Budget 0 ps, counted from ring_clk at u_ring_node.tlp_count_copy[250]_reg/CLK, the register nearest the mean: early arrival 147.75 ps at SS (TT 112.48, FF 93.66)
+set_output_delay -clock ring_clk -min -147.75 [get_ports {ring_out_valid ring_out_word[*]}]
 
 # Transmit lanes
 # Lane data leaves on the same tx_clk edge as its forwarded clock and is
@@ -285,15 +285,12 @@ set_multicycle_path -hold -1 -to [get_ports {tx_data[224] tx_data[225] tx_data[2
 set_input_delay -clock core_clk 0 [get_ports {core_rst_n}]
 set_input_delay -clock tx_clk 0 [get_ports {tx_rst_n}]
 set_input_delay -clock ring_clk 0 [get_ports {ring_rst_n}]
-# core_rst_n is asynchronous and reaches its reset synchronizers in the core,
-# tx and ring domains. The bound has no -to, so one core_clk period covers
-# all three, without a hold check.
+# core_rst_n is asynchronous and reaches only the core reset synchronizer,
+# so it is bounded to one core_clk period without a hold check.
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports {core_rst_n}]
-# tx_rst_n reaches its synchronizers in the tx and core domains, bounded to
-# one tx_clk period.
+# tx_rst_n likewise, bounded to one tx_clk period.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {tx_rst_n}]
-# ring_rst_n reaches its synchronizers in the ring and core domains, bounded
-# to one ring_clk period.
+# ring_rst_n likewise, bounded to one ring_clk period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {ring_rst_n}]
 # Asynchronous resets have no hold check; their synchronizers release them.
 set_false_path -hold -from [get_ports {core_rst_n tx_rst_n ring_rst_n}]
@@ -330,11 +327,11 @@ set_output_delay -clock tx_clk 0 [get_ports {fwd_clk[*]}]
 # The shift constraints give them their real budget. They count from the
 # mean clock arrival like every other port, so that hold after the tree is
 # real.
-# Budget 100 ps, counted from core_clk at u_tx_fifo.fifo_entry[4].data[144]_reg/CLK, the register nearest the mean: late arrival 287.83 ps at SS (TT 223.88, FF 188.22)
-set_input_delay -clock core_clk -max 387.83 [get_ports {scan_in[*]}]
-# Budget 0 ps, counted from core_clk at u_tx_fifo.fifo_entry[4].data[144]_reg/CLK, the register nearest the mean: early arrival 244.77 ps at SS (TT 190.93, FF 161.05)
-set_input_delay -clock core_clk -min 244.77 [get_ports {scan_in[*]}]
-# Budget 100 ps, counted from core_clk at u_tx_fifo.fifo_entry[4].data[144]_reg/CLK, the register nearest the mean: late arrival 287.83 ps at SS (TT 223.88, FF 188.22)
-set_output_delay -clock core_clk -max -187.83 [get_ports {scan_out[*]}]
-# Budget 0 ps, counted from core_clk at u_tx_fifo.fifo_entry[4].data[144]_reg/CLK, the register nearest the mean: early arrival 244.77 ps at SS (TT 190.93, FF 161.05)
-set_output_delay -clock core_clk -min -244.77 [get_ports {scan_out[*]}]
+# Budget 100 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: late arrival 284.93 ps at SS (TT 221.56, FF 186.02)
+set_input_delay -clock core_clk -max 384.93 [get_ports {scan_in[*]}]
+# Budget 0 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: early arrival 242.43 ps at SS (TT 189.02, FF 159.23)
+set_input_delay -clock core_clk -min 242.43 [get_ports {scan_in[*]}]
+# Budget 100 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: late arrival 284.93 ps at SS (TT 221.56, FF 186.02)
+set_output_delay -clock core_clk -max -184.93 [get_ports {scan_out[*]}]
+# Budget 0 ps, counted from core_clk at ingress[0].u_ingress.staging[3].stored[170]_reg/CLK, the register nearest the mean: early arrival 242.43 ps at SS (TT 189.02, FF 159.23)
+set_output_delay -clock core_clk -min -242.43 [get_ports {scan_out[*]}]

@@ -42,35 +42,35 @@ set_load 5 [get_ports {scan_out[*] xbar_np_ready[*] xbar_tready[*] ring_out_vali
 # Port budgets count from the mean clock arrival at the registers.
 
 # Scan chains
-# Budget 5000 ps, counted from scan_clk at u_ring_node.error_count[78]_reg/CLK, the register nearest the mean: late arrival 325.34 ps at SS (TT 243.93, FF 200.86)
-set_input_delay -clock scan_clk -max 5325.34 [get_ports {scan_in[*]}]
-# Budget 0 ps, counted from scan_clk at u_ring_node.error_count[78]_reg/CLK, the register nearest the mean: early arrival 279.90 ps at SS (TT 210.20, FF 173.14)
-set_input_delay -clock scan_clk -min 279.90 [get_ports {scan_in[*]}]
-# Budget 5000 ps, counted from scan_clk at u_ring_node.error_count[78]_reg/CLK, the register nearest the mean: late arrival 325.34 ps at SS (TT 243.93, FF 200.86)
-set_output_delay -clock scan_clk -max 4674.66 [get_ports {scan_out[*]}]
-# Budget 0 ps, counted from scan_clk at u_ring_node.error_count[78]_reg/CLK, the register nearest the mean: early arrival 279.90 ps at SS (TT 210.20, FF 173.14)
-set_output_delay -clock scan_clk -min -279.90 [get_ports {scan_out[*]}]
+# Budget 5000 ps, counted from scan_clk at u_ring_node.malformed_count[22]_reg/CLK, the register nearest the mean: late arrival 321.38 ps at SS (TT 239.33, FF 195.78)
+set_input_delay -clock scan_clk -max 5321.38 [get_ports {scan_in[*]}]
+# Budget 0 ps, counted from scan_clk at u_ring_node.malformed_count[22]_reg/CLK, the register nearest the mean: early arrival 275.99 ps at SS (TT 205.58, FF 168.42)
+set_input_delay -clock scan_clk -min 275.99 [get_ports {scan_in[*]}]
+# Budget 5000 ps, counted from scan_clk at u_ring_node.malformed_count[22]_reg/CLK, the register nearest the mean: late arrival 321.38 ps at SS (TT 239.33, FF 195.78)
+set_output_delay -clock scan_clk -max 4678.62 [get_ports {scan_out[*]}]
+# Budget 0 ps, counted from scan_clk at u_ring_node.malformed_count[22]_reg/CLK, the register nearest the mean: early arrival 275.99 ps at SS (TT 205.58, FF 168.42)
+set_output_delay -clock scan_clk -min -275.99 [get_ports {scan_out[*]}]
 
 # Functional ports
 # The tester drives and strobes every other port on scan_clk during shift.
-# Budget 5000 ps, counted from scan_clk at u_ring_node.error_count[78]_reg/CLK, the register nearest the mean: late arrival 325.34 ps at SS (TT 243.93, FF 200.86)
-set_input_delay -clock scan_clk -max 5325.34 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
+# Budget 5000 ps, counted from scan_clk at u_ring_node.malformed_count[22]_reg/CLK, the register nearest the mean: late arrival 321.38 ps at SS (TT 239.33, FF 195.78)
+set_input_delay -clock scan_clk -max 5321.38 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
   xbar_tclass[*] xbar_terr[*] crd_hold crd_cpld[*] crd_cplh[*] crd_npd[*] crd_nph[*] \
   crd_pd[*] crd_ph[*] ring_in_valid ring_in_word[*]}]
-# Budget 0 ps, counted from scan_clk at u_ring_node.error_count[78]_reg/CLK, the register nearest the mean: early arrival 279.90 ps at SS (TT 210.20, FF 173.14)
-set_input_delay -clock scan_clk -min 279.90 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
+# Budget 0 ps, counted from scan_clk at u_ring_node.malformed_count[22]_reg/CLK, the register nearest the mean: early arrival 275.99 ps at SS (TT 205.58, FF 168.42)
+set_input_delay -clock scan_clk -min 275.99 [get_ports {xbar_tvalid[*] xbar_tfirst[*] xbar_tdata[*] xbar_tkeep[*] xbar_tlast[*] xbar_tsrc[*] \
   xbar_tclass[*] xbar_terr[*] crd_hold crd_cpld[*] crd_cplh[*] crd_npd[*] crd_nph[*] \
   crd_pd[*] crd_ph[*] ring_in_valid ring_in_word[*]}]
-# Budget 5000 ps, counted from scan_clk at u_ring_node.error_count[78]_reg/CLK, the register nearest the mean: late arrival 325.34 ps at SS (TT 243.93, FF 200.86)
-set_output_delay -clock scan_clk -max 4674.66 [get_ports {xbar_tready[*] xbar_np_ready[*] tx_data[*] tx_ctl[*] ring_out_valid ring_out_word[*]}]
-# Budget 0 ps, counted from scan_clk at u_ring_node.error_count[78]_reg/CLK, the register nearest the mean: early arrival 279.90 ps at SS (TT 210.20, FF 173.14)
-set_output_delay -clock scan_clk -min -279.90 [get_ports {xbar_tready[*] xbar_np_ready[*] tx_data[*] tx_ctl[*] ring_out_valid ring_out_word[*]}]
+# Budget 5000 ps, counted from scan_clk at u_ring_node.malformed_count[22]_reg/CLK, the register nearest the mean: late arrival 321.38 ps at SS (TT 239.33, FF 195.78)
+set_output_delay -clock scan_clk -max 4678.62 [get_ports {xbar_tready[*] xbar_np_ready[*] tx_data[*] tx_ctl[*] ring_out_valid ring_out_word[*]}]
+# Budget 0 ps, counted from scan_clk at u_ring_node.malformed_count[22]_reg/CLK, the register nearest the mean: early arrival 275.99 ps at SS (TT 205.58, FF 168.42)
+set_output_delay -clock scan_clk -min -275.99 [get_ports {xbar_tready[*] xbar_np_ready[*] tx_data[*] tx_ctl[*] ring_out_valid ring_out_word[*]}]
 
 # Forwarded clock pins
 # In shift the lane clock gates pass scan_clk to the fwd_clk pins, so the
 # pins carry the clock itself rather than data. They are timed with a token
 # 100 ps outside, only to leave nothing unconstrained.
-# Budget 100 ps, counted from scan_clk at u_ring_node.error_count[78]_reg/CLK, the register nearest the mean: late arrival 325.34 ps at SS (TT 243.93, FF 200.86)
-set_output_delay -clock scan_clk -max -225.34 [get_ports {fwd_clk[*]}]
-# Budget 0 ps, counted from scan_clk at u_ring_node.error_count[78]_reg/CLK, the register nearest the mean: early arrival 279.90 ps at SS (TT 210.20, FF 173.14)
-set_output_delay -clock scan_clk -min -279.90 [get_ports {fwd_clk[*]}]
+# Budget 100 ps, counted from scan_clk at u_ring_node.malformed_count[22]_reg/CLK, the register nearest the mean: late arrival 321.38 ps at SS (TT 239.33, FF 195.78)
+set_output_delay -clock scan_clk -max -221.38 [get_ports {fwd_clk[*]}]
+# Budget 0 ps, counted from scan_clk at u_ring_node.malformed_count[22]_reg/CLK, the register nearest the mean: early arrival 275.99 ps at SS (TT 205.58, FF 168.42)
+set_output_delay -clock scan_clk -min -275.99 [get_ports {fwd_clk[*]}]

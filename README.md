@@ -159,7 +159,7 @@ constraints and taps on the stitched database. Other targets:
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement in `build/flow`, with reports and pictures |
-| `make -f flow/flow.mk final` | the rest of the flow: clock trees, lanes, repair, routing, the ECO stage (setup, slew and hold repair on the extracted wires and an incremental reroute of the changed nets; `ECO_REPAIR`), the Vt swaps on the rerouted database that change no wire (`ECO_FINAL_VT`, default 1; `make -f flow/flow.mk check-vt-apply-case` runs its apply step on a bad list, and `check-vt-cases` its choice of swaps on a foreign master and on negative slack, each of which must stop the session), the final database and GDS |
+| `make -f flow/flow.mk final` | the rest of the flow: clock trees, lanes, repair, routing, the ECO stage (setup, slew and hold repair on the extracted wires and an incremental reroute of the changed nets; `ECO_REPAIR`), with `ECO_FINAL_VT=1` Vt swaps on the rerouted database that change no wire (`make -f flow/flow.mk check-vt-apply-case` runs its apply step on a bad list, and `check-vt-cases` its choice of swaps on a foreign master and on negative slack, each of which must stop the session), the final database and GDS |
 | `make views` | hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and stand-alone SDC by mode, each read back and checked (SDC in a fresh OpenSTA on the view netlist, LEF pin sides, supplies and obstructions, Liberty against the flat timing of the layout) |
 | `make views-release` | `make views`, then a copy of the LEF, Liberty and SDC views into `views/`, which sign-off's `rebuilt` check compares with the built ones; `make -f flow/flow.mk views-check-cases` shows each view check failing on its bad case |
 | `make -f flow/flow.mk size` | cells, flops and area by unit, from a synthesis that keeps the hierarchy |
@@ -178,12 +178,11 @@ From a fresh clone, with the tools below installed: the flow reads the ASAP7
 platform under `FLOW_HOME` (default `/opt/orfs/flow`, the `flow` folder of
 OpenROAD-flow-scripts) and runs OpenROAD on `THREADS` threads (default 8),
 and the two detailed-routing stages (the route and the ECO's reroute) on
-`DRT_THREADS` (default 14): each of those takes nearly all of the
+`DRT_THREADS` (default `THREADS`): each of those takes nearly all of the
 memory, so nothing else runs beside it and it can have the idle cores.
 Placement, the trees and routing repeat byte for byte only at the same
-thread counts, so every run record names them; release 1.1's layout was
-built at 8 and 14, and a finished build is reused only by a make with the
-same counts.
+thread counts, so every run record names them; the closure run used 8, and
+a finished build is reused only by a make with the same counts.
 On this machine (15 cores, 47 GB of RAM and a 48 GB swap file), `make ci`
 took 1,331 s at `THREADS=4` in a fresh clone of 4d6cc70, and
 `make signoff THREADS=8` took 5.7 h (20,472 s) in the closure run: about 1.4 h to
