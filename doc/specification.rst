@@ -1006,11 +1006,12 @@ Size
 At ``TLP_SLOTS`` 32 the block synthesizes to 97,975 standard cells and the ten
 macros, with 23,530 flops and the 14 ``DFFASRHQNx1`` cells of the reset
 synchronizers, in 17,133 um2 of cells and macros, of which flops take 40%.
-Release 1.0's RTL, with 96,627 cells, placed 106,337 cells before the clock
-tree (runs/full_970109c.rst) and ended with 125,839 after the tree, repair and
-routing (runs/full_4d6cc70.rst), and the first placement of this RTL placed
-108,257 (runs/trial_1_1.rst). The planned size is therefore about 100,000
-placed cells before the clock tree at 32 slots. The design is neither padded
+The flow's flat synthesis of this RTL gives 98,022 cells; its layout placed
+108,024 cells before the clock tree and ended with 128,251 after the tree,
+repair and routing (runs/full_242f0c3.rst). Release 1.0's RTL,
+with 96,627 cells, placed 106,337 and ended with 125,839
+(runs/full_4d6cc70.rst). The planned size is therefore about 100,000 placed
+cells before the clock tree at 32 slots. The design is neither padded
 nor cut to meet another figure.
 
 The first estimate of about 50,000 placed cells cannot hold these flops. Every

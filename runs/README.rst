@@ -364,6 +364,17 @@ runs/rehearsal_d316227.rst), and the
      - detailed route 0 after 8 iterations; ECO route 0 after 5
      - 108,024 placed, 127,811 at global route, 128,251 final (98,022 synthesized)
      - 17,143 synthesized, die 36,811 (53%)
+   * - `full_242f0c3`_
+     - cf49cd8's flow from an empty build folder (8 threads, 14 for the two detailed-routing stages, ``ECO_FINAL_VT=1``), then ``make signoff`` in a fresh clone of 242f0c3 on that build
+     - release 1.1 sign-off attempt: final database, views, the whole sign-off and the project's checks; SIGNOFF FAIL on clock slew
+     - +5.2 (routed, SS, sign-off; through a register file, an estimate)
+     - 0
+     - +30.0 (routed, SS, sign-off)
+     - met at every corner of both modes (sign-off); +3.4 at FF
+     - 0 at global route
+     - detailed route 0 after 8 iterations; ECO reroute of 80 nets 0 after 5; sign-off routing, DRC and LVS pass
+     - 108,024 placed, 128,251 final (98,022 synthesized); SIGNOFF FAIL (29 passed; clocks failed: clock slew 92.654 ps against 60 ps at TT on 3 pins), make signoff exit 2; every project check passed
+     - 17,143 synthesized, die 36,811 (53%)
 
 .. _place_76d8c1a: place_76d8c1a.rst
 .. _place_4d68010: place_4d68010.rst
@@ -394,3 +405,4 @@ runs/rehearsal_d316227.rst), and the
 .. _eco_96e25dd: eco_96e25dd.rst
 .. _layout_cdd17af: layout_cdd17af.rst
 .. _layout_2dd6452: layout_2dd6452.rst
+.. _full_242f0c3: full_242f0c3.rst

@@ -32,32 +32,35 @@ reset reaches (values unchanged). The floorplan starts at the requirements'
 of the locked limits file, and the bump feeds of the IR drop check follow
 the new die.
 
-**Release 1.1 is not signed off.** The layout of this RTL reached its
-final database, GDS and views (below), but `make signoff` and the
-project's checks have not run on it. The last signed-off layout is
-release 1.0's, commit 4d6cc70 (section Release 1.0). The hand-off views
-in `views/` and every figure of the table under Targets and results are
-those of that layout, which is not a layout of the RTL on main: they
-describe the release 1.0 RTL at its own die (155.898 x 233.847 um).
-`make signoff` on main builds the release 1.1 layout from the committed
-files, and until its views are committed, its `rebuilt` check compares
-the new views with release 1.0's and cannot pass.
+**Release 1.1 is not signed off.** `make signoff` of its layout ended in
+SIGNOFF FAIL on one check of sign-off, `clocks` (below). The last
+signed-off layout is release 1.0's, commit 4d6cc70 (section Release 1.0).
+The hand-off views in `views/` and every figure of the table under Targets
+and results are those of that layout, which is not a layout of the RTL on
+main: they describe the release 1.0 RTL at its own die (155.898 x 233.847
+um). `make signoff` on main builds the release 1.1 layout from the
+committed files, and until its views are committed, its `rebuilt` check
+compares the new views with release 1.0's and cannot pass.
 
-Where the layout of this RTL stands: the layout of the RTL on main ran
-from an empty build folder from 2026-12-29 to 2026-12-30 and reached the
-final database and GDS (runs/layout_2dd6452.rst). Detailed routing ended
-with no violation after 8 iterations; the ECO stage's repair read
-`core_clk` +5.0 ps on the extraction, and its reroute of 80 nets ended
-with no violation, but the final stage read `core_clk` setup -2.9 ps at
-SS (9 endpoints, from a register file's read data into the tx FIFO). A
-new stage after the reroute, `ECO_FINAL_VT` (off by default until a `make
-signoff` with it passes), gives 60 cells on those paths the SLVT flavour
-of their master, which changes no wire; with it the final stage read
-`core_clk` setup +5.2 ps and hold +3.4 ps, `tx_clk` setup +30.0 ps,
-128,251 cells, SLVT 2.6% (the flow's figures, SS and FF in one session).
-Its views were built and passed the view checks of `make views`, but are
-not committed; sign-off and the project's checks have not run on this
-layout, and no `make signoff` of this RTL has finished.
+Where the layout of this RTL stands (runs/full_242f0c3.rst): it ran from
+an empty build folder on 2027-01-01 to the final database and GDS with
+`ECO_FINAL_VT=1` and `DRT_THREADS=14` (both off by default), and repeated
+runs/layout_2dd6452.rst figure for figure: detailed routing and the ECO's
+reroute of 80 nets ended with no violation, and the final stage read
+`core_clk` setup +5.2 ps and hold +3.4 ps, `tx_clk` +30.0 ps, 128,251
+cells. Its views passed the view checks, and were committed in 242f0c3
+with those two settings on by default; `make signoff SIGNOFF_ARGS=--record`
+in a fresh clone of 242f0c3 then ran on that build. Every project check
+passed (views, clock insertion and skew, lane windows, SLVT share, scan
+and reset simulations, mutant proofs), and so did every check of
+`signoff run` but `clocks`: the clock slew at TT is 92.654 ps against its
+limit of 60 ps on 3 of 23,544 clock pins (the worst
+`u_lane_launch.lane_credits[14]_reg/CLK`), in both modes. Sign-off's
+timing read `core_clk` setup +5.2 ps at SS (through a register file, an
+estimate) and hold +3.4 ps at FF. The next commit took the views and the
+two settings back, so `views/` is release 1.0's again. The clock net of
+those pins needs a repair on the routed database before release 1.1 can
+be signed off.
 
 ## Release 1.0
 
